@@ -108,7 +108,10 @@ write with a nonzero hop passes with the hop decremented. With hop 0 the node ta
 core domain, and then sends the frame on with op 00 and hop 0, carrying the read data, or the written data for a write. So
 hop 0 addresses ``u_link0`` and hop 4 the top. A frame that leaves ``ring_out`` with op 01 or 10 addressed no node.
 
-The ring master sends one frame and waits for it to return before it sends the next. Words that reach a node while it holds
+The ring master sends one frame and waits for it to return before it sends the next. After ``ring_rst_n`` rises, a
+node ignores ring words until it has seen a cycle without a valid word, so the tail of a frame cut by the reset is never
+taken or passed. A frame sent in the first ring cycles after the reset, while the node's synchronised reset is still
+asserted, is dropped whole, and the master sends it again when it does not return. Words that reach a node while it holds
 a frame are dropped. An access takes a few ring cycles at the addressed node, for the crossing into the core domain and
 back. A ring access to a node whose core domain is in reset completes without effect, and a read returns 0.
 

@@ -158,9 +158,12 @@ Expected flits and lock
 =======================
 
 The receiver has its own copy of the transmit generator. After a core reset it is unlocked. It locks on an accepted flit
-without framing error that passes its CRC after correction: the generator is seeded from that flit's header, and predicts
-flit ``n + 2`` with the seed advanced by 4096 steps. It cannot predict flit ``n + 1``, because that flit's compare has
-already begun when the CRC result of flit ``n`` is known. Relocking therefore costs two flits at line rate. Once locked, the
+without framing error that passes its CRC after correction. The generator is seeded from that flit's header and predicts
+the first flit that has not yet begun its way to the compare, which is the flit whose beat 0 has not reached cycle 10.
+At line rate flit ``n + 1`` has already begun when the CRC result of flit ``n`` is known, so the generator predicts flit
+``n + 2``, with the seed advanced by 4096 steps, and relocking costs two flits. When the next flit starts later, it
+predicts flit ``n + 1`` with the seed advanced by 2048 steps. If two flits have already begun, which only short
+framing-errored flits make possible, it waits for a later flit to lock on. Once locked, the
 generator advances by one flit at every accepted flit start, and the expected beat is ready in the compare cycle without
 waiting for the same flit's correction.
 
