@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Runs flat_timing.tcl in sta for each mode and corner and judges its slack and annotation"""
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+from sim_common import FLOW_HOME, ROOT
+
+LIBRARY = FLOW_HOME / "platforms/asap7/lib/NLDM"
+CORNERS = {"slow": "SS", "fast": "FF"}
+CELL_FILES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
+              ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
+MACROS = ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"]
+
+
+def fail(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def libraries(corner, work):
+    """The corner's cell libraries of every flavour, and the SRAMs' typical views.
+
+    A clock gate held open by test_mode passes no rising edge in OpenSTA
+    through the kit's conditional arc, so the SEQ files are read from copies
+    without that condition.
+    """
+    paths = []
+    for flavour in ("LVT", "RVT", "SLVT"):
+        for group, ending in CELL_FILES:
+            path = LIBRARY / f"asap7sc7p5t_{group}_{flavour}_{CORNERS[corner]}_nldm_{ending}"
+            if not path.is_file():
+                fail(f"{path} does not exist")
+            if group == "SEQ":
+                text, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1",
+                                      path.read_text())
+                if count == 0:
+                    fail(f"no clock gate arc to mend in {path}")
+                path = work / path.name
+                path.write_text(text)
+            paths.append(path)
+    for macro in MACROS:
+        path = LIBRARY / f"{macro}.lib"
+        if not path.is_file():
+            fail(f"{path} does not exist")
+        paths.append(path)
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    build = ROOT / "build/signoff"
+    parser.add_argument("--top", default="holme_lbc")
+    parser.add_argument("--block", default="link_checker")
+    parser.add_argument("--instances", default="u_link0 u_link1 u_link2 u_link3")
+    parser.add_argument("--top-netlist", default=str(build / "holme_lbc/layout/final.v"))
+    parser.add_argument("--block-netlist", default=str(build / "link_checker/layout/final.v"))
+    parser.add_argument("--top-spef", default=str(build / "holme_lbc/parasitics/{corner}.spef"),
+                        help="{corner} stands for SS or FF")
+    parser.add_argument("--block-spef", default=str(build / "link_checker/parasitics/{corner}.spef"))
+    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--sdc", default=str(ROOT / "constraints/{top}/{mode}.sdc"))
+    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--work", default=str(ROOT / "build/checks/flat_timing"))
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    work = pathlib.Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    script = pathlib.Path(__file__).with_name("flat_timing.tcl")
+    results = []
+    for corner in args.corners.split():
+        if corner not in CORNERS:
+            fail(f"unknown corner {corner}")
+        corner_work = work / corner
+        corner_work.mkdir(exist_ok=True)
+        library_paths = libraries(corner, corner_work)
+        for mode in args.modes.split():
+            files = {
+                "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
+                "FLAT_TOP_SPEF": args.top_spef.format(corner=CORNERS[corner]),
+                "FLAT_BLOCK_SPEF": args.block_spef.format(corner=CORNERS[corner]),
+                "FLAT_SDC": args.sdc.format(top=args.top, mode=mode),
+            }
+            for key, path in files.items():
+                if not pathlib.Path(path).is_file():
+                    fail(f"{path} does not exist ({mode}, {corner})")
+            environment = {key: value for key, value in os.environ.items() if key != "SCAN_CONTROLS_FREE"}
+            environment.update(files)
+            environment.update({
+                "FLAT_LIBRARIES": " ".join(map(str, library_paths)), "FLAT_TOP": args.top,
+                "FLAT_INSTANCES": args.instances, "FLAT_TYPICAL_MACROS": " ".join(MACROS),
+                "FLAT_REPORT": str(work / f"{mode}_{corner}.rpt"),
+            })
+            log = work / f"{mode}_{corner}.log"
+            try:
+                result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
+                                        capture_output=True, text=True, timeout=args.timeout, env=environment)
+            except FileNotFoundError:
+                fail("sta is not on PATH")
+            except subprocess.TimeoutExpired:
+                fail(f"sta did not finish {mode} {corner} within {args.timeout} s")
+            log.write_text(result.stdout + result.stderr)
+            figures = dict(re.findall(r"^FLAT (\w+) (\S+)$", result.stdout, re.M))
+            errors = re.findall(r"^Error.*$", result.stdout + result.stderr, re.M)
+            if result.returncode or errors or sorted(figures) != ["hold_ns", "setup_ns", "unannotated"]:
+                print("\n".join(errors or (result.stdout + result.stderr).splitlines()[-20:]))
+                fail(f"sta failed on {mode} {corner} (exit {result.returncode}); see {log}")
+            warnings = re.findall(r"^Warning.*$", result.stdout + result.stderr, re.M)
+            for line in warnings[:10]:
+                print(f"{mode} {corner}: {line}")
+            setup, hold, unannotated = float(figures["setup_ns"]), float(figures["hold_ns"]), int(figures["unannotated"])
+            if abs(setup) > 1e6 or abs(hold) > 1e6:
+                fail(f"no constrained path in {mode} {corner}; see {log}")
+            print(f"{mode} {corner}: setup {setup:.4f} ns, hold {hold:.4f} ns, {unannotated} unannotated drivers, "
+                  f"{len(warnings)} warnings")
+            print(f"FIGURE flat_setup_slack_ns_{mode}_{corner} {setup:.4f}")
+            print(f"FIGURE flat_hold_slack_ns_{mode}_{corner} {hold:.4f}")
+            results.append((mode, corner, setup, hold, unannotated))
+
+    misses = [f"{mode} {corner}" for mode, corner, setup, hold, unannotated in results
+              if setup < 0 or hold < 0 or unannotated]
+    if misses:
+        fail(f"negative slack or unannotated nets in {', '.join(misses)}; reports in {work}")
+    print("FLAT TIMING PASS")
+
+
+if __name__ == "__main__":
+    main()

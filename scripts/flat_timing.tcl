@@ -1,0 +1,76 @@
+# Flat timing of the top with its partition instances, one mode and corner (sta)
+
+proc read_parasitics {spef args} {
+  # A SPEF of a flat layout may use '|' as its divider, since '/' is then part of names
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef {*}$args $spef
+  sta::set_path_divider /
+}
+
+# Libraries and netlists
+# The kit's Liberty has timing groups on output pins, which the reader skips.
+suppress_msg 1212
+foreach library $::env(FLAT_LIBRARIES) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_BLOCK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $::env(FLAT_TOP)
+
+set instances [get_cells $::env(FLAT_INSTANCES)]
+if {[llength $instances] != [llength $::env(FLAT_INSTANCES)]} {
+  error "expected instances $::env(FLAT_INSTANCES), found [llength $instances]"
+}
+foreach instance $instances {
+  if {![get_property $instance is_hierarchical]} {
+    error "[get_full_name $instance] is linked to a Liberty cell, not to the partition's netlist"
+  }
+}
+
+# Parasitics
+# The partition's SPEF is read once for each instance, below its path.
+read_parasitics $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_INSTANCES) {
+  read_parasitics $::env(FLAT_BLOCK_SPEF) -path $instance
+}
+
+# Constraints
+# The SDC measures its port budgets from the propagated tree, so the tree
+# counts as built. The top's SDC derates only its own SRAM, and the
+# partitions' SRAMs have the same typical-only views.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+foreach macro $::env(FLAT_TYPICAL_MACROS) {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Annotation
+# An output left open, such as a dummy load of the clock tree, has no net and
+# is not counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]
+    || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+  error "unreadable annotation report: $annotation"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
+  puts "unannotated: $name"
+  incr unannotated
+}
+
+# Slack
+set report $::env(FLAT_REPORT)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_tns -digits 1 >> $report
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts "FLAT unannotated $unannotated"
+puts [format "FLAT setup_ns %.4f" $setup]
+puts [format "FLAT hold_ns %.4f" $hold]

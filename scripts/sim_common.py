@@ -1,0 +1,144 @@
+"""Shared parts of the Icarus checks: port lists, kit cell models and tool runs"""
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+STDCELL = FLOW_HOME / "platforms/asap7/verilog/stdcell"
+
+
+def fail(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+# Ports by level, as (name, direction, width)
+def level_ports(level):
+    links = {"link_checker": 1, "holme_lbc": 4}.get(level)
+    if links is None:
+        fail(f"unknown level {level}")
+    chains = 9 if links == 1 else 39
+    ports = [
+        ("clk", "input", 1), ("ring_clk", "input", 1), ("rst_n", "input", 1), ("ring_rst_n", "input", 1),
+        ("test_mode", "input", 1), ("scan_en", "input", 1),
+        ("scan_in", "input", chains), ("scan_out", "output", chains),
+        ("rx_data", "input", 256 * links), ("rx_valid", "input", links), ("rx_start", "input", links),
+        ("tx_data", "output", 256 * links), ("tx_valid", "output", links), ("tx_start", "output", links),
+        ("tx_ready", "input", links),
+        ("cor_data", "output", 256 * links), ("cor_flags", "output", 32 * links),
+        ("cor_valid", "output", links), ("cor_start", "output", links),
+    ]
+    if links == 1:
+        ports += [("log_data", "output", 64), ("log_valid", "output", 1), ("log_ready", "input", 1)]
+    ports += [("ring_in_data", "input", 16), ("ring_in_valid", "input", 1),
+              ("ring_out_data", "output", 16), ("ring_out_valid", "output", 1)]
+    return ports
+
+
+def declarations(ports):
+    lines = []
+    for name, direction, width in ports:
+        kind = "reg" if direction == "input" else "wire"
+        vector = f" [{width - 1}:0]" if width > 1 else ""
+        lines.append(f"  {kind}{vector} {name};")
+    return "\n".join(lines)
+
+
+def instance(module, ports):
+    connections = ",\n".join(f"    .{name}({name})" for name, _, _ in ports)
+    return f"  {module} dut (\n{connections}\n  );"
+
+
+def rtl_files(rtl_dir):
+    """Packages first, then every module, then the SRAM models."""
+    rtl_dir = pathlib.Path(rtl_dir)
+    sources = sorted(rtl_dir.glob("*.sv"))
+    if not sources:
+        fail(f"no RTL in {rtl_dir}")
+    packages = [path for path in sources if path.name == "holme_pkg.sv"]
+    packages += [path for path in sources if path.name.endswith("_pkg.sv") and path not in packages]
+    return packages + [path for path in sources if path not in packages] + macro_models(rtl_dir)
+
+
+def macro_models(rtl_dir):
+    models = sorted((pathlib.Path(rtl_dir) / "macros").glob("*.sv"))
+    if not models:
+        fail(f"no SRAM models in {rtl_dir}/macros")
+    return models
+
+
+def cell_library(netlists, folder):
+    """One copy of the kit's RVT models for each flavour that the netlists use.
+
+    The kit ships models for RVT only, so the LVT and SLVT copies are the same
+    models renamed. Register outputs get 10 ps of delay. With zero-delay cells,
+    a register behind a deeper branch of the clock tree sees its data change in
+    the same time step as its clock edge, and the result depends on the order of
+    events.
+    """
+    used = set()
+    for path in netlists:
+        used |= set(re.findall(r"_ASAP7_75t_(R|L|SL)\b", pathlib.Path(path).read_text()))
+    if not used:
+        fail(f"no ASAP7 cell in {', '.join(map(str, netlists))}")
+    models = []
+    for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+        found = sorted(STDCELL.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v"))
+        if len(found) != 1:
+            fail(f"expected one {group} model file in {STDCELL}, found {len(found)}")
+        text = found[0].read_text()
+        if group == "SEQ":
+            text, count = re.subn(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", text)
+            if count < 20:
+                fail(f"register outputs not found in {found[0]}")
+        models.append(text)
+    empty = STDCELL / "empty.v"
+    if not empty.exists():
+        fail(f"{empty} is missing")
+    models.append(empty.read_text())
+    body = "\n".join(models)
+    path = pathlib.Path(folder) / "asap7_cells.v"
+    path.write_text("\n".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", body) for flavour in sorted(used)))
+    return path
+
+
+# Icarus notices that change nothing here. The kit's edge-dependent ifnone
+# paths belong to specify blocks, which these runs don't use, and a constant
+# select in an always_* block only widens the block's sensitivity.
+HARMLESS = re.compile(r"asap7_cells\.v:\d+: sorry: ifnone with an edge-sensitive path is not supported\."
+                      r"|: sorry: constant selects in always_\* processes are not fully supported")
+
+
+def compile_and_run(sources, top, folder, timeout):
+    """Compile with iverilog and run with vvp; returns the run's output lines."""
+    folder = pathlib.Path(folder)
+    image = folder / f"{top}.vvp"
+    command = ["iverilog", "-g2012", "-s", top, "-o", str(image)] + [str(path) for path in sources]
+    result = run(command, timeout, "iverilog")
+    notices = [line for line in result.stderr.splitlines() if line.strip() and not HARMLESS.search(line)]
+    problems = [line for line in notices if re.search(r"\b(error|sorry)\b", line, re.I)]
+    if result.returncode or problems:
+        print("\n".join(notices))
+        fail(f"iverilog could not compile {top} (exit {result.returncode}); the lines above name the file and construct")
+    for line in notices:
+        print(f"iverilog: {line}")
+    result = run(["vvp", "-n", str(image)], timeout, "vvp")
+    if result.returncode:
+        print(result.stdout[-4000:], result.stderr[-4000:])
+        fail(f"vvp ended with exit {result.returncode}")
+    if result.stderr.strip():
+        print(result.stderr[-4000:])
+        fail("vvp wrote to standard error")
+    return result.stdout.splitlines()
+
+
+def run(command, timeout, name):
+    try:
+        return subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        fail(f"{name} is not on PATH")
+    except subprocess.TimeoutExpired:
+        fail(f"{name} did not finish within {timeout} s")
