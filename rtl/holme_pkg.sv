@@ -2,7 +2,7 @@
 package holme_pkg;
 
   // Sizing
-  parameter int RECORDS_PER_BEAT = 2;
+  parameter int RECORDS_PER_BEAT = 1;
 
   // Beat and flit geometry
   parameter int BEAT_BYTES = 32;
