@@ -138,7 +138,9 @@ A flit is the run of valid beats from its ``rx_start`` until eight valid beats h
 flit whose beats are not eight contiguous valid beats is a framing error, for example a gap inside the flit or a new start
 before beat 7. Its beats still leave at the fixed delay, with the mask forced to zero, so ``cor_`` carries the raw bytes
 and ``cor_flags`` is zero. Its bytes are not classed, counted or recorded, its flit record has the framing bit set, the
-``framing_errors`` counter counts it, and it takes no part in lock. A valid beat outside any flit (before any start, or a
+``framing_errors`` counter counts it when the flit closes, and it takes no part in lock. Its record has ``crc_ok``, the
+corrected and the uncorrectable flags at 0. A framing-errored flit compared while unlocked also counts in
+``flits_unlocked``. A valid beat outside any flit (before any start, or a
 ninth beat) is a stray beat. It is not passed to ``cor_`` and counts in ``stray_beats``.
 
 Accepting flits
@@ -174,7 +176,8 @@ counts.
 Lock drops when a flit passes its CRC but any corrected byte from 0 to 249 differs from its expected byte. A flit that passes
 a 64-bit CRC is what was sent, so any difference means that the prediction is wrong, for example after a flit was lost or
 repeated upstream. This holds for idle traffic too, where a lost flit changes only the flit number, seed, CRC and check
-bytes. ``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once. The flit
+bytes. ``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once: the next
+accepted flit that passes its CRC becomes the new lock point. The flit that dropped lock is never used for it. The flit
 after the one that drops lock has already begun its compare and is still counted as locked, so a slip is counted in up to
 two flits. ``CMD.drop_lock``, a memory clear and BIST also unlock the generator.
 
@@ -267,10 +270,13 @@ pins and synchronised at each level by a two-flop reset synchroniser, which ``te
 synchronous reset or none, so every one can become a scan flop. No port accepts a transfer while the logic behind it is in
 reset.
 
-A core reset alone clears the data path, the lock, the counters, the record and log queues, the transmit generator and the
+Each reset reaches the logic two cycles of its clock after the pin, through the synchroniser, so valid outputs are low
+from the third cycle after the pin falls. A core reset alone clears the data path, the lock, the counters, the record and log queues, the transmit generator and the
 control registers. ``tx_valid``, ``cor_valid`` and ``log_valid`` are low, and the top holds ``log_ready`` low. The SRAMs
 are not reset, so when the reset ends each level writes zeros to all its SRAM words (256 cycles) before it takes traffic.
-Meanwhile the partition ignores received flits and counts them, and the top keeps ``log_ready`` low. A ring access to a node
+Meanwhile the partition ignores received flits and counts them, and the top keeps ``log_ready`` low. The clear ends
+259 cycles after ``rst_n`` rises at the pin, so the first flit that a partition takes starts 256 to 272 cycles after the
+reset, depending on the flit boundary. A ring access to a node
 whose core domain is in reset completes without effect, and a read returns 0.
 
 A ring reset alone clears the ring nodes and their side of the crossings. Frames in flight are lost and ``ring_out_valid``
