@@ -79,7 +79,9 @@
    "+test=history",
    "+test=core_reset",
    "+test=ring_reset",
-   "+test=bist"
+   "+test=bist",
+   "+test=errors",
+   "+test=control"
   ]
  },
  "spec": "doc/spec.rst",

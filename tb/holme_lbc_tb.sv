@@ -9,8 +9,11 @@ module holme_lbc_tb;
   localparam int LOG_SLOTS = 64;
   localparam int FIFO_SLOTS = 64;
   localparam int MAX_FLITS = 8192;
-  localparam int MANY = -1;
+  localparam int FLIT_RING = 128;
+  localparam int MAX_ERRORS = 6;
+  localparam int WORD_SLOTS = 8192;
   localparam int RING_TIMEOUT = 300;
+  localparam int RECORDS = holme_pkg::RECORDS_PER_BEAT;
 
   localparam logic [31:0] PARTITION_ID = 32'h4C43_0100;
   localparam logic [31:0] TOP_ID = 32'h4C42_0100;
@@ -18,9 +21,12 @@ module holme_lbc_tb;
   // Registers of both levels
   localparam logic [10:0] ID = 11'h000;
   localparam logic [10:0] CTRL = 11'h001;
+  localparam logic [10:0] SEED = 11'h002;
   localparam logic [10:0] CMD = 11'h003;
   localparam logic [10:0] STATUS = 11'h004;
   localparam logic [10:0] LOG_ADDR = 11'h005;
+  localparam logic [10:0] LOG_WPTR = 11'h006;
+  localparam logic [10:0] LOG_DATA = 11'h008;
   localparam logic [10:0] FLITS_CHECKED = 11'h010;
   localparam logic [10:0] FLITS_UNLOCKED = 11'h011;
   localparam logic [10:0] FLITS_IGNORED = 11'h012;
@@ -28,9 +34,13 @@ module holme_lbc_tb;
   localparam logic [10:0] CRC_ERRORS = 11'h014;
   localparam logic [10:0] UNCORRECTABLE_FLITS = 11'h015;
   localparam logic [10:0] LOCK_LOSSES = 11'h016;
+  localparam logic [10:0] RECORDS_OVERFLOW = 11'h017;
+  localparam logic [10:0] RECORDS_DROPPED = 11'h018;
   localparam logic [10:0] LOG_PORT_DROPS = 11'h019;
   localparam logic [10:0] STRAY_BEATS = 11'h01A;
   localparam logic [10:0] TX_FLITS = 11'h01B;
+  localparam logic [10:0] BYTES_BY_LANE = 11'h020;
+  localparam logic [10:0] BYTES_BY_INTERLEAVE = 11'h030;
   localparam logic [10:0] HIST_ADDR = 11'h005;
   localparam logic [10:0] HIST_WPTR = 11'h006;
   localparam logic [10:0] HIST_DATA_LO = 11'h008;
@@ -49,9 +59,17 @@ module holme_lbc_tb;
   localparam logic [1:0] OP_READ = 2'b01;
   localparam logic [1:0] OP_WRITE = 2'b10;
 
+  // Acceptance rules
   localparam int EITHER = 0;
   localparam int MUST = 1;
   localparam int NEVER = 2;
+
+  // Error patterns of the follower
+  localparam int SINGLE = 0;
+  localparam int MISCORRECT = 1;
+  localparam int UNCORRECTABLE = 2;
+  localparam int LOG_PATTERN = 3;
+  localparam int MIXED = 4;
 
   // Clocks
   real clk_period_ns = 1.0;
@@ -131,6 +149,7 @@ module holme_lbc_tb;
   int ring_accesses = 0;
   int history_entries_checked = 0;
   int histogram_bins_checked = 0;
+  int log_words_checked = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -151,11 +170,13 @@ module holme_lbc_tb;
   // Follower settings
   int delay [LINKS];
   int error_count [LINKS];
+  int error_mode [LINKS];
   int drop_at [LINKS];
   int gap_at [LINKS];
   int truncate_at [LINKS];
   int stray_after [LINKS];
   bit follower_stop [LINKS];
+  bit stall [LINKS];
   int accept_rule [LINKS];
 
   // Follower state
@@ -164,9 +185,8 @@ module holme_lbc_tb;
     logic start;
     logic stray;
     logic [255:0] raw;
-    logic [255:0] corrected;
-    logic [31:0] flags;
     int flit;
+    int beat;
     int ready;
   } slot_t;
 
@@ -174,18 +194,24 @@ module holme_lbc_tb;
   int fifo_head [LINKS];
   int fifo_count [LINKS];
   int tx_flits [LINKS];
+  int current_flit [LINKS];
+  bit dropping [LINKS];
+
+  // Transmit model: flit number and seed of the next flit, and the CTRL fields both generators use
   int tx_sent [LINKS];
   int tx_beat [LINKS];
   int tx_number [LINKS];
   bit [30:0] tx_seed [LINKS];
   flit_lib_pkg::flit_t tx_flit [LINKS];
   bit tx_flit_checked [LINKS];
+  int tx_flit_cycle [LINKS];
   int tx_flits_checked = 0;
-  int current_flit [LINKS];
-  bit dropping [LINKS];
-  int error_position [LINKS][3];
-  logic [7:0] error_value [LINKS][3];
-  bit error_on [LINKS][3];
+  bit tx_quiet [LINKS];
+  bit hold_pending [LINKS];
+  logic held_start [LINKS];
+  logic [255:0] held_data [LINKS];
+  bit ctrl_payload [LINKS];
+  logic [7:0] ctrl_mask [LINKS];
 
   // Received beats by cycle
   slot_t rx_log [LINKS][LOG_SLOTS];
@@ -199,31 +225,65 @@ module holme_lbc_tb;
   logic [63:0] flit_header [LINKS][MAX_FLITS];
   logic [63:0] flit_raw_header [LINKS][MAX_FLITS];
   bit flit_framing [LINKS][MAX_FLITS];
-  int flit_errors [LINKS][MAX_FLITS];
   int flit_rule [LINKS][MAX_FLITS];
   int flit_accepted [LINKS][MAX_FLITS];
   bit flit_locked [LINKS][MAX_FLITS];
   bit flit_mismatch [LINKS][MAX_FLITS];
+  bit flit_crc_ok [LINKS][MAX_FLITS];
+  bit [2:0] flit_uncorrectable [LINKS][MAX_FLITS];
+  bit flit_payload [LINKS][MAX_FLITS];
+  int flit_header_number [LINKS][MAX_FLITS];
+  bit [30:0] flit_header_seed [LINKS][MAX_FLITS];
   int flit_errored [LINKS][MAX_FLITS];
   int flit_cor_cycle [LINKS][MAX_FLITS];
   int flit_sequence [LINKS][MAX_FLITS];
   bit flit_stamp_known [LINKS][MAX_FLITS];
   int next_match [LINKS];
 
+  // Raw and corrected copies and the injected errors of recent flits, by flit id modulo FLIT_RING
+  flit_lib_pkg::flit_t flit_raw [LINKS][FLIT_RING];
+  flit_lib_pkg::flit_t flit_corrected [LINKS][FLIT_RING];
+  int error_total [LINKS][FLIT_RING];
+  int error_byte [LINKS][FLIT_RING][MAX_ERRORS];
+  logic [7:0] error_value [LINKS][FLIT_RING][MAX_ERRORS];
+
   // Expected generator of each receiver, flit by flit
   bit generator_locked [LINKS];
   int generator_number [LINKS];
+  bit [30:0] generator_seed [LINKS];
   int pending [LINKS][8];
   int pending_count [LINKS];
 
-  // Expected counts since the last core reset
-  int expected_accepted [LINKS];
+  // Partition counters since the last core reset or CMD.clear_counters
   int expected_checked [LINKS];
   int expected_unlocked [LINKS];
   int expected_ignored [LINKS];
   int expected_framing [LINKS];
+  int expected_crc [LINKS];
+  int expected_uncorrectable [LINKS];
   int expected_lock_losses [LINKS];
+  int expected_overflow [LINKS];
   int expected_stray [LINKS];
+  int expected_by_lane [LINKS][3][4];
+  int expected_by_interleave [LINKS][3][3];
+  int tx_clear_low [LINKS];
+  int tx_clear_high [LINKS];
+  bit bist_done [LINKS];
+
+  // Error-log words in write order since the last core reset; the log holds those from log_base on
+  logic [127:0] word_data [LINKS][WORD_SLOTS];
+  int word_cycle [LINKS][WORD_SLOTS];
+  int word_records [LINKS][WORD_SLOTS];
+  int word_first_record [LINKS][WORD_SLOTS];
+  int words_made [LINKS];
+  int records_made [LINKS];
+  int log_base [LINKS];
+  int freeze_begin [LINKS];
+  int freeze_end [LINKS];
+  int words_logged [LINKS];
+
+  // Top expectations since the last core reset
+  int expected_accepted [LINKS];
   int expected_errored [LINKS];
   int expected_updates [LINKS];
   int expected_bin [LINKS][128];
@@ -239,17 +299,43 @@ module holme_lbc_tb;
   int stamp_offset;
   bit stamp_offset_set = 1'b0;
 
+  task automatic clear_partition_expectations(input int k);
+    expected_checked[k] = 0;
+    expected_unlocked[k] = 0;
+    expected_ignored[k] = 0;
+    expected_framing[k] = 0;
+    expected_crc[k] = 0;
+    expected_uncorrectable[k] = 0;
+    expected_lock_losses[k] = 0;
+    expected_overflow[k] = 0;
+    expected_stray[k] = 0;
+    for (int c = 0; c < 3; c++) begin
+      for (int l = 0; l < 4; l++)
+        expected_by_lane[k][c][l] = 0;
+      for (int i = 0; i < 3; i++)
+        expected_by_interleave[k][c][i] = 0;
+    end
+  endtask
+
   task automatic clear_expectations();
     for (int k = 0; k < LINKS; k++) begin
       generator_locked[k] = 1'b0;
       pending_count[k] = 0;
+      words_made[k] = 0;
+      records_made[k] = 0;
+      log_base[k] = 0;
+      freeze_begin[k] = -1;
+      words_logged[k] = -1;
+      tx_sent[k] = 0;
+      tx_clear_low[k] = 0;
+      tx_clear_high[k] = 0;
+      bist_done[k] = 1'b0;
+      ctrl_payload[k] = 1'b1;
+      ctrl_mask[k] = 8'h00;
+      tx_number[k] = 0;
+      tx_seed[k] = flit_lib_pkg::seed_from_register(32'h1);
+      clear_partition_expectations(k);
       expected_accepted[k] = 0;
-      expected_checked[k] = 0;
-      expected_unlocked[k] = 0;
-      expected_ignored[k] = 0;
-      expected_framing[k] = 0;
-      expected_lock_losses[k] = 0;
-      expected_stray[k] = 0;
       expected_errored[k] = 0;
       expected_updates[k] = 0;
       for (int b = 0; b < 128; b++)
@@ -264,19 +350,21 @@ module holme_lbc_tb;
     for (int k = 0; k < LINKS; k++) begin
       delay[k] = 4;
       error_count[k] = 3;
+      error_mode[k] = SINGLE;
       drop_at[k] = -1;
       gap_at[k] = -1;
       truncate_at[k] = -1;
       stray_after[k] = -1;
       follower_stop[k] = 1'b0;
+      stall[k] = 1'b0;
       accept_rule[k] = EITHER;
       fifo_head[k] = 0;
       fifo_count[k] = 0;
       tx_flits[k] = 0;
-      tx_sent[k] = 0;
       tx_beat[k] = 8;
-      tx_number[k] = 0;
-      tx_seed[k] = flit_lib_pkg::seed_from_register(32'h1);
+      tx_flit_cycle[k] = -1;
+      tx_quiet[k] = 1'b0;
+      hold_pending[k] = 1'b0;
       current_flit[k] = -1;
       dropping[k] = 1'b1;
       flit_count[k] = 0;
@@ -295,29 +383,123 @@ module holme_lbc_tb;
   // Flit n locks with the flit after the last one started since: n + 2 at line rate, n + 1 after a gap.
   function automatic bit done_changes_lock(input int k, input int j);
     if (generator_locked[k])
-      return flit_locked[k][j] && flit_mismatch[k][j];
-    return expected_accepted[k] - flit_sequence[k][j] - 1 <= 1;
+      return flit_locked[k][j] && flit_crc_ok[k][j] && flit_mismatch[k][j];
+    return flit_crc_ok[k][j] && expected_accepted[k] - flit_sequence[k][j] - 1 <= 1;
   endfunction
 
   task automatic apply_done(input int k, input int j);
     int started_after;
     started_after = expected_accepted[k] - flit_sequence[k][j] - 1;
     if (generator_locked[k]) begin
-      if (flit_locked[k][j] && flit_mismatch[k][j]) begin
+      if (flit_locked[k][j] && flit_crc_ok[k][j] && flit_mismatch[k][j]) begin
         generator_locked[k] = 1'b0;
         expected_lock_losses[k]++;
       end
-    end else if (started_after <= 1) begin
+    end else if (flit_crc_ok[k][j] && started_after <= 1) begin
       generator_locked[k] = 1'b1;
-      generator_number[k] = (flit_number[k][j] + 1 + started_after) & 32'h00FF_FFFF;
+      generator_number[k] = (flit_header_number[k][j] + 1 + started_after) & 32'h00FF_FFFF;
+      generator_seed[k] = flit_lib_pkg::prbs31_advance(flit_header_seed[k][j],
+                                                       flit_lib_pkg::FLIT_STEPS * (1 + started_after));
     end
+  endtask
+
+  task automatic pop_pending(input int k);
+    for (int p = 1; p < pending_count[k]; p++)
+      pending[k][p - 1] = pending[k][p];
+    pending_count[k]--;
+  endtask
+
+  // Every result of a flit that has long left; the receive path of the link must be idle
+  task automatic flush_pending(input int k);
+    while (pending_count[k] > 0) begin
+      apply_done(k, pending[k][0]);
+      pop_pending(k);
+    end
+  endtask
+
+  // Correction and CRC of an accepted flit, from its raw copy
+  task automatic analyze_flit(input int k, input int id);
+    flit_lib_pkg::flit_t corrected;
+    bit [2:0] corrected_flags;
+    bit [2:0] uncorrectable_flags;
+    int slot;
+    slot = id % FLIT_RING;
+    flit_crc_ok[k][id] = 1'b0;
+    flit_uncorrectable[k][id] = 3'b000;
+    if (flit_framing[k][id]) begin
+      flit_payload[k][id] = flit_raw_header[k][id][7:0] == 8'h01;
+      return;
+    end
+    corrected = flit_lib_pkg::fec_correct(flit_raw[k][slot], corrected_flags, uncorrectable_flags);
+    flit_corrected[k][slot] = corrected;
+    flit_crc_ok[k][id] = flit_lib_pkg::flit_crc_ok(corrected);
+    flit_uncorrectable[k][id] = uncorrectable_flags;
+    flit_payload[k][id] = corrected[7:0] == 8'h01;
+    flit_header_number[k][id] = int'(corrected[31:8]);
+    flit_header_seed[k][id] = corrected[62:32];
+  endtask
+
+  task automatic add_word(input int k, input logic [127:0] data, input int records, input int at);
+    if (words_made[k] - log_base[k] >= WORD_SLOTS - 512) begin
+      fail("error-log word list full");
+      return;
+    end
+    word_data[k][words_made[k] % WORD_SLOTS] = data;
+    word_cycle[k][words_made[k] % WORD_SLOTS] = at;
+    word_records[k][words_made[k] % WORD_SLOTS] = records;
+    word_first_record[k][words_made[k] % WORD_SLOTS] = records_made[k];
+    words_made[k]++;
+    records_made[k] += records;
+  endtask
+
+  // Three-way compare of a flit compared while locked: classes, counts, byte records and error-log words.
+  // The first RECORDS errored bytes of a beat become records, and the records of one beat fill one word.
+  task automatic compare_flit(input int k, input int id, input flit_lib_pkg::flit_t expected, input int sample);
+    flit_lib_pkg::flit_t raw;
+    flit_lib_pkg::flit_t corrected;
+    logic [127:0] word;
+    bit [1:0] byte_class;
+    int errored;
+    int in_beat;
+    int i;
+    bit mismatch;
+    raw = flit_raw[k][id % FLIT_RING];
+    corrected = flit_corrected[k][id % FLIT_RING];
+    errored = 0;
+    mismatch = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      word = '0;
+      in_beat = 0;
+      for (int p = 0; p < 32; p++) begin
+        i = 32 * b + p;
+        byte_class = flit_lib_pkg::classify(raw[8*i +: 8], corrected[8*i +: 8], expected[8*i +: 8]);
+        if (i < flit_lib_pkg::FEC_FIRST && corrected[8*i +: 8] != expected[8*i +: 8])
+          mismatch = 1'b1;
+        if (byte_class == flit_lib_pkg::CLEAN)
+          continue;
+        errored++;
+        expected_by_lane[k][byte_class - 1][i % 4]++;
+        expected_by_interleave[k][byte_class - 1][i % 3]++;
+        if (in_beat < RECORDS && in_beat < 2)
+          word[64 * in_beat +: 64] = flit_lib_pkg::byte_record(corrected[31:8], i, byte_class, raw[8*i +: 8],
+                                                               corrected[8*i +: 8], expected[8*i +: 8]);
+        in_beat++;
+      end
+      if (in_beat > RECORDS)
+        expected_overflow[k] += in_beat - RECORDS;
+      if (in_beat > 0)
+        add_word(k, word, in_beat < RECORDS ? in_beat : RECORDS, sample + b);
+    end
+    flit_errored[k][id] = errored;
+    flit_mismatch[k][id] = mismatch;
   endtask
 
   task automatic observe_flit(input int k, input int id, input int sample);
     int distance;
-    int errored;
     bit locked;
     bit errored_flit;
+    flit_lib_pkg::flit_t expected;
+    bit [30:0] next_seed;
 
     while (pending_count[k] > 0) begin
       distance = flit_start[k][id] - flit_last[k][pending[k][0]];
@@ -326,24 +508,25 @@ module holme_lbc_tb;
       if (distance < 9 && done_changes_lock(k, pending[k][0]))
         fail($sformatf("link %0d: bench cannot order the lock events of flits %0d and %0d", k, pending[k][0], id));
       apply_done(k, pending[k][0]);
-      for (int p = 1; p < pending_count[k]; p++)
-        pending[k][p - 1] = pending[k][p];
-      pending_count[k]--;
+      pop_pending(k);
     end
 
     locked = generator_locked[k];
     flit_locked[k][id] = locked;
-    flit_mismatch[k][id] = locked && (generator_number[k] != flit_number[k][id]);
-    if (locked)
+    flit_mismatch[k][id] = 1'b0;
+    flit_errored[k][id] = 0;
+    if (locked) begin
+      if (flit_framing[k][id])
+        next_seed = flit_lib_pkg::prbs31_advance(generator_seed[k], flit_lib_pkg::FLIT_STEPS);
+      else begin
+        expected = flit_lib_pkg::build_flit(
+            flit_lib_pkg::flit_is_payload(24'(generator_number[k]), ctrl_payload[k], ctrl_mask[k]),
+            24'(generator_number[k]), generator_seed[k], next_seed);
+        compare_flit(k, id, expected, sample);
+      end
       generator_number[k] = (generator_number[k] + 1) & 32'h00FF_FFFF;
-
-    if (flit_framing[k][id] || !locked)
-      errored = 0;
-    else if (flit_mismatch[k][id])
-      errored = MANY;
-    else
-      errored = flit_errors[k][id];
-    flit_errored[k][id] = errored;
+      generator_seed[k] = next_seed;
+    end
     flit_cor_cycle[k][id] = sample;
     flit_stamp_known[k][id] = stamps_known && !flit_framing[k][id];
 
@@ -355,15 +538,22 @@ module holme_lbc_tb;
       expected_unlocked[k]++;
     else if (!flit_framing[k][id])
       expected_checked[k]++;
+    if (!flit_framing[k][id]) begin
+      if (!flit_crc_ok[k][id])
+        expected_crc[k]++;
+      if (flit_uncorrectable[k][id] != 3'b000)
+        expected_uncorrectable[k]++;
+    end
 
-    errored_flit = flit_framing[k][id] || (locked && errored != 0);
+    errored_flit = flit_framing[k][id] || flit_errored[k][id] != 0 || !flit_crc_ok[k][id]
+                   || flit_uncorrectable[k][id] != 3'b000;
     if (errored_flit)
       expected_errored[k]++;
     if (locked && !flit_framing[k][id]) begin
       expected_updates[k]++;
-      expected_bin[k][errored == MANY ? 127 : errored]++;
+      expected_bin[k][flit_errored[k][id] > 127 ? 127 : flit_errored[k][id]]++;
     end
-    history_flit[k][flit_number[k][id] & 16383] = id;
+    history_flit[k][(flit_framing[k][id] ? flit_number[k][id] : flit_header_number[k][id]) & 16383] = id;
 
     if (!flit_framing[k][id]) begin
       if (pending_count[k] == 8)
@@ -385,33 +575,162 @@ module holme_lbc_tb;
     fifo_count[k]++;
   endtask
 
-  task automatic plan_flit(input int k, input int id);
+  function automatic logic [7:0] random_value();
+    return 8'(1 + next_random() % 255);
+  endfunction
+
+  task automatic add_error(input int k, input int slot, input int position, input logic [7:0] value);
+    error_byte[k][slot][error_total[k][slot]] = position;
+    error_value[k][slot][error_total[k][slot]] = value;
+    error_total[k][slot]++;
+  endtask
+
+  // One error in each chosen interleave (count < 0: each with probability 1/2)
+  task automatic plan_singles(input int k, input int slot, input int count);
     int length;
-    flit_errors[k][id] = 0;
+    int position;
+    bit on;
+    logic [7:0] value;
     for (int leave = 0; leave < 3; leave++) begin
-      length = leave == 0 ? 86 : 85;
-      if (error_count[k] < 0)
-        error_on[k][leave] = next_random() % 2 == 1;
+      length = flit_lib_pkg::interleave_length(leave);
+      if (count < 0)
+        on = next_random() % 2 == 1;
       else
-        error_on[k][leave] = leave < error_count[k];
-      if (flit_framing[k][id])
-        error_on[k][leave] = 1'b0;
+        on = leave < count;
       // interleave 2 always hits beat 7, so consecutive flits keep errors in their last beat
       if (leave == 2)
-        error_position[k][leave] = 224 + 3 * (next_random() % 11);
+        position = 224 + 3 * (next_random() % 11);
       else
-        error_position[k][leave] = 3 * (next_random() % length) + leave;
-      error_value[k][leave] = 8'(1 + next_random() % 255);
-      if (error_on[k][leave])
-        flit_errors[k][id]++;
+        position = 3 * (next_random() % length) + leave;
+      value = random_value();
+      if (on)
+        add_error(k, slot, position, value);
     end
   endtask
 
-  // Every transmitted flit against the generator rule: numbers from 0 and seeds chained from SEED
+  // Two errors in one interleave that the decoder miscorrects (want 1, in lane 3 when asked) or finds
+  // uncorrectable (want 2). Every byte involved lies beyond the header, so the corrected header stays right.
+  task automatic plan_pair(input int k, input int slot, input int leave, input int want, input bit lane3);
+    int length;
+    int j1;
+    int j2;
+    int position;
+    int verdict;
+    logic [7:0] e1;
+    logic [7:0] e2;
+    logic [7:0] s0;
+    logic [7:0] s1;
+    length = flit_lib_pkg::interleave_length(leave);
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      j1 = 3 + int'(next_random() % (length - 3));
+      j2 = 3 + int'(next_random() % (length - 3));
+      e1 = random_value();
+      e2 = random_value();
+      if (j1 == j2)
+        continue;
+      s0 = e1 ^ e2;
+      s1 = flit_lib_pkg::gf_mul(e1, flit_lib_pkg::gf_alpha_power(j1))
+           ^ flit_lib_pkg::gf_mul(e2, flit_lib_pkg::gf_alpha_power(j2));
+      verdict = flit_lib_pkg::fec_locate(leave, s0, s1, position);
+      if (verdict != want)
+        continue;
+      if (want == 1 && (position == j1 || position == j2 || position < 3 || (lane3 && (3 * position + leave) % 4 != 3)))
+        continue;
+      add_error(k, slot, 3 * j1 + leave, e1);
+      add_error(k, slot, 3 * j2 + leave, e2);
+      return;
+    end
+    fail($sformatf("no two-error pattern found for interleave %0d", leave));
+  endtask
+
+  // One error per interleave in two beats. One beat often holds bytes 0 and 1, or two bytes anywhere, and
+  // the other often byte 1 alone, so records come from every place of the selector's prefix count.
+  task automatic plan_log_pattern(input int k, input int slot);
+    int pair_beat;
+    int single_beat;
+    int first;
+    int second;
+    int third;
+    int leave;
+    int choices [32];
+    int count;
+    pair_beat = int'(next_random() % 8);
+    first = next_random() % 2 == 1 ? 0 : int'(next_random() % 31);
+    second = next_random() % 3 == 0 ? first + 1 : first + 1 + int'(next_random() % (31 - first));
+    if ((2 * pair_beat + first) % 3 == (2 * pair_beat + second) % 3)
+      second = second < 31 ? second + 1 : second - 1;
+    leave = 3 - (2 * pair_beat + first) % 3 - (2 * pair_beat + second) % 3;
+
+    // byte 1 of a beat lies in interleave (2b + 1) mod 3
+    count = 0;
+    for (int b = 0; b < 8; b++)
+      if (b != pair_beat && (2 * b + 1) % 3 == leave) begin
+        choices[count] = b;
+        count++;
+      end
+    if (next_random() % 2 == 1) begin
+      single_beat = choices[next_random() % count];
+      third = 1;
+    end else begin
+      do
+        single_beat = int'(next_random() % 8);
+      while (single_beat == pair_beat);
+      count = 0;
+      for (int p = 0; p < 32; p++)
+        if ((2 * single_beat + p) % 3 == leave) begin
+          choices[count] = p;
+          count++;
+        end
+      third = choices[next_random() % count];
+    end
+    add_error(k, slot, 32 * single_beat + third, random_value());
+    if (next_random() % 3 != 0) begin
+      add_error(k, slot, 32 * pair_beat + first, random_value());
+      add_error(k, slot, 32 * pair_beat + second, random_value());
+    end
+  endtask
+
+  task automatic plan_flit(input int k, input int id);
+    int slot;
+    int choice;
+    int bad;
+    slot = id % FLIT_RING;
+    error_total[k][slot] = 0;
+    case (error_mode[k])
+      MISCORRECT:
+        for (int leave = 0; leave < 3; leave++)
+          plan_pair(k, slot, leave, 1, 1'b1);
+      UNCORRECTABLE: begin
+        bad = int'(next_random() % 3);
+        for (int leave = 0; leave < 3; leave++)
+          if (leave == bad)
+            plan_pair(k, slot, leave, 2, 1'b0);
+          else if (next_random() % 2 == 1)
+            add_error(k, slot, 3 * (8 + int'(next_random() % 70)) + leave, random_value());
+      end
+      LOG_PATTERN:
+        plan_log_pattern(k, slot);
+      MIXED: begin
+        choice = int'(next_random() % 4);
+        if (choice == 1)
+          plan_singles(k, slot, -1);
+        else if (choice >= 2)
+          plan_pair(k, slot, int'(next_random() % 3), choice - 1, 1'b0);
+      end
+      default:
+        plan_singles(k, slot, error_count[k]);
+    endcase
+    if (flit_framing[k][id])
+      error_total[k][slot] = 0;
+  endtask
+
+  // Every transmitted flit against the generator rule: numbers from 0, seeds chained from SEED, type from CTRL
   task automatic check_tx_flit(input int k);
     flit_lib_pkg::flit_t expected;
     bit [30:0] next_seed;
-    expected = flit_lib_pkg::build_flit(1'b1, 24'(tx_number[k]), tx_seed[k], next_seed);
+    bit payload;
+    payload = flit_lib_pkg::flit_is_payload(24'(tx_number[k]), ctrl_payload[k], ctrl_mask[k]);
+    expected = flit_lib_pkg::build_flit(payload, 24'(tx_number[k]), tx_seed[k], next_seed);
     if (tx_flit[k] != expected)
       fail($sformatf("link %0d: transmitted flit %0d differs from the generator rule (header %h, expected %h)",
                      k, tx_number[k], tx_flit[k][63:0], expected[63:0]));
@@ -425,17 +744,32 @@ module holme_lbc_tb;
     slot_t slot;
     int id;
     int b;
+    int ring_slot;
 
     if (core_in_reset && sample >= reset_assert + 4 && tx_valid[k] !== 1'b0)
       fail($sformatf("link %0d: tx_valid high during core reset", k));
+    if (tx_quiet[k] && tx_valid[k] !== 1'b0)
+      fail($sformatf("link %0d: tx_valid high while tx_enable is 0", k));
+
+    // A stalled beat holds until it is taken
+    if (hold_pending[k] && !core_in_reset
+        && (tx_valid[k] !== 1'b1 || tx_start[k] !== held_start[k] || tx_data[k * 256 +: 256] !== held_data[k]))
+      fail($sformatf("link %0d: tx_ beat changed while tx_ready was low", k));
+    hold_pending[k] = tx_valid[k] === 1'b1 && tx_ready[k] === 1'b0;
+    held_start[k] = tx_start[k];
+    held_data[k] = tx_data[k * 256 +: 256];
+
     if (tx_valid[k] !== 1'b1 || tx_ready[k] !== 1'b1)
       return;
 
     beat = tx_data[k * 256 +: 256];
     if (tx_start[k]) begin
+      if (tx_beat[k] < 8 && tx_flit_checked[k] && tx_flit_cycle[k] > reset_release)
+        fail($sformatf("link %0d: transmitted flit %0d ends after %0d beats", k, tx_number[k], tx_beat[k]));
       if (tx_beat[k] < 8 && current_flit[k] >= 0)
         flit_framing[k][current_flit[k]] = 1'b1;
       tx_flit_checked[k] = !core_in_reset;
+      tx_flit_cycle[k] = sample;
       if (!core_in_reset)
         tx_sent[k]++;
       tx_beat[k] = 0;
@@ -473,20 +807,18 @@ module holme_lbc_tb;
       return;
 
     id = current_flit[k];
+    ring_slot = id % FLIT_RING;
     slot.valid = 1'b1;
     slot.start = b == 0;
     slot.stray = 1'b0;
-    slot.corrected = beat;
     slot.raw = beat;
-    slot.flags = '0;
     slot.flit = id;
+    slot.beat = b;
     slot.ready = sample + delay[k];
-    for (int leave = 0; leave < 3; leave++) begin
-      if (error_on[k][leave] && error_position[k][leave] / 32 == b) begin
-        slot.raw[8 * (error_position[k][leave] % 32) +: 8] ^= error_value[k][leave];
-        slot.flags[error_position[k][leave] % 32] = 1'b1;
-      end
-    end
+    for (int e = 0; e < error_total[k][ring_slot]; e++)
+      if (error_byte[k][ring_slot][e] / 32 == b)
+        slot.raw[8 * (error_byte[k][ring_slot][e] % 32) +: 8] ^= error_value[k][ring_slot][e];
+    flit_raw[k][ring_slot][256 * b +: 256] = slot.raw;
     if (b == 0)
       flit_raw_header[k][id] = slot.raw[63:0];
 
@@ -586,9 +918,10 @@ module holme_lbc_tb;
       if (!valid && flit_rule[k][id] == MUST)
         fail($sformatf("link %0d: flit %0d not accepted", k, flit_number[k][id]));
       flit_accepted[k][id] = int'(valid);
-      if (valid)
+      if (valid) begin
+        analyze_flit(k, id);
         observe_flit(k, id, sample);
-      else if (flit_start[k][id] > reset_release)
+      end else if (flit_start[k][id] > reset_release)
         expected_ignored[k]++;
     end else begin
       if (valid && cor_start[k] !== 1'b0)
@@ -601,8 +934,14 @@ module holme_lbc_tb;
 
     if (!valid)
       return;
-    expected_data = flit_framing[k][id] ? entry.raw : entry.corrected;
-    expected_flags = flit_framing[k][id] ? 32'h0 : entry.flags;
+    if (flit_framing[k][id]) begin
+      expected_data = entry.raw;
+      expected_flags = 32'h0;
+    end else begin
+      expected_data = flit_corrected[k][id % FLIT_RING][256 * entry.beat +: 256];
+      for (int p = 0; p < 32; p++)
+        expected_flags[p] = expected_data[8*p +: 8] != entry.raw[8*p +: 8];
+    end
     if (data !== expected_data)
       fail($sformatf("link %0d: cor_data of flit %0d differs", k, flit_number[k][id]));
     if (flags !== expected_flags)
@@ -632,13 +971,15 @@ module holme_lbc_tb;
     fail($sformatf("link %0d: cor_start matches no flit sent in the last 40 cycles", k));
   endtask
 
-  // Outputs are sampled and rx_ is driven in the middle of each cycle, away from the clock edge
+  // Outputs are sampled and rx_ and tx_ready are driven in the middle of each cycle, away from the clock edge
   always @(posedge clk)
     cycle <= cycle + 1;
 
   always @(negedge clk) begin
     for (int k = 0; k < LINKS; k++) begin
       check_cor(k, cycle);
+      if (stall[k])
+        tx_ready[k] = next_random() % 3 != 0;
       follow_tx(k, cycle);
     end
     for (int k = 0; k < LINKS; k++)
@@ -751,31 +1092,119 @@ module holme_lbc_tb;
     wait_cycles(300);
   endtask
 
-  task automatic check_partition_counters(input int k, output logic [31:0] port_drops);
+  // A paused link receives nothing, and the results of its last flits have reached the lock
+  task automatic pause_follower(input int k);
+    @(negedge clk);
+    follower_stop[k] = 1'b1;
+    wait_cycles(60);
+    flush_pending(k);
+  endtask
+
+  task automatic resume_follower(input int k);
+    @(negedge clk);
+    follower_stop[k] = 1'b0;
+  endtask
+
+  // New CTRL fields and SEED with the transmitter off, then a restart from flit 0 with that seed.
+  // The link's follower must be paused.
+  task automatic restart_transmit(input int k, input logic [31:0] control, input logic [31:0] seed);
+    ring_write(k, CTRL, control & ~32'h2);
+    wait_cycles(30);
+    tx_quiet[k] = 1'b1;
+    ring_write(k, SEED, seed);
+    ring_write(k, LOG_ADDR, {16'h0, ~seed[15:8], 8'h5C});
+    expect_register(k, CTRL, control & ~32'h2, "CTRL");
+    expect_register(k, SEED, {1'b0, seed[30:0]}, "SEED");
+    expect_register(k, LOG_ADDR, 32'h5C, "LOG_ADDR");
+    @(negedge clk);
+    tx_quiet[k] = 1'b0;
+    ctrl_payload[k] = control[2];
+    ctrl_mask[k] = control[15:8];
+    tx_number[k] = 0;
+    tx_seed[k] = flit_lib_pkg::seed_from_register(seed);
+    ring_write(k, CTRL, control | 32'h2);
+    expect_register(k, CTRL, control | 32'h2, "CTRL");
+  endtask
+
+  // CMD.clear_counters with the link's follower paused; tx_flits keeps counting
+  task automatic clear_counters(input int k);
+    tx_clear_low[k] = tx_sent[k];
+    ring_write(k, CMD, 32'h1);
+    tx_clear_high[k] = tx_sent[k];
+    clear_partition_expectations(k);
+  endtask
+
+  task automatic check_class_counters(input int k);
+    for (int c = 1; c <= 3; c++) begin
+      for (int l = 0; l < 4; l++)
+        expect_register(k, BYTES_BY_LANE + 11'(4 * (c - 1) + l), expected_by_lane[k][c - 1][l],
+                        $sformatf("bytes of class %0d in lane %0d", c, l));
+      for (int i = 0; i < 3; i++)
+        expect_register(k, BYTES_BY_INTERLEAVE + 11'(3 * (c - 1) + i), expected_by_interleave[k][c - 1][i],
+                        $sformatf("bytes of class %0d in interleave %0d", c, i));
+    end
+  endtask
+
+  // Words and records written since the last log clear: all of them, or those before a freeze
+  function automatic int logged_words(input int k);
+    return freeze_begin[k] >= 0 ? words_logged[k] : words_made[k] - log_base[k];
+  endfunction
+
+  // Records made before word w; every record after a freeze is dropped, and the counters are not cleared later
+  function automatic int records_before(input int k, input int w);
+    return w < words_made[k] ? word_first_record[k][w % WORD_SLOTS] : records_made[k];
+  endfunction
+
+  // Detail 1 adds records_overflow and records_dropped, detail 2 every byte counter as well
+  task automatic check_partition_counters(input int k, output logic [31:0] port_drops, input int detail);
     logic [31:0] sent;
+    logic [31:0] status;
+    logic [31:0] pointer;
     int sent_before;
+    int written;
+    int dropped;
     sent_before = tx_sent[k];
     ring_read(k, TX_FLITS, sent);
-    if (int'(sent) < sent_before || int'(sent) > tx_sent[k])
-      fail($sformatf("tx_flits of link %0d reads %0d, sent %0d to %0d during the read", k, sent, sent_before, tx_sent[k]));
+    if (int'(sent) < sent_before - tx_clear_high[k] || int'(sent) > tx_sent[k] - tx_clear_low[k])
+      fail($sformatf("tx_flits of link %0d reads %0d, sent %0d to %0d since the clear", k, sent,
+                     sent_before - tx_clear_high[k], tx_sent[k] - tx_clear_low[k]));
     expect_register(k, FLITS_CHECKED, expected_checked[k], "flits_checked");
     expect_register(k, FLITS_UNLOCKED, expected_unlocked[k], "flits_unlocked");
     expect_register(k, FLITS_IGNORED, expected_ignored[k], "flits_ignored");
     expect_register(k, FRAMING_ERRORS, expected_framing[k], "framing_errors");
-    expect_register(k, CRC_ERRORS, 0, "crc_errors");
-    expect_register(k, UNCORRECTABLE_FLITS, 0, "uncorrectable_flits");
+    expect_register(k, CRC_ERRORS, expected_crc[k], "crc_errors");
+    expect_register(k, UNCORRECTABLE_FLITS, expected_uncorrectable[k], "uncorrectable_flits");
     expect_register(k, LOCK_LOSSES, expected_lock_losses[k], "lock_losses");
     expect_register(k, STRAY_BEATS, expected_stray[k], "stray_beats");
+    written = logged_words(k);
+    dropped = freeze_begin[k] >= 0 ? records_made[k] - records_before(k, log_base[k] + written) : 0;
+    if (detail >= 1) begin
+      expect_register(k, RECORDS_OVERFLOW, expected_overflow[k], "records_overflow");
+      expect_register(k, RECORDS_DROPPED, dropped, "records_dropped");
+    end
+    if (detail >= 2)
+      check_class_counters(k);
     ring_read(k, LOG_PORT_DROPS, port_drops);
-    $display("link %0d: %0d checked, %0d unlocked, %0d ignored, %0d framing, %0d lock losses, %0d stray, %0d log drops",
-             k, expected_checked[k], expected_unlocked[k], expected_ignored[k], expected_framing[k],
-             expected_lock_losses[k], expected_stray[k], port_drops);
+
+    // Status and the log pointer; the receive path is idle, so the lock has settled
+    flush_pending(k);
+    ring_read(k, STATUS, status);
+    if (status !== {22'd0, written >= 256, 1'b0, 3'd0, 1'b0, bist_done[k], 2'b00, generator_locked[k]})
+      fail($sformatf("STATUS of link %0d reads %h: locked %0d, BIST done %0d and %0d log words expected",
+                     k, status, generator_locked[k], bist_done[k], written));
+    ring_read(k, LOG_WPTR, pointer);
+    if (pointer !== {23'd0, written >= 256, 8'(written)})
+      fail($sformatf("LOG_WPTR of link %0d reads %h after %0d log words", k, pointer, written));
+    $display("link %0d: %0d checked, %0d unlocked, %0d ignored, %0d framing, %0d CRC, %0d lock losses, %0d stray, %0d log words, %0d log drops",
+             k, expected_checked[k], expected_unlocked[k], expected_ignored[k], expected_framing[k], expected_crc[k],
+             expected_lock_losses[k], expected_stray[k], written, port_drops);
   endtask
 
   // Records in equal records out, less those that the partitions counted as lost at a full log queue
   task automatic check_top_counters(input int drops [LINKS], input int drop_bin);
     int errored_total;
     int updates_total;
+    logic [31:0] status;
     errored_total = 0;
     updates_total = 0;
     for (int k = 0; k < LINKS; k++) begin
@@ -789,6 +1218,9 @@ module holme_lbc_tb;
     expect_register(TOP_HOP, HISTORY_WRITES, errored_total, "history_writes");
     expect_register(TOP_HOP, HISTOGRAM_UPDATES, updates_total, "histogram_updates");
     expect_register(TOP_HOP, RECEIVER_DROPS, 0, "receiver_drops");
+    ring_read(TOP_HOP, STATUS, status);
+    if (status !== {22'd0, errored_total >= 256, 9'd0})
+      fail($sformatf("top STATUS reads %h after %0d history writes", status, errored_total));
   endtask
 
   task automatic read_bin(input int k, input int bin, output logic [63:0] count, input bit high);
@@ -819,8 +1251,8 @@ module holme_lbc_tb;
         if (count !== 64'(expected))
           fail($sformatf("histogram of link %0d bin %0d holds %0d, expected %0d", k, bin, count, expected));
       end
-      if (total != expected_checked[k] - drops[k])
-        fail($sformatf("link %0d: histogram total %0d differs from %0d checked flits", k, total, expected_checked[k]));
+      if (total != expected_updates[k] - drops[k])
+        fail($sformatf("link %0d: histogram total %0d differs from %0d locked flits", k, total, expected_updates[k]));
     end
   endtask
 
@@ -847,10 +1279,11 @@ module holme_lbc_tb;
     end
     if (entry[4] !== flit_locked[k][id])
       fail($sformatf("history entry %h: locked bit, expected %0d", entry, flit_locked[k][id]));
-    if (flit_errored[k][id] == MANY ? entry[15:7] < 100 : entry[15:7] != 9'(flit_errored[k][id]))
+    if (entry[15:7] !== 9'(flit_errored[k][id]))
       fail($sformatf("history entry %h: %0d errored bytes, expected %0d", entry, entry[15:7], flit_errored[k][id]));
-    if (entry[6] !== 1'b1 || entry[3:1] !== 3'b000 || entry[0] !== 1'b1)
-      fail($sformatf("history entry %h: crc_ok, uncorrectable or payload bits wrong", entry));
+    if (entry[6] !== flit_crc_ok[k][id] || entry[3:1] !== flit_uncorrectable[k][id] || entry[0] !== flit_payload[k][id])
+      fail($sformatf("history entry %h: crc_ok, uncorrectable or payload bits, expected %0d, %b, %0d", entry,
+                     flit_crc_ok[k][id], flit_uncorrectable[k][id], flit_payload[k][id]));
     if (flit_stamp_known[k][id]) begin
       stamp_delta = int'(entry[63:32]) - flit_cor_cycle[k][id];
       if (!stamp_offset_set) begin
@@ -885,12 +1318,67 @@ module holme_lbc_tb;
     end
   endtask
 
-  task automatic final_checks(input int drop_bin);
+  // Error log: freeze it in mid-traffic, then find how many words went in before the freeze took hold
+  task automatic freeze_log(input int k);
+    freeze_begin[k] = cycle;
+    ring_write(k, CTRL, {15'd0, 1'b1, ctrl_mask[k], 5'd0, ctrl_payload[k], 2'b11});
+    freeze_end[k] = cycle;
+  endtask
+
+  // Words whose records met the queue before freeze_begin are in, those after freeze_end are out. The
+  // pointer and wrapped bit pick the count in between, and the words before it are read back.
+  task automatic check_log_tail(input int k, input int count);
+    logic [31:0] pointer;
+    logic [31:0] data;
+    logic [127:0] word;
+    logic [127:0] expected;
+    int least;
+    int most;
+    int written;
+    int index;
+    ring_read(k, LOG_WPTR, pointer);
+    least = 0;
+    most = 0;
+    for (int w = log_base[k]; w < words_made[k]; w++) begin
+      if (word_cycle[k][w % WORD_SLOTS] < freeze_begin[k] - 6)
+        least++;
+      if (word_cycle[k][w % WORD_SLOTS] <= freeze_end[k] + 6)
+        most++;
+    end
+    written = -1;
+    for (int n = least; n <= most; n++)
+      if (n % 256 == int'(pointer[7:0]) && (n >= 256) == pointer[8])
+        written = n;
+    words_logged[k] = written;
+    if (written < 0) begin
+      fail($sformatf("LOG_WPTR of link %0d reads %h, expected %0d to %0d words before the freeze", k, pointer,
+                     least, most));
+      return;
+    end
+    for (int j = 1; j <= count && j <= written; j++) begin
+      index = (log_base[k] + written - j) % WORD_SLOTS;
+      expected = word_data[k][index];
+      ring_write(k, LOG_ADDR, 32'((int'(pointer[7:0]) - j) & 255));
+      for (int part = 0; part < 4; part++) begin
+        if (part == 3 && word_records[k][index] < 2)
+          break;
+        ring_read(k, LOG_DATA + 11'(part), data);
+        word[32 * part +: 32] = data;
+      end
+      log_words_checked++;
+      if (word[63:0] !== expected[63:0] || word[89] !== expected[89]
+          || (word_records[k][index] == 2 && word[127:64] !== expected[127:64]))
+        fail($sformatf("error-log word %0d of link %0d reads %h, expected %h", (int'(pointer[7:0]) - j) & 255, k,
+                       word[95:0], expected[95:0]));
+    end
+  endtask
+
+  task automatic final_checks(input int drop_bin, input int detail);
     int drops [LINKS];
     logic [31:0] port_drops;
     stop_followers();
     for (int k = 0; k < LINKS; k++) begin
-      check_partition_counters(k, port_drops);
+      check_partition_counters(k, port_drops, detail);
       drops[k] = int'(port_drops);
     end
     check_top_counters(drops, drop_bin);
@@ -921,11 +1409,6 @@ module holme_lbc_tb;
     reset_release = cycle;
     core_in_reset = 1'b0;
     clear_expectations();
-    for (int k = 0; k < LINKS; k++) begin
-      tx_sent[k] = 0;
-      tx_number[k] = 0;
-      tx_seed[k] = flit_lib_pkg::seed_from_register(32'h1);
-    end
     ring_read(TOP_HOP, ID, data);
     if (data !== TOP_ID && data !== 32'h0)
       fail($sformatf("top ID read right after core reset returned %h", data));
@@ -961,7 +1444,7 @@ module holme_lbc_tb;
     $display("FIGURE line_rate_pct %0.2f", 100.0 * lowest / (window_end - window_start));
     if (lowest != window_end - window_start)
       fail($sformatf("lowest link carried %0d corrected beats in %0d cycles", lowest, window_end - window_start));
-    final_checks(-1);
+    final_checks(-1, 0);
     $display("FIGURE latency_cycles %0d", latency_first);
   endtask
 
@@ -971,6 +1454,7 @@ module holme_lbc_tb;
       delay[k] = skew[k];
       error_count[k] = -1;
     end
+    stray_after[0] = 75;
     drop_at[1] = 70;
     gap_at[2] = 66;
     truncate_at[2] = 80;
@@ -978,12 +1462,15 @@ module holme_lbc_tb;
     truncate_at[3] = 85;
     begin_run();
     wait_cycles(400);
-    final_checks(-1);
-    if (expected_lock_losses[1] != 1 || expected_framing[2] != 2 || expected_framing[3] != 1 || expected_stray[3] != 1)
+    final_checks(-1, 0);
+    if (expected_stray[0] != 1 || expected_lock_losses[1] != 1 || expected_framing[2] != 2 || expected_framing[3] != 1
+        || expected_stray[3] != 1)
       fail("skew run: an injected fault did not happen");
   endtask
 
   task automatic run_histogram();
+    int drops [LINKS];
+    logic [31:0] port_drops;
     for (int k = 0; k < LINKS; k++) begin
       delay[k] = k < 2 ? 3 : 6;
       error_count[k] = -1;
@@ -991,14 +1478,16 @@ module holme_lbc_tb;
     begin_run();
     wait_cycles(300);
 
-    // Back-to-back records of one link, held while accept_enable is low, update one bin twice in a row
+    // Records held while accept_enable is low fill the partition queues, which then drop more than 255
+    // records each, and leave back to back afterwards, so one bin is updated twice in a row
     @(negedge clk);
     stamps_known = 1'b0;
     for (int k = 0; k < LINKS; k++)
       error_count[k] = 2;
     wait_cycles(100);
     ring_write(TOP_HOP, CTRL, 32'h0);
-    wait_cycles(40);
+    expect_register(TOP_HOP, CTRL, 32'h0, "CTRL");
+    wait_cycles(2200);
     ring_write(TOP_HOP, CTRL, 32'h1);
     wait_cycles(200);
     @(negedge clk);
@@ -1006,7 +1495,16 @@ module holme_lbc_tb;
     for (int k = 0; k < LINKS; k++)
       error_count[k] = -1;
     wait_cycles(300);
-    final_checks(2);
+    stop_followers();
+    for (int k = 0; k < LINKS; k++) begin
+      check_partition_counters(k, port_drops, 0);
+      drops[k] = int'(port_drops);
+      if (drops[k] < 256)
+        fail($sformatf("link %0d dropped only %0d flit records while the top held log_ready low", k, drops[k]));
+    end
+    check_top_counters(drops, 2);
+    check_histograms(drops, 2);
+    check_history_tail(6);
   endtask
 
   task automatic run_history();
@@ -1032,7 +1530,7 @@ module holme_lbc_tb;
     if (int'(stamp_second - stamp_first) < cycle_second - cycle_first - 25
         || int'(stamp_second - stamp_first) > cycle_second - cycle_first + 25)
       fail($sformatf("STAMP advanced %0d in %0d cycles", stamp_second - stamp_first, cycle_second - cycle_first));
-    final_checks(-1);
+    final_checks(-1, 0);
   endtask
 
   task automatic run_core_reset();
@@ -1049,7 +1547,7 @@ module holme_lbc_tb;
     expect_register(3, CTRL, 32'h7, "CTRL written during core reset");
     start_accepting();
     wait_cycles(400);
-    final_checks(-1);
+    final_checks(-1, 0);
   endtask
 
   task automatic run_ring_reset();
@@ -1096,14 +1594,37 @@ module holme_lbc_tb;
       $display("first access after ring reset was lost");
     expect_register(TOP_HOP, HIST_ADDR, 32'h21, "HIST_ADDR after ring reset");
     expect_register(0, ID, PARTITION_ID, "ID after ring reset");
+
+    // A short ring reset while u_link3 holds a frame for its access: the frame is lost with the reset
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {OP_READ, 3'd3, ID};
+    repeat (2) begin
+      @(negedge ring_clk);
+      ring_in_data = '0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (40) @(negedge ring_clk);
+    if (ring_words_seen != ring_words_taken)
+      fail($sformatf("%0d ring words left ring_out after the frame held at hop 3 met a ring reset",
+                     ring_words_seen - ring_words_taken));
+    expect_register(3, ID, PARTITION_ID, "ID after the second ring reset");
     wait_cycles(200);
-    final_checks(-1);
+    final_checks(-1, 0);
   endtask
 
+  // Partition BIST on every link at once. Link 1 turns checking back on while its BIST runs, and its flits
+  // stay ignored until the BIST ends. Link 3 runs a second BIST, whose start clears bist_done.
   task automatic run_bist();
     logic [31:0] data;
     logic [63:0] count;
     logic [63:0] entry;
+    int started;
     for (int k = 0; k < LINKS; k++)
       error_count[k] = -1;
     begin_run();
@@ -1138,32 +1659,163 @@ module holme_lbc_tb;
     end
     ring_write(TOP_HOP, CTRL, 32'h1);
 
-    // Partition BIST on link 2, after which checking restarts unlocked
-    @(negedge clk);
-    accept_rule[2] = EITHER;
-    ring_write(2, CTRL, 32'h6);
-    @(negedge clk);
-    accept_rule[2] = NEVER;
+    // Checking off on every link, then every partition BIST
+    for (int k = 0; k < LINKS; k++) begin
+      @(negedge clk);
+      accept_rule[k] = EITHER;
+      ring_write(k, CTRL, 32'h6);
+      @(negedge clk);
+      accept_rule[k] = NEVER;
+    end
     wait_cycles(100);
+    for (int k = 0; k < LINKS; k++) begin
+      flush_pending(k);
+      generator_locked[k] = 1'b0;
+    end
+    started = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      if (k == 1)
+        started = cycle;
+      ring_write(k, CMD, 32'h2);
+      log_base[k] = words_made[k];
+      bist_done[k] = 1'b1;
+    end
+    ring_write(1, CTRL, 32'h7);
+
+    // The march takes 2560 cycles, so link 1 stays ignoring until well past this point
+    while (cycle < started + 2300)
+      ring_read(1, STATUS, data);
     @(negedge clk);
-    generator_locked[2] = 1'b0;
-    pending_count[2] = 0;
-    ring_write(2, CMD, 32'h2);
-    wait_status(2, 3, 1'b1, 200);
-    ring_read(2, STATUS, data);
-    if (data[4] !== 1'b0 || data[2] !== 1'b0 || data[0] !== 1'b0)
-      fail($sformatf("partition BIST failed, busy or locked after it (STATUS %h)", data));
+    accept_rule[1] = EITHER;
+    for (int k = 0; k < LINKS; k++) begin
+      wait_status(k, 3, 1'b1, 200);
+      ring_read(k, STATUS, data);
+      // link 1 checks again as soon as its BIST ends, so it may have locked already
+      if (data[4] !== 1'b0 || data[2] !== 1'b0 || (data[0] !== 1'b0 && k != 1) || data[7:5] !== 3'd0)
+        fail($sformatf("partition BIST of link %0d failed, busy or locked after it (STATUS %h)", k, data));
+    end
     @(negedge clk);
-    accept_rule[2] = EITHER;
-    ring_write(2, CTRL, 32'h7);
-    @(negedge clk);
-    accept_rule[2] = MUST;
+    accept_rule[1] = MUST;
+
+    // A second BIST on link 3
+    ring_write(3, CMD, 32'h2);
+    ring_read(3, STATUS, data);
+    if (data[3:2] !== 2'b01)
+      fail($sformatf("second BIST of link 3 shows STATUS %h, expected busy and not done", data));
+    wait_status(3, 3, 1'b1, 200);
+    ring_read(3, STATUS, data);
+    if (data[4] !== 1'b0 || data[2] !== 1'b0)
+      fail($sformatf("second BIST of link 3 failed or still busy (STATUS %h)", data));
+
+    for (int k = 0; k < LINKS; k++) begin
+      if (k == 1)
+        continue;
+      @(negedge clk);
+      accept_rule[k] = EITHER;
+      ring_write(k, CTRL, 32'h7);
+      @(negedge clk);
+      accept_rule[k] = MUST;
+    end
     wait_cycles(300);
     stop_followers();
+    for (int k = 0; k < LINKS; k++) begin
+      check_partition_counters(k, data, 0);
+      if (expected_unlocked[k] != 4)
+        fail($sformatf("link %0d saw %0d unlocked flits around its BIST, expected 4", k, expected_unlocked[k]));
+    end
+  endtask
+
+  // Error patterns of every kind, then the error logs frozen and read back with every byte counter
+  task automatic run_errors();
+    int miscorrected;
     for (int k = 0; k < LINKS; k++)
-      check_partition_counters(k, data);
-    if (expected_unlocked[2] != 4)
-      fail($sformatf("link 2 saw %0d unlocked flits around its BIST, expected 4", expected_unlocked[2]));
+      error_count[k] = -1;
+    drop_at[3] = 90;
+    begin_run();
+    wait_cycles(200);
+    @(negedge clk);
+    error_mode[0] = LOG_PATTERN;
+    error_mode[1] = UNCORRECTABLE;
+    error_mode[2] = MISCORRECT;
+    error_mode[3] = MIXED;
+    wait_cycles(800);
+
+    // The log reads 0 until it is frozen; then the words before the freeze read back
+    for (int k = 0; k < LINKS; k++)
+      expect_register(k, LOG_DATA + 11'(k), 32'h0, "LOG_DATA while not frozen");
+    for (int k = 0; k < LINKS; k++)
+      freeze_log(k);
+    wait_cycles(100);
+    stop_followers();
+    for (int k = 0; k < LINKS; k++)
+      check_log_tail(k, 4);
+    final_checks(-1, 2);
+
+    miscorrected = expected_by_lane[2][1][3];
+    if (miscorrected < 256 || expected_crc[1] == 0 || expected_uncorrectable[1] == 0 || expected_lock_losses[3] != 1)
+      fail($sformatf("errors run: %0d miscorrected bytes in lane 3 of link 2, %0d uncorrectable flits on link 1, %0d lock losses on link 3",
+                     miscorrected, expected_uncorrectable[1], expected_lock_losses[3]));
+  endtask
+
+  // Register writes in traffic: CMD.drop_lock, a transmitter restart with new CTRL and SEED (idle flits by
+  // idle_mask on link 1, idle flits only from a zero seed on link 2), tx_ready stalls and CMD.clear_counters
+  task automatic run_control();
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++)
+      error_count[k] = -1;
+    begin_run();
+    wait_cycles(200);
+    for (int k = 0; k < LINKS; k++)
+      expect_register(k, CTRL, 32'h7, "CTRL");
+    expect_register(0, SEED, 32'h1, "SEED");
+
+    // Receive paths idle and every transmitter stalled at random
+    for (int k = 0; k < LINKS; k++)
+      pause_follower(k);
+    for (int k = 0; k < LINKS; k++) begin
+      @(negedge clk);
+      stall[k] = 1'b1;
+      ring_read(k, STATUS, data);
+      if (data[0] !== 1'b1 || !generator_locked[k])
+        fail($sformatf("link %0d not locked before the register writes (STATUS %h)", k, data));
+    end
+
+    ring_write(0, CMD, 32'h4);
+    generator_locked[0] = 1'b0;
+    ring_read(0, STATUS, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("link 0 still locked after CMD.drop_lock (STATUS %h)", data));
+    expect_register(0, CMD, 32'h0, "CMD");
+
+    restart_transmit(1, 32'h0000_0305, 32'h1234_5678);
+    restart_transmit(2, 32'h0000_0001, 32'h0);
+    wait_cycles(200);
+    for (int k = 0; k < LINKS; k++) begin
+      @(negedge clk);
+      stall[k] = 1'b0;
+      tx_ready[k] = 1'b1;
+    end
+    wait_cycles(20);
+    for (int k = 0; k < LINKS; k++)
+      resume_follower(k);
+    wait_cycles(400);
+
+    pause_follower(0);
+    clear_counters(0);
+    resume_follower(0);
+    wait_cycles(300);
+    final_checks(-1, 1);
+    if (expected_lock_losses[1] != 1 || expected_lock_losses[2] != 1 || expected_lock_losses[3] != 1)
+      fail("control run: a restarted or stalled transmitter did not cost its link the lock");
+
+    // The top's CMD.clear_counters, with no traffic left
+    ring_write(TOP_HOP, CMD, 32'h1);
+    expect_register(TOP_HOP, CMD, 32'h0, "CMD");
+    for (int k = 0; k < LINKS; k++)
+      expect_register(TOP_HOP, RECORDS_RECEIVED + 11'(k), 32'h0, "records_received after CMD.clear_counters");
+    expect_register(TOP_HOP, ERRORED_FLITS + 11'(3), 32'h0, "errored_flits after CMD.clear_counters");
+    expect_register(TOP_HOP, HISTORY_WRITES, 32'h0, "history_writes after CMD.clear_counters");
+    expect_register(TOP_HOP, HISTOGRAM_UPDATES, 32'h0, "histogram_updates after CMD.clear_counters");
   endtask
 
   // Main sequence
@@ -1175,6 +1827,9 @@ module holme_lbc_tb;
     random_state ^= seed * 32'h9E37_79B9;
     if (random_state == 0)
       random_state = 1;
+    if (RECORDS > 2)
+      fail($sformatf("the error-log model takes one beat's records as one word, which needs RECORDS_PER_BEAT <= 2, not %0d",
+                     RECORDS));
 
     case (test_name)
       "workload": run_workload();
@@ -1184,6 +1839,8 @@ module holme_lbc_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "bist": run_bist();
+      "errors": run_errors();
+      "control": run_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1195,9 +1852,9 @@ module holme_lbc_tb;
       fail($sformatf("only %0d cor_ beats checked", beats_checked));
     if (tx_flits_checked < 100)
       fail($sformatf("only %0d transmitted flits checked", tx_flits_checked));
-    $display("checked %0d tx_ flits, %0d cor_ beats, %0d flits, %0d ring accesses, %0d history entries, %0d histogram bins",
+    $display("checked %0d tx_ flits, %0d cor_ beats, %0d flits, %0d ring accesses, %0d history entries, %0d histogram bins, %0d log words",
              tx_flits_checked, beats_checked, latency_count, ring_accesses, history_entries_checked,
-             histogram_bins_checked);
+             histogram_bins_checked, log_words_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
