@@ -1,0 +1,160 @@
+# Holme-LBC build: tests, implementation flow and hand-off views
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+PYTHON ?= python3
+
+# One thread count for every flow run, so that runs repeat exactly
+NUM_CORES := 8
+
+# The platform's own list is replaced on the command line, since it is set
+# with '=' there. DFFHQx4 has no scan twin, so flops map to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BLOCKS := link_checker holme_lbc
+STAGES := synth floorplan place cts route final
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all test ci-flow views clean-flow \
+  $(foreach b,$(BLOCKS),$(foreach s,$(STAGES) eco views clean,$(b)-$(s))) link_checker-check
+
+all: holme_lbc-final
+
+test:
+	$(PYTHON) -m pytest -q tests
+
+# Stages
+# ORFS keeps its own dependencies, so each stage builds the ones before it.
+# They follow files, not scripts: after a change to a flow script, clean.
+define stage_rules
+$(1)-synth:
+	$$(call orfs,$(1)) synth
+$(1)-floorplan:
+	$$(call orfs,$(1)) floorplan
+$(1)-place:
+	$$(call orfs,$(1)) place
+$(1)-cts:
+	$$(call orfs,$(1)) cts
+$(1)-route:
+	$$(call orfs,$(1)) route
+$(1)-final:
+	$$(call orfs,$(1)) finish
+$(1)-clean:
+	$$(call orfs,$(1)) clean_all
+$(1)-eco: $(1)-final
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco
+endef
+$(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
+
+# The top needs the partition's views
+holme_lbc-synth: link_checker-views
+
+# CI: the partition through placement
+# The checks on the globally placed block fail on an unconstrained endpoint,
+# an SDC name that matches nothing, an illegal macro or an unconnected
+# supply. The floorplan and scan targets are checked on the legal placement.
+ci-flow:
+	$(call orfs,link_checker) place
+	$(call orfs,link_checker) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks \
+	  FLOW_CHECK_ODB=$(call results,link_checker)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(call results,link_checker)/3_place.odb \
+	  --config flow/link_checker/config.mk
+
+link_checker-check:
+	$(PYTHON) scripts/check_floorplan.py --odb $(call results,link_checker)/3_place.odb \
+	  --config flow/link_checker/config.mk
+
+# Hand-off views
+# Each Liberty corner is written in a session of its own, from an SDC without
+# a clock driver.
+define view_rules
+$(1)-views: $(1)-final
+	$$(call orfs,$(1)) gds
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
+	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
+	  CORNERS=fast IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/views/$(1).gds
+endef
+$(foreach b,$(BLOCKS),$(eval $(call view_rules,$(b))))
+
+views: link_checker-views holme_lbc-views
+
+clean-flow:
+	rm -rf $(foreach b,$(BLOCKS),$(BUILD)/$(b))
+
+# Own checks
+# Each fails on a violation and on any input that it cannot read. The scan,
+# netlist and Vt checks read the flow's final netlists, the flat timing and
+# IR checks the sign-off runs under build/signoff.
+final_netlist = $(call results,$(1))/6_final.v
+chain_report = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+
+.PHONY: checks check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances
+
+checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances
+
+check-xstate:
+	$(PYTHON) scripts/xstate_sim.py --level link_checker
+	$(PYTHON) scripts/xstate_sim.py --level holme_lbc
+
+check-xstate-netlist:
+	$(PYTHON) scripts/xstate_sim.py --level link_checker --netlist $(call final_netlist,link_checker)
+	$(PYTHON) scripts/xstate_sim.py --level holme_lbc --netlist $(call final_netlist,holme_lbc) \
+	  --netlist $(call final_netlist,link_checker)
+
+check-scan:
+	$(PYTHON) scripts/scan_shift_sim.py --top link_checker --netlist $(call final_netlist,link_checker) \
+	  --report $(call chain_report,link_checker)
+	$(PYTHON) scripts/scan_shift_sim.py --top holme_lbc --netlist $(call final_netlist,holme_lbc) \
+	  --netlist $(call final_netlist,link_checker) --report $(call chain_report,holme_lbc)
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(call final_netlist,link_checker) $(call final_netlist,holme_lbc)
+
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
+check-ir-instances:
+	$(PYTHON) scripts/ir_instances.py
+
+# Top level
+# The top reads the partition's views from LINK_VIEWS. Before the partition
+# is routed, early views from its newest database serve instead
+# (link_checker-early-views), and the holme_lbc-early-* stages build the top
+# on them, without the dependency on the partition's final views.
+export LINK_VIEWS ?= $(BUILD)/link_checker/views
+EARLY_VIEWS := $(BUILD)/link_checker/views_early
+TOP_CORES := 6
+link_database = $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
+
+# Insertion of the partition's tree at the slow corner, for a database that has none yet
+EARLY_INSERTION := 300
+
+.PHONY: link_checker-early-views $(foreach s,$(STAGES),holme_lbc-early-$(s)) holme_lbc-early-check
+
+link_checker-early-views:
+	$(foreach corner,slow fast,$(call orfs,link_checker) NUM_CORES=$(TOP_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/early_views.tcl RUN_LOG_NAME_STEM=early_views_$(corner) \
+	  LOG_DIR=$(EARLY_VIEWS)/logs CORNERS=$(corner) IDEAL_CLOCK_DRIVE=1 \
+	  EARLY_VIEWS_ODB=$(link_database) EARLY_VIEWS_DIR=$(EARLY_VIEWS) EARLY_INSERTION=$(EARLY_INSERTION) &&) true
+
+define early_stage_rule
+holme_lbc-early-$(1):
+	$$(call orfs,holme_lbc) NUM_CORES=$(TOP_CORES) LINK_VIEWS=$(EARLY_VIEWS) $(2)
+endef
+$(eval $(call early_stage_rule,synth,synth))
+$(eval $(call early_stage_rule,floorplan,floorplan))
+$(eval $(call early_stage_rule,place,place))
+$(eval $(call early_stage_rule,cts,cts))
+$(eval $(call early_stage_rule,route,route))
+$(eval $(call early_stage_rule,final,finish))
+
+# Constraints held to the locked limits, on the newest placed or synthesised top
+top_database = $(lastword $(wildcard $(foreach s,1_2_yosys.v 3_place.odb 4_cts.odb 5_route.odb,$(call results,holme_lbc)/$(s))))
+holme_lbc-early-check:
+	signoff run signoff/holme_lbc.toml --early $(top_database) --out $(BUILD)/signoff/holme_lbc.early

@@ -1,0 +1,96 @@
+# holme_lbc top level on asap7, with link_checker hardened and placed four times
+export PROJECT_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_LIB = $(PROJECT_HOME)/flow/lib
+export BLOCK_DIR = $(PROJECT_HOME)/flow/holme_lbc
+
+export PLATFORM = asap7
+export DESIGN_NAME = holme_lbc
+export DESIGN_NICKNAME = holme_lbc
+
+# Sources
+# link_checker is read as a black box, from the Liberty of its views, so its
+# own modules stay out (their SRAMs have no model here).
+TOP_MODULES = holme_pkg holme_lbc log_receiver record_merge event_history histogram_banks top_regs \
+  ring_node cdc_handshake mbist_controller sync_reset sync_bit clock_gate sram_256x64
+export VERILOG_FILES = $(foreach m,$(TOP_MODULES),$(PROJECT_HOME)/rtl/$(m).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_HOME)/constraints/holme_lbc/func.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# Partition views and SRAMs
+LINK_VIEWS ?= $(PROJECT_HOME)/build/link_checker/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LINK_VIEWS)/link_checker.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_slow.lib
+export ADDITIONAL_GDS = $(LINK_VIEWS)/link_checker.gds
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_fast.lib
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
+
+# Floorplan
+# One column of partitions over a strip for the shared logic and SRAMs, with
+# margins of about 10 um on the north, west and east and channels of about
+# 10 um. Partition corners lie on the rows and on the M4 and M5 tracks (every
+# 2.16 um in y, 0.432 um in x), so the channels come out a little wider.
+# TOP_PLAN holds the partition column's x, the south edge of u_link3, the
+# pitch of the column, and the die's width and height (um).
+export TOP_MARGIN = 10
+export TOP_CHANNEL = 10
+export TOP_STRIP = 50
+LINK_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_VIEWS)/link_checker.lef)
+export TOP_PLAN := $(shell python3 -c "import math; \
+  up = lambda v, g: math.ceil(round(v * 1000) / g) * g; \
+  w, h = (round(float(v) * 1000) for v in '$(LINK_SIZE)'.split()); \
+  x = up($(TOP_MARGIN), 432); y = up($(TOP_STRIP), 2160); step = up(h / 1000 + $(TOP_CHANNEL), 2160); \
+  width = 2160 + up((x + w - 2160) / 1000 + $(TOP_MARGIN), 54); \
+  height = 2160 + up((y + 3 * step + h - 2160) / 1000 + $(TOP_MARGIN), 270); \
+  print(*(v / 1000 for v in (x, y, step, width, height)))")
+export DIE_AREA := 0 0 $(word 4,$(TOP_PLAN)) $(word 5,$(TOP_PLAN))
+export CORE_AREA := 1.08 1.08 $(shell python3 -c "print(round($(word 4,$(TOP_PLAN)) - 1.08, 3), round($(word 5,$(TOP_PLAN)) - 1.08, 3))")
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+# Every macro is placed by script, and the macro placer, which runs anyway,
+# only has to accept them.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_done.tcl
+export SCAN_CHAINS = clk:36-37 ring_clk:38
+
+# Clock tree
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
+export SRAM_MASTERS = fakeram_256x64
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+# Insertion delay of the partition's tree at the slow corner, from its clock stage
+export LINK_INSERTION = 300
+
+# Routing
+# Signals to M7; M8 and M9 carry only power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,42 @@
+# holme_lbc macro placement
+#
+# The four partitions stand in one column, u_link0 in the north, all in R0 so
+# that their receive sides face the west die edge. The channels between them
+# carry the log_ buffers, the ring hops and the clock taps. The shared logic
+# and the three SRAMs sit in the strip along the south edge.
+
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign $::env(TOP_PLAN) column_x south pitch
+
+# Partitions
+# TOP_PLAN puts every corner on the rows and on the M4 and M5 tracks.
+set links [lreverse [macros_of link_checker]]
+set y $south
+foreach link $links {
+  $link setOrient R0
+  $link setLocation [expr {round($column_x * $dbu)}] [expr {round($y * $dbu)}]
+  $link setPlacementStatus FIRM
+  puts "Partition [$link getName] at $column_x $y"
+  set y [expr {$y + $pitch}]
+}
+set height [expr {[[[lindex $links 0] getMaster] getHeight] / double($dbu)}]
+puts "Channels [format %.3f [expr {$pitch - $height}]] um, strip [format %.3f [expr {$south - [$core yMin] / double($dbu)}]] um of rows"
+
+# Strip SRAMs
+# Flush with the south edge in the east part of the strip, each with its pins
+# facing west across a gap of logic (its read-modify-write or write path).
+# The receivers and the merge sit west of them, under the log_ pins.
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set east $core_east
+foreach sram [lreverse [macros_of fakeram_256x64]] {
+  set width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
+  place_macro_facing $sram [expr {$east - $width}] $core_south west
+  macro_pin_strip $sram $::env(MACRO_ROWS_HALO_X) west $::plan(pin_strip) $::plan(pin_strip_density)
+  set east [expr {[[$sram getBBox] xMin] / double($dbu) - $::plan(sram_gap)}]
+}

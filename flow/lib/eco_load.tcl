@@ -1,0 +1,19 @@
+# Routed database of a block for an ECO round, with extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Where every cell stands now, to find what the edits touch
+set ::eco_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::eco_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental

@@ -1,0 +1,28 @@
+# Hand-off views of a finished block, one Liberty corner per session
+#
+# The Makefile runs this once for each corner with CORNERS holding that
+# corner alone, since with several loaded every view gets the slow corner's
+# clock-to-output. The SDC is read with IDEAL_CLOCK_DRIVE set, because
+# write_timing_model counts a clock driver into every arc.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+set name $::env(DESIGN_NAME)
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -scene $corner $::env(VIEWS_DIR)/${name}_$corner.lib
+
+# Layout, netlist and parasitics once, with the slow corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
+  write_verilog -remove_cells [find_physical_only_masters] $::env(VIEWS_DIR)/$name.v
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(VIEWS_DIR)/$name.spef
+  write_sdc -no_timestamp $::env(VIEWS_DIR)/$name.sdc
+}

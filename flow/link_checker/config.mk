@@ -1,0 +1,77 @@
+# link_checker partition on asap7
+export PROJECT_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_LIB = $(PROJECT_HOME)/flow/lib
+export BLOCK_DIR = $(PROJECT_HOME)/flow/link_checker
+
+export PLATFORM = asap7
+export DESIGN_NAME = link_checker
+export DESIGN_NICKNAME = link_checker
+
+# Sources
+# The top's own modules stay out, so that a fault there can't stop this block.
+TOP_MODULES = holme_lbc log_receiver record_merge event_history histogram_banks top_regs sram_256x64
+LINK_CHECKER_RTL ?= $(PROJECT_HOME)/rtl/holme_pkg.sv \
+  $(filter-out $(PROJECT_HOME)/rtl/holme_pkg.sv $(foreach m,$(TOP_MODULES),$(PROJECT_HOME)/rtl/$(m).sv), \
+    $(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
+export VERILOG_FILES = $(LINK_CHECKER_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_HOME)/constraints/link_checker/func.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# Macros
+MACROS = fakeram7_64x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Corners
+# Synthesis maps at the slow corner. The stages after it repair both corners,
+# each with the macros' only (typical) view.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 1
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_done.tcl
+export SCAN_CHAINS = clk:0-7 ring_clk:8
+
+# Clock tree
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
+export SRAM_MASTERS = $(MACROS)
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final
+export SKIP_REPORT_METRICS = 1

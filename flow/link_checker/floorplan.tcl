@@ -1,0 +1,42 @@
+# link_checker macro placement
+#
+# Receive data flows from the west edge to the corrected and transmit beats
+# on the east. The two raw-beat banks stand in the centre, stacked and flush
+# with the north edge, with their pins facing east where the correction and
+# compare logic sits. The error log lies along the south edge with its pins
+# facing north, toward the record selector and counters above it.
+
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set centre [expr {($core_west + $core_east) / 2}]
+
+# Raw-beat banks
+set top $core_north
+foreach bank [macros_of fakeram7_64x256] {
+  set master [$bank getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set top [expr {$top - $height}]
+  place_macro_facing $bank [expr {$centre - $width / 2}] $top east
+}
+
+# Error log
+# Turned a quarter, its 84 um side runs along the south edge under the logic.
+set log [macros_of fakeram_256x128]
+set master [$log getMaster]
+set length [expr {[$master getHeight] / double($dbu)}]
+place_macro_facing $log [expr {$centre - $length / 2}] $core_south north
+
+# Pin strips
+foreach bank [macros_of fakeram7_64x256] {
+  macro_pin_strip $bank $::env(MACRO_ROWS_HALO_X) east $::plan(pin_strip) $::plan(pin_strip_density)
+}
+macro_pin_strip $log $::env(MACRO_ROWS_HALO_Y) north $::plan(pin_strip) $::plan(pin_strip_density)
