@@ -19,13 +19,36 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all test ci-flow views clean-flow \
+.PHONY: all test test-model test-lock test-function ci-early ci-flow views clean-flow \
   $(foreach b,$(BLOCKS),$(foreach s,$(STAGES) eco views clean,$(b)-$(s))) link_checker-check
 
 all: holme_lbc-final
 
-test:
+# Tests run in CI
+# The model's tests, the lock, the benches with coverage and mutants on both
+# levels, the partition through placement with its floorplan check, and the
+# early constraint check on each level (the partition on its placed
+# database, the top on its synthesised netlist over early partition views).
+SIGNOFF_CORES := 8
+
+test: test-model test-lock test-function ci-flow ci-early
+
+test-model:
 	$(PYTHON) -m pytest -q tests
+
+test-lock:
+	signoff lock
+
+test-function:
+	$(foreach b,$(BLOCKS),signoff run signoff/$(b).toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(b).function &&) true
+
+ci-early: ci-flow
+	signoff run signoff/link_checker.toml --early $(call results,link_checker)/3_place.odb \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/link_checker.early
+	$(MAKE) link_checker-early-views holme_lbc-early-synth
+	signoff run signoff/holme_lbc.toml --early $(call results,holme_lbc)/1_2_yosys.v \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/holme_lbc.early
 
 # Stages
 # ORFS keeps its own dependencies, so each stage builds the ones before it.
@@ -130,7 +153,7 @@ check-ir-instances:
 export LINK_VIEWS ?= $(BUILD)/link_checker/views
 EARLY_VIEWS := $(BUILD)/link_checker/views_early
 TOP_CORES := 6
-link_database = $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
+LINK_DATABASE ?= $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
 
 # Insertion of the partition's tree at the slow corner, for a database that has none yet
 EARLY_INSERTION := 300
@@ -141,7 +164,7 @@ link_checker-early-views:
 	$(foreach corner,slow fast,$(call orfs,link_checker) NUM_CORES=$(TOP_CORES) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/early_views.tcl RUN_LOG_NAME_STEM=early_views_$(corner) \
 	  LOG_DIR=$(EARLY_VIEWS)/logs CORNERS=$(corner) IDEAL_CLOCK_DRIVE=1 \
-	  EARLY_VIEWS_ODB=$(link_database) EARLY_VIEWS_DIR=$(EARLY_VIEWS) EARLY_INSERTION=$(EARLY_INSERTION) &&) true
+	  EARLY_VIEWS_ODB=$(LINK_DATABASE) EARLY_VIEWS_DIR=$(EARLY_VIEWS) EARLY_INSERTION=$(EARLY_INSERTION) &&) true
 
 define early_stage_rule
 holme_lbc-early-$(1):

@@ -114,6 +114,6 @@ covers it. Bench runs are named by their plusargs, for example ``link_checker_tb
      - ``tx_ready`` had no input budget but enables the transmit output register directly. A PHY that drives it late makes
        part of a beat advance while the rest holds.
      - high
-     - ``tx_ready`` has an input delay of 380 ps at the top, as ``rx_`` has, and 420 ps at the partition, stated in
+     - ``tx_ready`` has an input delay of 380 ps at the top, as ``rx_`` has, and 430 ps at the partition, stated in
        :doc:`interface` and in both levels' constraints.
      - COVER_15

@@ -78,13 +78,13 @@ port buffers and wires.
 ================  ================  ======================  ==============================================
 ports             top               partition               note
 ================  ================  ======================  ==============================================
-``rx_*``          input 380 ps      input 420 ps
-``tx_ready``      input 380 ps      input 420 ps            the PHY drives ready as it drives receive data
+``rx_*``          input 380 ps      input 430 ps
+``tx_ready``      input 380 ps      input 430 ps            the PHY drives ready as it drives receive data
 ``tx_*`` outputs  output 400 ps     output 450 ps
 ``cor_*``         output 500 ps     output 550 ps           the analyzer is farther away
 ``log_*``         (inside the top)  see :doc:`integration`
-``ring_in_*``     input 4.5 ns      input 5.0 ns            ``ring_clk``
-``ring_out_*``    output 4.5 ns     output 5.0 ns           ``ring_clk``
+``ring_in_*``     input 4.5 ns      input 4.6 ns            ``ring_clk``
+``ring_out_*``    output 4.5 ns     output 4.6 ns           ``ring_clk``
 ================  ================  ======================  ==============================================
 
 Control ring

@@ -27,7 +27,7 @@ PIN_SIDES = [
 ]
 MACRO_PLAN = {
     "fakeram7_64x256": {"pins": "east", "edge": "north", "count": 2},
-    "fakeram_256x128": {"pins": "north", "edge": "south", "count": 1},
+    "fakeram_256x128": {"pins": "east", "edge": "south", "count": 1},
 }
 
 
@@ -144,6 +144,8 @@ def check_layout(odb_path, report):
                 centred = abs(centre - (core.xMin() + core.xMax()) / 2) <= 2 * dbu
                 report.check(centred, f"{inst.getName()}: centred ({(centre - core.xMin()) / dbu:.1f} um from the west core edge)")
             report.check(facing == wanted, f"{inst.getName()}: {inst.getOrient()}, pins face {facing}, planned {wanted}")
+            upright = inst.getOrient() in ("R0", "MX", "MY", "R180")
+            report.check(upright, f"{inst.getName()}: {inst.getOrient()} keeps the M4 pins along the M4 tracks")
             if plan["edge"] == "north":
                 top = max(other.getBBox().yMax() for other in placed)
                 report.check(top == core.yMax(), f"{master_name}: stack flush with the north core edge")

@@ -32,3 +32,48 @@ name = "link_checker"
 lef = "build/link_checker/views/link_checker.lef"
 gds = "build/link_checker/views/link_checker.gds"
 lib = { slow = "build/link_checker/views/link_checker_slow.lib", fast = "build/link_checker/views/link_checker_fast.lib" }
+
+# Drivers, loads, and the budgets of ports that the specification leaves to the design
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rx_*"]
+input_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx_ready*"]
+input_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["tx_data*", "tx_valid*", "tx_start*"]
+output_ns = [0.0, 0.40]
+load_ff = 10
+
+[[timing.port]]
+name = ["cor_*"]
+output_ns = [0.0, 0.50]
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_in_*"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*"]
+output_ns = [0.0, 4.5]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode", "rst_n", "ring_rst_n"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.5]
+load_ff = 10

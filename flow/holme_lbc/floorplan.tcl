@@ -40,3 +40,20 @@ foreach sram [lreverse [macros_of fakeram_256x64]] {
   macro_pin_strip $sram $::env(MACRO_ROWS_HALO_X) west $::plan(pin_strip) $::plan(pin_strip_density)
   set east [expr {[[$sram getBBox] xMin] / double($dbu) - $::plan(sram_gap)}]
 }
+
+# Strip fence
+# The top's own logic stays in the strip, so that the log_ buses run the
+# whole way south as buffered wires and every log_ register sits beside the
+# merge. Port, repair and clock buffers are added later and stay free.
+set strip_north [expr {round($south * $dbu)}]
+set region [odb::dbRegion_create $block strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $strip_north
+set group [odb::dbGroup_create $region strip]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  $group addInst $inst
+  incr members
+}
+puts "Strip fence: $members cells"

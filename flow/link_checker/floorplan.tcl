@@ -3,8 +3,8 @@
 # Receive data flows from the west edge to the corrected and transmit beats
 # on the east. The two raw-beat banks stand in the centre, stacked and flush
 # with the north edge, with their pins facing east where the correction and
-# compare logic sits. The error log lies along the south edge with its pins
-# facing north, toward the record selector and counters above it.
+# compare logic sits. The error log stands in the south-west corner with its
+# pins facing east, toward the record selector and counters.
 
 source $::env(FLOW_LIB)/macros.tcl
 source $::env(BLOCK_DIR)/setup.tcl
@@ -29,14 +29,14 @@ foreach bank [macros_of fakeram7_64x256] {
 }
 
 # Error log
-# Turned a quarter, its 84 um side runs along the south edge under the logic.
+# It stands upright in the south-west corner with its pins facing east,
+# toward the record selector and counters. A quarter turn would put its M4
+# pins across the M4 tracks, where the router finds no access point.
 set log [macros_of fakeram_256x128]
-set master [$log getMaster]
-set length [expr {[$master getHeight] / double($dbu)}]
-place_macro_facing $log [expr {$centre - $length / 2}] $core_south north
+place_macro_facing $log $core_west $core_south east
 
 # Pin strips
 foreach bank [macros_of fakeram7_64x256] {
   macro_pin_strip $bank $::env(MACRO_ROWS_HALO_X) east $::plan(pin_strip) $::plan(pin_strip_density)
 }
-macro_pin_strip $log $::env(MACRO_ROWS_HALO_Y) north $::plan(pin_strip) $::plan(pin_strip_density)
+macro_pin_strip $log $::env(MACRO_ROWS_HALO_X) east $::plan(pin_strip) $::plan(pin_strip_density)

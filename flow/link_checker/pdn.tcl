@@ -2,9 +2,7 @@
 #
 # M1 and M2 rails under the rows, M5 and M6 straps over the whole core, and
 # the M6 straps are the block's supply pins for the top's M7 straps. The
-# straps run over the SRAMs too: M5 meets the banks' horizontal M4 supply
-# bars. The error log lies turned a quarter, so its bars run north-south,
-# parallel to M5, and M6 reaches them through stacked vias instead.
+# straps run over the SRAMs too: M5 meets their horizontal M4 supply bars.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -28,8 +26,3 @@ define_pdn_grid -name sram_upright -voltage_domains CORE -macro -orient {R0 R180
 add_pdn_stripe -grid sram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram_upright -layers {M4 M5}
 add_pdn_connect -grid sram_upright -layers {M5 M6}
-
-# SRAMs turned a quarter
-define_pdn_grid -name sram_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
-  -halo {1.0 1.0 1.0 1.0} -default -grid_over_boundary
-add_pdn_connect -grid sram_turned -layers {M4 M6}
