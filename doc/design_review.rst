@@ -3,9 +3,12 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it:
-line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases 12
-to 15. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run that
-covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``.
+line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases
+12 to 15. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
+that covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``, and each one
+named fails when its case goes wrong. The flow stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet
+given a verdict on this design, and the top has not been run past synthesis. Sizes in the fixes are those of the plan at
+the review, and the current ones are derived in :doc:`implementation`.
 
 .. list-table::
    :header-rows: 1
@@ -23,72 +26,88 @@ covers it. Bench runs are named by their plusargs, for example ``link_checker_tb
      - high
      - Masks are decoded in cycle 12 from the flit's index register and live exactly cycles 13 to 20. Every per-flit value
        used longer than eight cycles travels with its flit.
-     - COVER_1
+     - ``holme_lbc_tb +test=workload``, in which every flit has an error in beat 7 and all four links run at line rate,
+       and ``link_checker_tb +test=workload``. Every ``cor_`` beat is compared with the model.
    * - 2
      - Repeater flops on the valid/ready ``log_`` wires: a record held in a plain flop is overwritten when the merge serves
        another link, and arrival stamps shift by each link's repeater depth.
      - high
      - Only buffers in the channels. The port is registered at both ends, and records are stamped on arrival before
        arbitration.
-     - COVER_2
+     - ``holme_lbc_tb +test=workload`` (four aligned links, one stamp offset for every flit) and ``+test=skew`` (four
+       link delays), with the record counts checked at the end of each top run. That the channels hold no flops is kept
+       by the strip fence of the top's floorplan and is not checked.
    * - 3
      - Histogram read-modify-write on a single-port bank: updates of links 0 and 1 granted in consecutive cycles put a read
        in the cycle of the other update's write.
      - high
      - An update is issued only when the bank's port is free in its read and write cycles. Same-bin updates forward from the
        pending write.
-     - COVER_3
+     - ``holme_lbc_tb +test=histogram`` (queued records leave back to back, one bin is updated twice in a row) and
+       ``+test=workload`` (links 0 and 1 update bank 0 in the same cycles), with every used bin read back.
    * - 4
      - ``tx_ready`` low held only the generator while beats in the CRC and FEC stages kept moving, so a stall corrupted or
        dropped a beat.
      - high
      - The transmit pipeline ends in a skid buffer of its depth plus one beat, the generator is held from its registered
        almost-full flag, and ``tx_ready`` drives only the output register and the buffer read.
-     - COVER_4
+     - ``link_checker_tb +test=stalls`` and ``holme_lbc_tb +test=control``, with ``tx_ready`` at random. A held beat
+       must not change, and every transferred flit is compared with the generator's.
    * - 5
      - A stamped 64-bit flit record does not fit a 64-bit history word, and two words per event fill the port at peak.
      - medium
      - One word per errored flit: 32-bit stamp, link, low flit-number bits, errored-byte count and status. Writes use half the
        port at peak.
-     - COVER_5
+     - ``holme_lbc_tb +test=history`` (entries read in mid-traffic and compared field by field) and ``+test=workload``
+       (every flit of four links errored, ``history_writes`` and ``receiver_drops`` checked).
    * - 6
      - A gap inside a flit or an early flit start: the syndromes resolve late or never, and the beats meet the previous
        flit's masks at the fixed delay.
      - high
      - A beat counter detects framing errors. The flit passes at the fixed delay with a zero mask, is not classed, and its
        record carries framing status.
-     - COVER_6
+     - ``link_checker_tb +test=framing`` (gaps, early starts, truncated flits, stray beats) and
+       ``holme_lbc_tb +test=skew``.
    * - 7
      - No unlocked state: after reset, and after one flit lost upstream, every flit was counted as about 256 uncorrected
        bytes.
      - high
      - Unlocked after reset, locks on a CRC-passing flit and predicts from the flit after next. Bytes are counted only while
        locked, and a CRC-passing mismatch drops lock.
-     - COVER_7
+     - ``link_checker_tb +test=lock`` (lost flits, ``CMD.drop_lock``, a new seed), ``+test=reset_core``, and
+       ``holme_lbc_tb +test=skew`` (a flit lost on link 1).
    * - 8
      - SRAMs keep stale contents across reset, and BIST started in mid-traffic took over the delay line and the top's banks.
      - high
      - Each level clears its SRAMs after a core reset before taking traffic. BIST starts only while checking is stopped and
        ends with every word zero.
-     - COVER_8
+     - ``link_checker_tb +test=bist`` and ``holme_lbc_tb +test=bist`` (BIST refused while checking, the words read back
+       zero after it), ``link_checker_tb +test=reset_core`` and ``holme_lbc_tb +test=core_reset`` (reset in mid-traffic,
+       flits ignored during the clear, histograms read back). Not covered: no run reads the error log or the event
+       history back after a core reset.
    * - 9
      - The single-port error log could not serve ring reads while written every cycle, and at 3 or 4 records a beat needed
        1.5 or 2 words a cycle. Limiting the parameter to 1 and 2 was rejected, since 1 to 4 is required.
      - medium
      - A short queue drains one word a cycle and counts drops when full. The ring reads the log only while logging is frozen.
-     - COVER_9
+     - ``link_checker_tb +test=records`` (more errored bytes in a beat than it records, the log frozen and read in
+       mid-traffic), ``+test=classes`` and ``holme_lbc_tb +test=errors`` (``LOG_DATA`` reads 0 until frozen). Not
+       covered: the benches run at ``RECORDS_PER_BEAT = 1`` only, so a full queue at 3 or 4 is never simulated.
    * - 10
      - Port budgets count from the mean clock arrival at the top's own registers, while the port registers sit behind the
        spine and the partition's tree. With a stock tree ``cor_`` missed by about 250 ps.
      - high
      - The top's registers are clocked at the partitions' leaf arrival, the partition's tree targets about 300 ps, and the
        partition budgets are the top's tightened by the top's buffers and wires.
-     - COVER_10
+     - The clock stage of each level, which prints the partition's insertion and the offset of the top's registers, and
+       sign-off's ``clocks`` and ``slack`` checks at both levels, with ``scripts/flat_timing.py`` across the hierarchy.
    * - 11
      - No room north of ``u_link0`` for its clock tap, port buffers and north pins.
      - medium
-     - A 10 um north margin; the die grows to about 133 by 680 um.
-     - COVER_11
+     - A 10 um north margin. With the partition's outline from its first synthesis the top's die is 146.34 by 750.06 um
+       (:doc:`implementation`).
+     - The top's floorplan (``TOP_PLAN``, derived in :doc:`implementation`), its placement and clock stages, and
+       sign-off's ``clocks`` and ``placement`` checks at the top.
    * - 12
      - ``log_`` handshake with a ready that the partition registered: the partition shows record A, ready rises in cycle 10 and
        the top takes A, the partition sees ready only in cycle 11 and the top takes A again. When ready falls, a record is
@@ -96,24 +115,29 @@ covers it. Bench runs are named by their plusargs, for example ``link_checker_tb
      - high
      - ``log_ready`` comes from a flop at the top and is used unregistered in the partition as its output register's enable.
        A record moves only in a cycle with valid and ready both high.
-     - COVER_12
+     - ``link_checker_tb +test=backpressure`` (``log_ready`` at random, a held record must not change, every record
+       matched once and in order, drops counted) and ``holme_lbc_tb +test=histogram`` (``log_ready`` held low, records
+       received equal records sent less counted drops).
    * - 13
      - Drop along the partition's M6 straps between the top's M7 straps falls in neither share of the IR budget. With both
        levels at their limits and 0.3% in that span, the total at 1.25 times the workload's power is 3.4%.
      - medium
      - The partition's analysis takes its supply only where the top's M7 straps cross its M6 straps, so the lateral M6 drop
        is inside its 0.8% share, and the four instances' drops are added to the top's by location.
-     - COVER_13
+     - The supply configuration of :doc:`power`, sign-off's ``ir`` check at each level against its share, and
+       ``scripts/ir_instances.py``, which adds the drops by location at the four instances.
    * - 14
      - A byte threshold for dropping lock misses a lost idle flit: idle flits differ only in number, seed, CRC and check
        bytes, so lock is kept and up to 16 good bytes of every later idle flit count as uncorrected.
      - medium
      - Lock drops when a CRC-passing flit differs from its expected flit in any byte from 0 to 249.
-     - COVER_14
+     - ``link_checker_tb +test=lock`` (a flit lost from idle-only traffic) and ``holme_lbc_tb +test=control`` (link 2
+       restarted into idle traffic must lose lock once).
    * - 15
      - ``tx_ready`` had no input budget but enables the transmit output register directly. A PHY that drives it late makes
        part of a beat advance while the rest holds.
      - high
      - ``tx_ready`` has an input delay of 380 ps at the top, as ``rx_`` has, and 430 ps at the partition, stated in
        :doc:`interface` and in both levels' constraints.
-     - COVER_15
+     - Both levels' ``func.sdc`` and ``shift.sdc``, held to the budgets of the sign-off configurations by sign-off's
+       ``sdc`` check, and ``link_checker_tb +test=stalls`` for the stall itself.

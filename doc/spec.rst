@@ -201,8 +201,9 @@ enter a short queue that drains one error-log word (two records) per cycle into 
 A lone record is written as a half word, with the upper record's present bit clear. Records that find the queue full, and
 records made while ``log_freeze`` is set, count in ``records_dropped``.
 
-``RECORDS_PER_BEAT`` is the parameter that moves the partition's size most. It is 2, within the accepted range of 1 to 4.
-At 2 the queue never fills, since one word drains per cycle. At 3 or 4 it absorbs bursts, and a long burst drops records.
+``RECORDS_PER_BEAT`` is the parameter that moves the partition's size most, within the accepted range of 1 to 4. It is
+1, the value nearest the planned partition size in the first synthesis (see :doc:`implementation`). At 1 or 2 the queue
+never fills, since one word drains per cycle. At 3 or 4 it absorbs bursts, and a long burst drops records.
 
 The ring reads the error log only while logging is frozen, because the log's single port is written in every cycle of an
 error burst.

@@ -18,6 +18,9 @@ ASPECT_RATIO = (1.3, 0.1)
 SIGNAL_LAYERS = ("M2", "M6")
 SUPPLY_PIN_LAYER = "M6"
 KEEPOUT_UM = 1.0
+# M4 track pitch, the most that a macro moves to put its pins on the tracks
+TRACK_PITCH_UM = 0.048
+
 CHAINS = {"clk": list(range(8)), "ring_clk": [8]}
 PIN_SIDES = [
     (r"rx_", "west", {"M4", "M6"}),
@@ -96,6 +99,26 @@ def pin_side(inst):
     return min(distances, key=distances.get)
 
 
+def pins_off_track(block, inst):
+    """Signal pins of a macro whose centre lies off the routing tracks of the pin's layer."""
+    off = []
+    grids = {}
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        layer = iterm.getMTerm().getMPins()[0].getGeometry()[0].getTechLayer()
+        if layer.getName() not in grids:
+            grid = block.findTrackGrid(layer)
+            horizontal = layer.getDirection() == "HORIZONTAL"
+            grids[layer.getName()] = (horizontal, set(grid.getGridY() if horizontal else grid.getGridX()))
+        horizontal, tracks = grids[layer.getName()]
+        box = iterm.getBBox()
+        centre = (box.yMin() + box.yMax()) // 2 if horizontal else (box.xMin() + box.xMax()) // 2
+        if centre not in tracks:
+            off.append(iterm.getMTerm().getName())
+    return off
+
+
 def check_layout(odb_path, report):
     import odb
 
@@ -146,11 +169,15 @@ def check_layout(odb_path, report):
             report.check(facing == wanted, f"{inst.getName()}: {inst.getOrient()}, pins face {facing}, planned {wanted}")
             upright = inst.getOrient() in ("R0", "MX", "MY", "R180")
             report.check(upright, f"{inst.getName()}: {inst.getOrient()} keeps the M4 pins along the M4 tracks")
+            # Macros move by up to one track pitch to put their pins on the tracks
+            pitch = TRACK_PITCH_UM * dbu
             if plan["edge"] == "north":
                 top = max(other.getBBox().yMax() for other in placed)
-                report.check(top == core.yMax(), f"{master_name}: stack flush with the north core edge")
+                report.check(0 <= core.yMax() - top < pitch, f"{master_name}: stack flush with the north core edge")
             else:
-                report.check(box.yMin() == core.yMin(), f"{inst.getName()}: flush with the south core edge")
+                report.check(0 <= box.yMin() - core.yMin() < pitch, f"{inst.getName()}: flush with the south core edge")
+            off_track = pins_off_track(block, inst)
+            report.check(not off_track, f"{inst.getName()}: signal pins on their layer's tracks ({len(off_track)} off)")
 
     keepout = int(KEEPOUT_UM * dbu)
     intruders = []

@@ -9,11 +9,18 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Test controls
-# Scan and test mode are off in functional operation. The scan flop's SI
-# checks stay on under scan_en = 0, so the flow repairs shift hold in this
-# mode too.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan and test mode are off in functional operation. The flow sets
+# FLOW_TEST_FREE and leaves both free instead, so that their nets get buffer
+# trees (scan_en reaches every flop) and the shift paths get hold repair.
+# Both change only between shift and capture, at the 100 MHz shift clock, so
+# the flow drops their setup checks at the core clock. The shift mode times
+# them.
+if {[info exists ::env(FLOW_TEST_FREE)]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers and loads
 # Every port of the partition is driven by, or drives, a port buffer of the top.

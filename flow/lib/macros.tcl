@@ -31,6 +31,53 @@ proc pin_side {inst} {
   return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
 }
 
+# Move a macro by less than one track pitch so that its signal pins lie on
+# the routing tracks of their layer. The router finds no access to an SRAM
+# pin off the grid, since the macro's obstruction covers the pin's layer up
+# to the pin. The macro moves toward the core's inside.
+proc snap_pins_to_tracks {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} break
+  }
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set tracks [$block findTrackGrid $layer]
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set grid [$tracks getGridY]
+    set room [list [expr {[$core yMin] - [$box yMin]}] [expr {[$core yMax] - [$box yMax]}]]
+  } else {
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set grid [$tracks getGridX]
+    set room [list [expr {[$core xMin] - [$box xMin]}] [expr {[$core xMax] - [$box xMax]}]]
+  }
+  set below [lindex $grid 0]
+  set above [lindex $grid end]
+  foreach track $grid {
+    if {$track <= $centre} {
+      set below $track
+    } else {
+      set above $track
+      break
+    }
+  }
+  set up [expr {$above - $centre}]
+  set down [expr {$below - $centre}]
+  lassign $room least most
+  set shift $up
+  if {$down == 0 || $up > $most || ($down >= $least && -$down < $up)} {
+    set shift $down
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    $inst setLocation [$box xMin] [expr {[$box yMin] + $shift}]
+  } else {
+    $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
+  }
+}
+
 # Place a macro with its lower left corner near x y (um) and its pins facing
 # side. The row segments that tapcell cuts east of the macro start at its east
 # edge plus the row halo, so x moves to put that point on the site grid;
@@ -50,6 +97,7 @@ proc place_macro_facing {inst x y side} {
       set east [expr {$core_west + round($east / double($site)) * $site}]
       set x [expr {($east - $halo - $width) / double($dbu)}]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      snap_pins_to_tracks $inst
       $inst setPlacementStatus FIRM
       puts "Macro [$inst getName] at $x $y, $orient, pins $side"
       return $orient

@@ -10,6 +10,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Views hold scan and test mode off, as the functional sign-off mode does
+unset -nocomplain ::env(FLOW_TEST_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_clock_latency -source 0 [all_clocks]
@@ -18,6 +20,14 @@ set corner $::env(CORNERS)
 set name $::env(DESIGN_NAME)
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $corner $::env(VIEWS_DIR)/${name}_$corner.lib
+
+# Mean insertion of each clock, which the level above balances its own
+# registers to
+set record [open $::env(VIEWS_DIR)/${name}_$corner.clock w]
+foreach clock [all_clocks] {
+  puts $record "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+}
+close $record
 
 # Layout, netlist and parasitics once, with the slow corner
 if {$corner eq "slow"} {

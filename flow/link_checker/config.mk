@@ -17,6 +17,7 @@ export VERILOG_FILES = $(LINK_CHECKER_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_HOME)/constraints/link_checker/func.sdc
 export BLOCK_SDC = $(SDC_FILE)
+export FLOW_TEST_FREE = 1
 
 # Macros
 MACROS = fakeram7_64x256 fakeram_256x128

@@ -16,7 +16,8 @@ set die [$block getDieArea]
 set width [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
 
 # Receive pins on the west edge above the error log, which fills the corner below
-set log_top [expr {[[lindex [macros_of fakeram_256x128] 0] getBBox] yMax] / double($dbu) + $::plan(pin_strip)}]
+set log [lindex [macros_of fakeram_256x128] 0]
+set log_top [expr {[[$log getBBox] yMax] / double($dbu) + $::plan(pin_strip)}]
 set height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
 set_io_pin_constraint -region left:$log_top-$height -pin_names [port_names $::plan(west)]
 set_io_pin_constraint -region right:* -pin_names [port_names $::plan(east)]

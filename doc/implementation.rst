@@ -1,0 +1,322 @@
+=========================
+Holme-LBC implementation
+=========================
+
+The partition ``link_checker`` is hardened once in ASAP7 and placed four times in the top level ``holme_lbc``, in one
+north-south column above a strip that holds the top's own logic and SRAMs. Data crosses every partition from west to
+east. Receive beats enter on the west edge, and the transmit and corrected beats leave on the east, because the receive
+and transmit SerDes sit on opposite sides of the die. The control ring runs from north to south through the column, and
+each partition's flit records leave on its south edge toward the strip.
+
+The flow is OpenROAD-flow-scripts, driven by the project's Makefile, with a small library of Tcl scripts for the steps
+that we do differently from the stock flow: macro and pin placement, scan, the SRAM clock pins and the clock stage. The
+power grid is described in :doc:`power`, and the ports and their budgets in :doc:`interface`.
+
+Partition floorplan
+===================
+
+Outline
+-------
+
+The outline follows from the synthesised area at 53% starting utilisation and a height of 1.3 times the width. The ORFS
+synthesis of the current RTL gives 42,711 cells and 10,476 um\ :sup:`2`. The three SRAMs take 4,411 um\ :sup:`2` of that
+by their Liberty views, which leaves 6,066 um\ :sup:`2` of standard cells. The floorplan counts the SRAMs by their LEF
+outlines instead:
+
+=====================  =====  ==============  ==================
+macro                  count  outline (um)    area (um\ :sup:`2`)
+=====================  =====  ==============  ==================
+``fakeram7_64x256``    2      33.25 x 46.80   3,112.2
+``fakeram_256x128``    1      16.72 x 84.00   1,404.5
+=====================  =====  ==============  ==================
+
+So the core must hold 6,066 + 4,517 = 10,582 um\ :sup:`2`, and at 53% it has 10,582 / 0.53 = 19,966 um\ :sup:`2`. With
+``H = 1.3 W`` the width is ``sqrt(19,966 / 1.3) = 123.9 um`` and the height 161.1 um. A 1 um margin on each side,
+snapped to the rows and sites, gives a die of 125.93 by 163.11 um. The netlist of run "link_checker 07:40", with two
+records per beat, gave 127.0 by 164.5 um in the same way, so the outline has moved by little more than a micron since
+then.
+
+The cell count is well above the planned 24,000, mostly from the 768-bit three-way compare and the pipelining for 1.0
+GHz. The choice of one record per beat is in the run record *First synthesis*.
+
+Macros
+------
+
+================  ===================================  ==============================================================
+macro             place                                reason
+================  ===================================  ==============================================================
+raw-beat bank 0   centre, flush with the north edge,   between the receive logic on the west and the correction and
+                  pins facing east                     compare logic on the east, which reads the banks
+raw-beat bank 1   centre, under bank 0, pins facing    as bank 0, the two banks forming one stack
+                  east
+error log         south-west corner, upright, pins     next to the record selector and counters, which sit east of it
+                  facing east
+================  ===================================  ==============================================================
+
+The stack of banks is 2 x 46.8 = 93.6 um tall in a core of 161.1 um, and 33.25 um wide in 123.9 um, so about 45 um of
+rows remain on each side of it for the receive path and the compare. The macro script
+(``flow/link_checker/floorplan.tcl``) finds each SRAM by its master and tries the orientations until its signal pins
+face the wanted side.
+
+The error log stands upright. A quarter turn would lay its 84 um side along the south edge, but it also puts the SRAM's
+M4 pins in a row along a horizontal edge, across the M4 tracks, where the router finds no access point for them. The run
+record *Error log orientation* has the failure and the fix. Standing in the corner, the log fills the west edge from the
+south up to 85.1 um, so the receive pins start above it.
+
+Halos and pin strips
+--------------------
+
+Each SRAM has a 1 um keep-out on every side (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), made by cutting the rows
+around it. Outside the keep-out, along the pin edge, a strip 5 um wide is held to 60% density by a partial placement
+blockage. It keeps room for the hold buffers on the SRAM inputs, which otherwise crowd the pins. The strips only steer
+global placement and are removed after it, because the detailed placer takes any blockage as a hole in the rows.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 7 8 45
+
+   * - ports
+     - pins
+     - edge
+     - layers
+     - place
+   * - ``rx_data``, ``rx_valid``, ``rx_start``
+     - 258
+     - west
+     - M4, M6
+     - from 90.1 um, above the log and its strip, to the north corner
+   * - ``tx_*``, ``cor_*``
+     - 549
+     - east
+     - M4, M6
+     - the whole edge
+   * - ``ring_in_*``, ``scan_*``, ``test_mode``, ``rst_n``, ``ring_rst_n``
+     - 39
+     - north
+     - M5
+     - the whole edge
+   * - ``clk``, ``ring_clk``
+     - 2
+     - north
+     - M5
+     - middle third, under the top's clock taps
+   * - ``log_*``, ``ring_out_*``
+     - 83
+     - south
+     - M5
+     - the whole edge
+
+The east edge is the crowded one. Its 549 pins share 161 um of edge on two layers, so each layer carries one pin every
+0.59 um, about 12 M4 tracks (48 nm) or 9 M6 tracks (64 nm). The receive pins have 73 um of edge above the log for 258
+pins, one every 0.57 um on each layer. The pin script is ``flow/link_checker/pins.tcl``, and the sides are listed in
+``flow/link_checker/setup.tcl``.
+
+Top floorplan
+=============
+
+The four partitions stand in one column, ``u_link0`` in the north and ``u_link3`` in the south, all in R0, so that every
+receive side faces the west die edge. Below the column, a strip along the south edge holds the top's own logic and its
+three 256x64 SRAMs. The margins on the west, east and north, and the channels between partitions, are about 10 um. They
+carry the buffers of the ``log_`` wires, the ring hops, the scan connections and the clock taps. The north margin gives
+room for the clock tap, port buffers and north pins of ``u_link0``.
+
+Size
+----
+
+The die follows from the partition's outline, read from its LEF, and the margins in ``flow/holme_lbc/config.mk``, which
+computes them as ``TOP_PLAN``. Every partition corner is put on the rows and on the M4 and M5 tracks, in steps of 2.16
+um in y and 0.432 um in x, so each figure is rounded up to its step. For the partition of 125.93 by 163.11 um:
+
+==========================  ==================================================  =========
+figure                      derivation                                          result
+==========================  ==================================================  =========
+column x (west margin)      10 um, rounded up                                   10.368 um
+south edge of ``u_link3``   50 um strip, rounded up                             51.84 um
+column pitch                163.11 + 10 um channel, rounded up                  174.96 um
+channel                     174.96 - 163.11                                     11.85 um
+die width                   10.368 + 125.93 + 10 um east margin, rounded up     146.34 um
+die height                  51.84 + 3 x 174.96 + 163.11 + 10 um, rounded up     750.06 um
+north margin                750.06 - (51.84 + 3 x 174.96 + 163.11)              10.23 um
+==========================  ==================================================  =========
+
+The channels come out at 11.85 um, inside the 12 um that a plain channel may take. The strip has 50.76 um of rows above
+the core edge at 1.08 um, which takes the 42 um tall SRAMs with their halos.
+
+Strip
+-----
+
+The three SRAMs stand upright and flush with the south edge in the east part of the strip, each with its pins facing
+west across 20 um of logic for its read-modify-write or write path. The log receivers and the merge sit west of them,
+under the partitions' ``log_`` pins. A fence keeps every cell of the top's own logic in the strip during global
+placement, so that the ``log_`` buses run the whole way south as buffered wires and every ``log_`` register sits beside
+the merge. A blockage of zero density over each SRAM and its keep-out stops global placement from spreading the fenced
+cells over the SRAMs. Both are removed after global placement (``flow/holme_lbc/global_place_done.tcl``), because the
+detailed placer would keep every cell outside the fence's group, such as the port, repair, clock and hold buffers, out
+of the strip. By then the top's logic stands in the strip, and legalisation moves it only locally.
+
+Pins
+----
+
+Each link's receive pins lie on the west die edge beside its partition, and its transmit and corrected pins on the east
+edge beside it, so the port buffers stay short. Pins on the west and east edges use M4 and M6, and those on the north
+and south M5 and M7. The scan ports of link ``k`` enter the channel above it, inputs on the east and outputs on the
+west. ``ring_in_*`` enters on the north edge and ``ring_out_*`` leaves on the south. The clocks, resets, test controls
+and the top's own chains enter on the south edge, in the gap between strip SRAMs nearest the column of the partitions'
+``clk`` pins, where the clock spine starts. The script is ``flow/holme_lbc/pins.tcl``.
+
+Routing layers
+==============
+
+==========  ============  ==========  ===========================================================
+level       signals       clocks      supply
+==========  ============  ==========  ===========================================================
+partition   M2 to M6      M4 to M6    rails on M1 and M2, straps on M5 and M6, supply pins on M6
+top         M2 to M7      M4 to M7    M7 straps onto the partitions' M6 pins, M8 and M9 power only
+==========  ============  ==========  ===========================================================
+
+M1 carries only the cells' own pins and the rails. The grid of each level is described in :doc:`power`.
+
+Clock trees
+===========
+
+Partition
+---------
+
+The partition's ``clk`` and ``ring_clk`` trees are built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers,
+with clock wires on M4 and above. The tree's wires are estimated with M5's resistance, since the platform's default of
+51 ohm/um would make the tree deeper than it needs to be.
+
+The SRAM clock pins are taken off their nets before the tree is built (``flow/lib/sram_clock_detach.tcl``) and put back
+afterwards on the nearest leaf buffer of the register tree (``flow/lib/sram_clock_attach.tcl``). Left on the net, the
+builder would give the SRAMs a macro tree of their own, clocked well before or after the registers around them, and
+every path into and out of the raw-beat banks would lose that difference.
+
+The port budgets count from the mean clock arrival at the level's registers. Once the tree exists, the clock script
+(``flow/link_checker/clock.tcl``) reads the constraints again so that the budgets count from the built tree, prints the
+mean insertion of ``clk`` at the slow and fast corners, and repairs setup and hold at both corners with 15 ps of hold
+margin.
+
+The top plans for about 300 ps of insertion at SS inside the partition. The tree builder has no insertion target, so the
+figure that the partition's clock script prints is the one the top must use, as ``LINK_INSERTION`` in the top's
+settings. Early views written from a partition database without a tree carry the same 300 ps (``EARLY_INSERTION``).
+
+After the clock stage, the netlist of run "link_checker 07:40" had setup slack of +9.0 ps and hold slack of +14.8 ps,
+and the first run of the current RTL +0.41 ps and +14.7 ps. Both rest on placement parasitics and the SRAMs'
+typical-only views, so they are estimates.
+
+Top
+---
+
+``clk`` and ``ring_clk`` enter on the south edge and run north on a spine in the column of the partitions' ``clk`` pins,
+which lie in the middle third of each partition's north edge. Each partition has its tap in the channel above it, and
+``u_link0`` in the north margin. The taps are balanced, so the four partitions see one arrival. The top's own registers
+in the strip are clocked at the partitions' leaf arrival, that is the arrival at a partition's ``clk`` pin plus its
+insertion. The port budgets then hold at both levels, because the partition's budgets are the top's, tightened by the
+top's port buffers and wires (50 ps on the west and east edges).
+
+The pin and macro placement prepare this structure, and the tree itself is built by the flow's tree builder with the
+partitions' ``clk`` pins among its sinks. The top's SRAM clock pins are handled as in the partition. The top's clock
+script (``flow/holme_lbc/clock.tcl``) prints the mean arrival at the partitions' leaves, the mean arrival at the top's
+registers and their offset at the slow corner. The top has not yet been run past synthesis, so neither the balance of
+the taps nor the offset has been measured. Sign-off's clocks check holds the arrival at the port registers of each level
+to its mean.
+
+Scan
+====
+
+Every flip-flop becomes a scan flop after floorplanning (``flow/lib/scan_replace.tcl``). Synthesis maps registers to
+``DFFHQN`` only, and each one is swapped for the ``SDFH`` of the same drive and flavour under its own name. The scan
+enable joins ``scan_en``, and the test enable of every clock gate joins ``test_mode``. In its own timing the partition's
+flow leaves ``scan_en`` and ``test_mode`` free (``FLOW_TEST_FREE``) rather than at 0, so that their nets get buffer
+trees and the shift paths get hold repair. Their setup checks at the core clock are dropped there, since both change
+only between shift and capture, and the shift mode times them. Sign-off and the views hold both at 0 in the functional
+mode.
+
+The chains are stitched by location after global placement (``flow/lib/scan_stitch.tcl``):
+
+=========  ============  ======  ==============
+level      clock         chains  scan port bits
+=========  ============  ======  ==============
+partition  ``clk``       8       0 to 7
+partition  ``ring_clk``  1       8
+top        ``clk``       2       36 and 37
+top        ``ring_clk``  1       38
+=========  ============  ======  ==============
+
+At the top, bits ``9k`` to ``9k+8`` of the scan ports pass straight to the chains of ``u_link k``, so the macro has 39
+chains in all.
+
+Registers behind one clock gate, or on the free clock net, stay together, so that neighbours in a chain mostly share a
+branch of the tree and few shift paths need hold buffers. The groups are ordered from north to south, each runs in a
+serpentine over 5 um bands, and the registers are dealt out so that the chains of one domain differ in length by one
+segment at most. A register whose output feeds only the D pin of the next register, such as the first stage of a
+synchroniser or a delay line, is kept just ahead of that register. No chain can therefore end on a synchroniser's first
+stage, and the stitch stops with an error if one would.
+
+A chain never changes clock, since each holds the registers of one domain, and within a chain the falling-edge registers
+come first. So no lockup latch is needed, and none is inserted. The chains' lengths and end registers are written to
+``scan_chains.rpt`` in each level's reports.
+
+Flow
+====
+
+Each block has its settings and its own floorplan, pin, grid, clock and ECO scripts under ``flow/<block>/``, and both
+share the library in ``flow/lib/``:
+
+===========  ==========================================================================================================
+stage        what the project adds to the stock stage
+===========  ==========================================================================================================
+synthesis    a flat Yosys run (``synth.tcl``), with the clock gate wrapper mapped to one ICG each, registers that share
+             an enable behind inferred ICGs (8 registers at least), and every register on ``DFFHQN``
+floorplan    outline from the utilisation (partition) or ``TOP_PLAN`` (top), macros and pin strips (``floorplan.tcl``),
+             grid (``pdn.tcl``), scan swap
+placement    pin sides (``pins.tcl``), global placement at density 0.62 in the partition and 0.55 at the top, then the
+             strips removed (at the top also the fence and SRAM blockages), the chains stitched and new buffers
+             joined to the supplies (``global_place_done.tcl``)
+clock        SRAM clock pins held off, tree built, pins attached, constraints read again, repair at both corners
+             (``clock.tcl``)
+route        global and detailed routing as in the stock flow, on the layers given above
+final        fill, parasitic extraction and the final database
+ECO          a timing round at both corners on the routed database with extracted parasitics, written as
+             ``7_eco.odb`` beside the frozen ``6_final.odb`` (``eco.tcl``)
+===========  ==========================================================================================================
+
+The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,
+and every later stage repairs both corners. The top reads the partition as a hard macro through its views, so the
+partition is finished first. Until it is, the top can be built on early views written from the partition's newest
+database.
+
+Make targets
+============
+
+Every flow run uses 8 threads (``NUM_CORES`` in the Makefile), so that runs repeat exactly.
+
+=====================================  ===============================================================================
+target                                 does
+=====================================  ===============================================================================
+``<block>-<stage>``                    one stage of ``link_checker`` or ``holme_lbc`` (``synth``, ``floorplan``,
+                                       ``place``, ``cts``, ``route``, ``final``), with the stages before it
+``<block>-eco``                        the ECO round on the block's final database
+``<block>-views``, ``views``           the hand-off views of :doc:`integration`
+``<block>-clean``, ``clean-flow``      removes one block's or both blocks' build
+``test``                               what CI runs: the model's tests, the lock, the benches with coverage and
+                                       mutants, the partition through placement with its checks, and the early
+                                       checks of both levels
+``ci-flow``                            the partition through placement, the checks on its globally placed database,
+                                       and the floorplan and scan targets on the legal placement
+``link_checker-check``                 the floorplan and scan targets alone, on an existing placement
+``link_checker-early-views``           early views of the partition from its newest database
+``holme_lbc-early-<stage>``            a stage of the top on those early views
+``holme_lbc-early-check``              sign-off's early check of the top on its newest netlist or database
+``signoff``                            every level from a clean checkout to GDS and views, sign-off on each level in
+                                       order, then the project's own checks
+``checks``                             the project's own checks: four-state reset simulation of RTL and netlists,
+                                       scan shift through every chain, SLVT share, flat timing, and IR drop at each
+                                       instance
+=====================================  ===============================================================================
+
+A stage follows files, not scripts, so after a change to a flow script the block must be cleaned before it is built
+again.
