@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all test test-model test-lock test-function ci-early ci-flow views clean-flow \
+.PHONY: all test test-model test-lock $(foreach b,$(BLOCKS),test-function-$(b)) ci-early ci-flow views clean-flow \
   $(foreach b,$(BLOCKS),$(foreach s,$(STAGES) eco views clean,$(b)-$(s))) link_checker-check
 
 all: holme_lbc-final
@@ -29,9 +29,12 @@ all: holme_lbc-final
 # levels, the partition through placement with its floorplan check, and the
 # early constraint check on each level (the partition on its placed
 # database, the top on its synthesised netlist over early partition views).
+# The three long parts run side by side, so that CI stays near 20 minutes.
+FUNCTION_CORES := 4
 SIGNOFF_CORES := 8
 
-test: test-model test-lock test-function ci-flow ci-early
+test: test-model test-lock
+	$(MAKE) --no-print-directory -j 3 $(foreach b,$(BLOCKS),test-function-$(b)) ci-early
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -39,15 +42,18 @@ test-model:
 test-lock:
 	signoff lock
 
-test-function:
-	$(foreach b,$(BLOCKS),signoff run signoff/$(b).toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(b).function &&) true
+define function_rule
+test-function-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants \
+	  -j $(FUNCTION_CORES) --out $(BUILD)/signoff/$(1).function
+endef
+$(foreach b,$(BLOCKS),$(eval $(call function_rule,$(b))))
 
 ci-early: ci-flow
 	signoff run signoff/link_checker.toml --early $(call results,link_checker)/3_place.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/link_checker.early
 	$(MAKE) link_checker-early-views holme_lbc-early-synth
-	signoff run signoff/holme_lbc.toml --early $(call results,holme_lbc)/1_2_yosys.v \
+	signoff run signoff/holme_lbc.toml --early $(call results,holme_lbc)/1_2_yosys.v -D link_views=build/link_checker/views_early \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/holme_lbc.early
 
 # Stages
@@ -101,11 +107,36 @@ $(1)-views: $(1)-final
 	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
 	  CORNERS=fast IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_typical \
+	  CORNERS=typical IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
 	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/views/$(1).gds
 endef
 $(foreach b,$(BLOCKS),$(eval $(call view_rules,$(b))))
 
 views: link_checker-views holme_lbc-views
+
+# Layout pictures
+# The README's picture of each level: the flow's own final image, scaled
+# down. The PNG files are committed with this rule as their generator.
+final_image = $(BUILD)/$(1)/reports/asap7/$(1)/base/final_all.webp.png
+
+.PHONY: pictures
+pictures: doc/img/link_checker.png doc/img/holme_lbc.png
+
+$(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; convert $$< -resize 400x -colors 64 PNG8:$$@))
+
+# Sign-off
+# Every level from a clean checkout to GDS and views, then the command on each
+# level in order (the top's run reads the partition's), then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	for block in $(BLOCKS); do \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(foreach b,$(BLOCKS),$(BUILD)/$(b))
@@ -117,9 +148,10 @@ clean-flow:
 final_netlist = $(call results,$(1))/6_final.v
 chain_report = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
 
-.PHONY: checks check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances
+.PHONY: checks check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances \
+  check-channels check-channels-case
 
-checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances
+checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances check-channels
 
 check-xstate:
 	$(PYTHON) scripts/xstate_sim.py --level link_checker
@@ -145,15 +177,28 @@ check-flat-timing:
 check-ir-instances:
 	$(PYTHON) scripts/ir_instances.py
 
+check-channels:
+	$(PYTHON) scripts/check_channels.py --def $(call results,holme_lbc)/6_final.def --lef $(LINK_VIEWS)/link_checker.lef
+
+# The channel check on the planned column, and on one with a 14 um channel, which must fail
+CHANNEL_CASE := tests/cases/channels
+check-channels-case:
+	$(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/column.def --lef $(CHANNEL_CASE)/link_checker.lef
+	! $(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/wide_channel.def --lef $(CHANNEL_CASE)/link_checker.lef
+
 # Top level
 # The top reads the partition's views from LINK_VIEWS. Before the partition
 # is routed, early views from its newest database serve instead
 # (link_checker-early-views), and the holme_lbc-early-* stages build the top
-# on them, without the dependency on the partition's final views.
+# on TOP_VIEWS, the early views unless it names another folder, without the
+# dependency on the partition's flow. Every top run takes TOP_CORES.
 export LINK_VIEWS ?= $(BUILD)/link_checker/views
 EARLY_VIEWS := $(BUILD)/link_checker/views_early
+TOP_VIEWS ?= $(EARLY_VIEWS)
 TOP_CORES := 6
 LINK_DATABASE ?= $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
+
+$(foreach s,$(STAGES) eco views clean,holme_lbc-$(s)): private NUM_CORES := $(TOP_CORES)
 
 # Insertion of the partition's tree at the slow corner, for a database that has none yet
 EARLY_INSERTION := 300
@@ -161,14 +206,18 @@ EARLY_INSERTION := 300
 .PHONY: link_checker-early-views $(foreach s,$(STAGES),holme_lbc-early-$(s)) holme_lbc-early-check
 
 link_checker-early-views:
-	$(foreach corner,slow fast,$(call orfs,link_checker) NUM_CORES=$(TOP_CORES) run \
+	$(foreach corner,slow fast typical,$(call orfs,link_checker) NUM_CORES=$(TOP_CORES) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/early_views.tcl RUN_LOG_NAME_STEM=early_views_$(corner) \
 	  LOG_DIR=$(EARLY_VIEWS)/logs CORNERS=$(corner) IDEAL_CLOCK_DRIVE=1 \
 	  EARLY_VIEWS_ODB=$(LINK_DATABASE) EARLY_VIEWS_DIR=$(EARLY_VIEWS) EARLY_INSERTION=$(EARLY_INSERTION) &&) true
 
+# Early views have no layout: the top's GDS then holds the partitions as
+# empty cells.
+early_gds = $(if $(wildcard $(TOP_VIEWS)/link_checker.gds),,ADDITIONAL_GDS= GDS_ALLOW_EMPTY=link_checker)
+
 define early_stage_rule
 holme_lbc-early-$(1):
-	$$(call orfs,holme_lbc) NUM_CORES=$(TOP_CORES) LINK_VIEWS=$(EARLY_VIEWS) $(2)
+	$$(call orfs,holme_lbc) NUM_CORES=$(TOP_CORES) LINK_VIEWS=$(TOP_VIEWS) $$(early_gds) $(2)
 endef
 $(eval $(call early_stage_rule,synth,synth))
 $(eval $(call early_stage_rule,floorplan,floorplan))
@@ -181,3 +230,29 @@ $(eval $(call early_stage_rule,final,finish))
 top_database = $(lastword $(wildcard $(foreach s,1_2_yosys.v 3_place.odb 4_cts.odb 5_route.odb,$(call results,holme_lbc)/$(s))))
 holme_lbc-early-check:
 	signoff run signoff/holme_lbc.toml --early $(top_database) --out $(BUILD)/signoff/holme_lbc.early
+
+# Power sources
+# Feed points of both levels: the partition's where the top's M7 straps cross
+# its M6 straps, the top's along the M9 straps under each bump pad of their
+# rail. power-sources writes them from the newest databases of both levels;
+# check-power-sources compares them with the final databases.
+.PHONY: power-sources check-power-sources check-ir-instances-case
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py
+
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py --check --partition-odb $(call results,link_checker)/6_final.odb \
+	  --top-odb $(call results,holme_lbc)/6_final.odb
+
+# The instance check on a small case: it passes as the column is placed, and
+# must fail once u_link2 sits half an M7 pitch off the column.
+IR_CASE := tests/cases/ir_instances
+ir_case = $(PYTHON) scripts/ir_instances.py --top-run $(IR_CASE)/top --block-run $(IR_CASE)/block \
+  --sources $(IR_CASE)/link_checker.power.toml
+
+check-ir-instances-case:
+	$(ir_case)
+	! $(ir_case) --top-def $(IR_CASE)/off_column/final.def >$(BUILD)/ir_instances_case.log
+	cat $(BUILD)/ir_instances_case.log
+	grep -q "has no node at the feed point" $(BUILD)/ir_instances_case.log

@@ -18,6 +18,7 @@ ASPECT_RATIO = (1.3, 0.1)
 SIGNAL_LAYERS = ("M2", "M6")
 SUPPLY_PIN_LAYER = "M6"
 KEEPOUT_UM = 1.0
+MACRO_GAP_UM = 1.0
 # M4 track pitch, the most that a macro moves to put its pins on the tracks
 TRACK_PITCH_UM = 0.048
 
@@ -178,6 +179,17 @@ def check_layout(odb_path, report):
                 report.check(0 <= box.yMin() - core.yMin() < pitch, f"{inst.getName()}: flush with the south core edge")
             off_track = pins_off_track(block, inst)
             report.check(not off_track, f"{inst.getName()}: signal pins on their layer's tracks ({len(off_track)} off)")
+
+    # Space between macros for the wires of their edge pins
+    crowded = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
+            gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
+            if max(gap_x, gap_y) < MACRO_GAP_UM * dbu:
+                crowded.append(f"{first.getName()} and {second.getName()}")
+    report.check(not crowded, f"macros at least {MACRO_GAP_UM} um apart ({', '.join(crowded) or 'none closer'})")
 
     keepout = int(KEEPOUT_UM * dbu)
     intruders = []

@@ -1,6 +1,10 @@
-include = "signoff/holme_lbc.limits.toml"
+include = ["signoff/holme_lbc.limits.toml", "signoff/holme_lbc.power.toml", "signoff/holme_lbc.logic.toml"]
 design = "designs/holme_lbc.json"
 patience = 4
+
+# The partition's hand-off views; CI's early run reads the early views instead
+[vars]
+link_views = "build/link_checker/views"
 
 [files]
 synth = "build/holme_lbc/results/asap7/holme_lbc/base/1_2_yosys.v"
@@ -29,9 +33,9 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "link_checker"
-lef = "build/link_checker/views/link_checker.lef"
-gds = "build/link_checker/views/link_checker.gds"
-lib = { slow = "build/link_checker/views/link_checker_slow.lib", fast = "build/link_checker/views/link_checker_fast.lib" }
+lef = "$link_views/link_checker.lef"
+gds = "$link_views/link_checker.gds"
+lib = { slow = "$link_views/link_checker_slow.lib", fast = "$link_views/link_checker_fast.lib", typical = "$link_views/link_checker_typical.lib" }
 
 # Drivers, loads, and the budgets of ports that the specification leaves to the design
 [[timing.port]]

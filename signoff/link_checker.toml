@@ -1,4 +1,4 @@
-include = "signoff/link_checker.limits.toml"
+include = ["signoff/link_checker.limits.toml", "signoff/link_checker.power.toml", "signoff/link_checker.logic.toml"]
 design = "designs/link_checker.json"
 patience = 2
 

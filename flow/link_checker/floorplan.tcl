@@ -19,6 +19,9 @@ set core_north [expr {[$core yMax] / double($dbu)}]
 set centre [expr {($core_west + $core_east) / 2}]
 
 # Raw-beat banks
+# The banks stand apart by bank_gap. The lowest pin of the upper bank sits
+# 48 nm above its edge, so a wire leaving it breaks the M4 spacing to an
+# abutting bank's obstruction.
 set top $core_north
 foreach bank [macros_of fakeram7_64x256] {
   set master [$bank getMaster]
@@ -26,6 +29,7 @@ foreach bank [macros_of fakeram7_64x256] {
   set height [expr {[$master getHeight] / double($dbu)}]
   set top [expr {$top - $height}]
   place_macro_facing $bank [expr {$centre - $width / 2}] $top east
+  set top [expr {$top - $::plan(bank_gap)}]
 }
 
 # Error log

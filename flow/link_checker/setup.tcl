@@ -4,6 +4,7 @@
 # and _Y), kept at a lower density for the hold buffers of the SRAM inputs
 set ::plan(pin_strip) 5.0
 set ::plan(pin_strip_density) 60
+set ::plan(bank_gap) 1.08
 
 # Pin sides by port
 set ::plan(west) {rx_*}

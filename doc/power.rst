@@ -1,0 +1,241 @@
+==========
+Power grid
+==========
+
+Supply enters Holme-LBC from the package's bump array on M9. It spreads through the top's M9 and M8 mesh, comes down
+the top's M7 straps onto the M6 straps of the four ``link_checker`` partitions, and reaches the cells through each
+partition's M5 straps and its M1 and M2 rails. The top's own cells in the south strip, the channels and the margins hang
+from the same M7 straps through a copy of the partition's lower grid. Both rails, ``VDD`` and ``VSS``, are built the same
+way at every level.
+
+The specification holds the static drop to 3% per rail at 1.25 times the power of the peak workload. This page derives
+the straps from that power, shares the drop between the two levels, and gives the feed points that sign-off's ``ir``
+check uses at each level and the check that adds the two levels' drops at the four instances.
+
+Grid
+====
+
+pdngen places the first strap of a set with its centre at the core's lower left corner plus ``-offset``, and starts
+with the ground net unless told otherwise. The positions below are the ones read back from the floorplan databases of
+both levels.
+
+Partition
+---------
+
+=====  ===========  ============  =========================  ===============================================
+layer  direction    width (um)    pitch of each rail (um)    use
+=====  ===========  ============  =========================  ===============================================
+M1     horizontal   0.018         0.54                       rails under the rows
+M2     horizontal   0.018         0.54                       rails, doubled over M1
+M5     vertical     0.120         5.4 (2.7 over SRAMs)       joins the rails and the SRAMs' M4 supply bars
+M6     horizontal   0.288         5.4                        the block's supply pins
+=====  ===========  ============  =========================  ===============================================
+
+Each M6 pair has ``VSS`` with its centre at 0.513 um above the core's south edge and ``VDD`` 0.384 um above that, so
+that the 30 straps of each rail lie at the same place in every instance.
+
+Top
+---
+
+=====  ===========  ============  =========================  ===============================================
+layer  direction    width (um)    pitch of each rail (um)    use
+=====  ===========  ============  =========================  ===============================================
+M7     vertical     0.544         5.4                        lands on the partitions' M6 pins and the top's own M6
+M8     horizontal   2.0           two straps each 50         under every bump row
+M9     vertical     2.0           two straps each 50         under every bump column, the package's landing layer
+=====  ===========  ============  =========================  ===============================================
+
+The M7 straps have ``VSS`` at x = 2.08 + 5.4k um and ``VDD`` 1.024 um east of it, over the whole core. Under a bump
+column at x = 25 + 50i um, the M9 straps span 17.08 to 19.08 and 21.58 to 23.58 um (``VDD``) and 26.48 to 28.48 and
+30.98 to 32.98 um (``VSS``), offset by 50i, so both rails pass under every 16 um pad. The east ``VSS`` strap ends 0.02 um
+inside the pad's edge. The M8 straps repeat the same offsets in y. M1, M2, M5 and M6 copy the partition's grid for the
+top's own cells.
+
+An M9 strap ends with the last M8 strap of its net. The top row of ``VDD`` pads (y = 725 um) therefore has only 6.6 um of
+strap under it, and the bottom ``VSS`` pad at (75, 25) only 6.5 um.
+
+Sizing from the peak power
+==========================
+
+Power
+-----
+
+The peak workload runs all four links at line rate with a correctable error in every interleave of every flit. The
+partition bench's ``workload`` run does that (831 corrected bytes in 277 flits, three a flit), and sign-off's power check
+takes its activity from that run on the final netlist. The top's power comes from the top bench's ``workload`` run. The
+SRAMs have typical-only views, so every figure on this page is an estimate.
+
+==================================  =========  ============================================================================
+part                                mW         source
+==================================  =========  ============================================================================
+partition cells                     19.97      sign-off's power check on the partition's final database, TT
+(of which the clock tree)           4.56
+partition SRAMs                     22.66      the same check: each SRAM's Liberty power (8.66 mW for the three) plus the
+                                               specification's estimate (5, 5 and 4 mW), which the check adds to it
+partition total                     42.63      ``power_mw`` of that run
+top's own cells                     1.0        report_power at TT on the placed top (no clock tree yet), activity of the
+                                               top's workload run
+top's SRAMs                         17.5       Liberty's 2.8 mW and the specification's 3 mW for each of three 256x64
+die total                           189        four partitions and the top's own
+==================================  =========  ============================================================================
+
+Sign-off counts the SRAMs' Liberty power and the specification's figure together, so the SRAMs stand at 1.6 times the
+specification's estimate. We keep that, since it is what the check judges. At the typical corner's 0.70 V the partition
+draws 61 mA and the die 270 mA. Over the partition's core of 19,900 um2 with 4,500 um2 of SRAM, the cells draw
+1.85 uA/um2. The die averages 1.72 W/mm2, and a partition 2.08 W/mm2.
+
+Partition
+---------
+
+The cells' current runs along the rails to the nearest M5 strap, up to M6 and along M6 to the next crossing with the
+top's M7. Each step is a uniformly loaded segment fed at both ends, whose largest drop is i r L^2 / 8. With the kit's
+sheet resistances (M1 1.27, M2 0.83, M5 0.46, M6 0.38 ohm/sq) and via cuts (V2 and V3 17.2, V4 and V5 11.8 ohm):
+
+=========================================  =========  ===============
+step                                       drop (mV)  share of 0.70 V
+=========================================  =========  ===============
+M1 and M2 rails, 5.4 um between M5 straps  0.10       0.015%
+rail to M5 via stack                       0.11       0.016%
+M5, 5.4 um between M6 straps               0.14       0.020%
+M5 to M6 vias (two cuts)                   0.32       0.046%
+M6, 5.4 um between M7 crossings            0.05       0.007%
+sum                                        0.72       0.10%
+=========================================  =========  ===============
+
+Sign-off's figure on the final database (see Results) is four to five times this sum, with the worst cells at clock
+buffers, which draw much more than the average over their few microns of rail. It is still within the share, so the
+partition's straps are not set by the drop. Their widths leave M5 and M6 for signals (the straps take 4.4% of M5 and
+10.7% of M6), and the M6 pitch equals the top's M7 pitch so that every M6 strap is fed every 5.4 um. Were M6 fed only
+under the bumps, 50 um apart, its own drop would be 4.1 mV, more than half of the partition's share.
+
+Top
+---
+
+The top's M7 straps carry a partition's current north and south to the M8 straps of their net, whose pairs leave gaps
+of 45.5 um. At 0.40 ohm/sq and 0.544 um wide, such a span drops 3.0 mV (0.44%). M8 and M9 are drawn at the layer's
+largest width of 2 um, and two straps of each rail fit under every pad with both rails present. The M8 and M9 mesh so
+has 5 ohm/sq for each rail and direction (0.4 ohm/sq over 4 um of strap in every 50 um), and about 3.3 ohm/sq with M7 in
+parallel on the north-south axis. Each bump of a rail serves 5,000 um2 (the rails alternate), and a uniformly loaded
+sheet of 3.3 ohm/sq fed at a pad of 5 to 8 um radius drops 9 to 12 mV to the edge of that area at the partitions'
+density. With the M7 spans this is 12 to 15 mV, or 1.7 to 2.2%, against a share of 1.6%. The top's mesh is the tight
+part of the grid. Its drop follows the bump array and the M8 and M9 straps, whose pitch the package fixes and whose width
+the layer limits. The one free choice is more M8 and M9 straps between the bump rows and columns, which halves the mesh's
+resistance.
+
+IR budget
+=========
+
+At 1.25 times the workload's power the limit is 3%, so at the workload's power, which sign-off analyses, the two levels
+together may drop 2.4%. The drops add, because the partition's cells see the top's drop at their feed points plus their
+own. The share follows the estimates above:
+
+=========  =====  ====================================================================================
+level      share  runs from
+=========  =====  ====================================================================================
+partition  0.8%   the crossings of the top's M7 straps over its M6 straps to its cells
+top        1.6%   the bumps to those crossings, and to the top's own cells
+=========  =====  ====================================================================================
+
+Both shares stand as ``ir_drop_pct`` in the levels' limits. The partition's share includes the drop along its M6 straps
+between two M7 straps, because the partition is fed only at the crossings (:doc:`design_review`, item 13).
+
+Feed points
+===========
+
+Sign-off feeds a net at its ``power.sources`` points. ``scripts/power_sources.py`` writes them into the ``[power]``
+settings of both levels (``make power-sources``) from the newest database of each level. Without a top database it takes
+the top's straps from its grid script and floorplan settings instead (``--definitions``). Both give the same points.
+``make check-power-sources`` compares the settings with the final databases and fails if they differ.
+
+Partition
+---------
+
+A feed point is the centre of each crossing of a top M7 strap over a partition M6 strap of the same net, in the
+partition's frame, on M6. All four partitions sit unrotated at x = 10.368 um, and the crossings' y follow the partition's
+own M6 straps, so the four instances have the same 690 crossings for each rail. The script checks this, and checks in a
+top database that each crossing holds an M6 to M7 via. It fails on a rotated or unplaced instance, on an instance whose
+crossings differ from the others, and on a crossing without a via.
+
+Top
+---
+
+The bumps form an array of 3 by 15 on the die of 146.34 by 750.06 um (23 ``VDD`` and 22 ``VSS``). Each bump's pad holds
+points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 348 points for ``VDD`` and 342 for
+``VSS``, fewer than 16 a pad where a strap ends inside a pad. A single point at each bump centre would load the thin M9
+far more than the pad does.
+
+Drop at the four instances
+==========================
+
+Each instance sits at a different offset to the bump array, so sign-off's run at each level does not show the total.
+``scripts/ir_instances.py`` (``make check-ir-instances``) reads both runs' voltage maps and adds, for every instance
+and rail, the top's drop at the instance's feed points to the partition's own drop. It holds the sum, scaled by 1.25, to
+3% of the supply.
+
+A cell's voltage in the partition is a weighted mean of its feed points' voltages, with weights that add up to one, less
+its own drop. The worst feed point plus the worst own drop therefore bounds the total from above, and that bound is what
+the script judges. It also prints the sum with the nearest feed point, as the likely figure.
+
+Where the top's map has nodes at the feed points, the script takes the drop at each one and fails if a feed point has no
+node within 0.5 um. An instance placed off the column fails there. Where the top's analysis draws the whole partition's
+current at one node, as our own analysis below does, the drop at that node stands for every feed point. That node takes
+all 61 mA of a partition at one place, so it reads higher than the crossings would with the current spread over all of
+them.
+
+The script fails on a missing or unreadable map, report or DEF, on a voltage outside the supply, on a rotated instance,
+and on runs whose drop figures refer to another supply than 0.70 V. ``make check-ir-instances-case`` runs it on the
+small case in ``tests/cases/ir_instances``: it passes with the column as placed, and must fail when ``u_link2`` is moved
+2.7 um east, half an M7 pitch:
+
+.. code-block:: text
+
+   FAIL: u_link2 VDD: the top has no node at the feed point (3.536, 1.977) of the partition; the nearest lies 2.70 um away
+
+Results
+=======
+
+Sign-off's ``grid``, ``power`` and ``ir`` checks ran on the partition's final database, in a copy of its configuration
+with this page's feed points (``signoff run signoff/link_checker.toml --only grid,power,ir -j 2``). The top has no
+routed database yet. Its drops come from our own run of OpenROAD's ``analyze_power_grid`` on the placed top, with the
+top's feed points of this page, the kit's layer and via resistances, 0.4 ohm/sq on M8 and M9, each partition at its
+sign-off power of 42.63 mW and each strip SRAM at 5.8 mW. All figures are estimates.
+
+======================================  ========  ========  ================================================================
+figure                                  VDD       VSS       run
+======================================  ========  ========  ================================================================
+partition, worst cell                   2.80 mV   3.31 mV   sign-off on the partition's final database: ``ir`` passes
+                                        0.40%     0.47%     (limit 0.8%), worst at clock buffers
+top, worst cell or macro pin            16.9 mV   28.5 mV   own analysis of the placed top, 189 mW: over the 1.6% share,
+                                        2.41%     4.08%     worst at the strip SRAMs' nodes
+top, worst standard cell north of the   7.9 mV    16.2 mV   same run
+strip                                   1.13%     2.31%
+total at u_link0, scaled by 1.25        2.37%     2.90%     ``scripts/ir_instances.py`` on the two runs above
+total at u_link1, scaled by 1.25        1.99%     3.01%     same, fails
+total at u_link2, scaled by 1.25        1.66%     3.00%     same, fails
+total at u_link3, scaled by 1.25        1.67%     3.57%     same, fails
+======================================  ========  ========  ================================================================
+
+The partition is inside its share, with 0.33 points to spare on ``VSS``. The top is over its share in both rails, and
+the sum at three instances is over 3% on ``VSS``, so the grid does not meet the specification yet. The top's worst
+points are the strip's SRAM pins, whose whole current this analysis draws at one node each, and the strip's south-east
+corner beside the event history SRAM.
+
+The analysis also draws each partition's current at one node near the partition's centre, not over its crossings. The
+``VDD`` node lies on a ``VDD`` M7 strap, so the current spreads along that strap. The ``VSS`` node lies about 1 um along
+M6 from the nearest ``VSS`` M7 strap, so its current crosses that M6 first. With the partitions at 34 mW, the vias of
+that ``VDD`` strap carried up to 13.6 mA each and the largest ``VSS`` via beside the node 3.5 mA, while the median
+crossing carried 8 to 22 uA. This is most of the difference between the rails at the partitions, and it makes the top's
+figure there pessimistic.
+
+Open
+====
+
+* The top's grid: more M8 and M9 straps between the bump rows and columns, and M9 straps that reach the whole of the
+  outermost pads, are the ways left to bring the top within its share and the instances within 3%.
+* Sign-off's ``power`` and ``ir`` at the top, and the instance check on both sign-off runs, once the top is routed.
+* The top's ``power`` check needs a typical Liberty view of the partition (``lib`` with a ``typical`` entry in the
+  top's ``[[macro]]``), which the views step does not write yet. Without it the check stops before it runs.
+* The grid check's ``pins`` item failed on both placed databases: buffers added by repair after global placement
+  (``wire*`` and ``load_slew*``) were on no supply net. On the partition's final database it passes.
+* How sign-off spreads a partition's current in the top's analysis is not yet seen. If it draws it at one node, as
+  OpenROAD's own analysis does, the top's figure at the partitions includes the spreading from that node.
