@@ -74,10 +74,30 @@ $(1)-final:
 	$$(call orfs,$(1)) finish
 $(1)-clean:
 	$$(call orfs,$(1)) clean_all
-$(1)-eco: $(1)-final
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco
 endef
 $(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
+
+# ECO on the routed partition
+# The ECO script reads 5_route.odb with the parasitics of its first final
+# report and writes 6_1_fill.odb, and the final report and GDS are then made
+# again from it. The stamp keeps a later make from repeating the round on the
+# same routed database.
+eco_stamp = $(call results,link_checker)/eco.done
+
+link_checker-eco: $(eco_stamp)
+
+$(eco_stamp): $(call results,link_checker)/5_route.odb
+	$(call orfs,link_checker) finish
+	$(call orfs,link_checker) run RUN_SCRIPT=$(CURDIR)/flow/link_checker/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=5_route.odb ECO_OUT=6_1_fill
+	$(call orfs,link_checker) do-6_report do-gds
+	touch $@
+
+$(call results,link_checker)/5_route.odb:
+	$(call orfs,link_checker) route
+
+holme_lbc-eco: holme_lbc-final
+	$(call orfs,holme_lbc) run RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # The top needs the partition's views
 holme_lbc-synth: link_checker-views
@@ -100,8 +120,11 @@ link_checker-check:
 # Hand-off views
 # Each Liberty corner is written in a session of its own, from an SDC without
 # a clock driver.
+views_from_link_checker := link_checker-eco
+views_from_holme_lbc := holme_lbc-final
+
 define view_rules
-$(1)-views: $(1)-final
+$(1)-views: $$(views_from_$(1))
 	$$(call orfs,$(1)) gds
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
 	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views

@@ -104,7 +104,7 @@ the review, and the current ones are derived in :doc:`implementation`.
    * - 11
      - No room north of ``u_link0`` for its clock tap, port buffers and north pins.
      - medium
-     - A 10 um north margin. With the partition's outline from its first synthesis the top's die is 146.34 by 750.06 um
+     - A 10 um north margin. With the partition's outline from its first synthesis the top's die is 146.34 by 743.58 um
        (:doc:`implementation`).
      - The top's floorplan (``TOP_PLAN``, derived in :doc:`implementation`), its placement and clock stages, and
        sign-off's ``clocks`` and ``placement`` checks at the top.

@@ -127,22 +127,25 @@ Size
 ----
 
 The die follows from the partition's outline, read from its LEF, and the margins in ``flow/holme_lbc/config.mk``, which
-computes them as ``TOP_PLAN``. Every partition corner is put on the rows and on the M4 and M5 tracks, in steps of 2.16
-um in y and 0.432 um in x, so each figure is rounded up to its step. For the partition of 125.93 by 163.11 um:
+computes them as ``TOP_PLAN``. Every partition corner must lie on the top's rows and on the tracks of every layer that
+its pins use, or the partition's M6 pins sit half a track off the top's M6 tracks and every one of them needs a jog.
+That puts the corners on steps of 8.64 um in y (rows of 0.27 um, M4 tracks of 0.048 um and M6 tracks of 0.064 um) and
+1.728 um in x (sites, M3, M5 and M7). The column pitch is the largest multiple of 8.64 um that keeps the channel within
+12 um. For the partition of 125.93 by 163.11 um:
 
 ==========================  ==================================================  =========
 figure                      derivation                                          result
 ==========================  ==================================================  =========
-column x (west margin)      10 um, rounded up                                   10.368 um
-south edge of ``u_link3``   50 um strip, rounded up                             51.84 um
-column pitch                163.11 + 10 um channel, rounded up                  174.96 um
-channel                     174.96 - 163.11                                     11.85 um
+column x (west margin)      10 um, rounded up to 1.728 um                       10.368 um
+south edge of ``u_link3``   50 um strip, rounded up to 8.64 um                  51.84 um
+column pitch                163.11 + 12 um, rounded down to 8.64 um             172.80 um
+channel                     172.80 - 163.11                                     9.69 um
 die width                   10.368 + 125.93 + 10 um east margin, rounded up     146.34 um
-die height                  51.84 + 3 x 174.96 + 163.11 + 10 um, rounded up     750.06 um
-north margin                750.06 - (51.84 + 3 x 174.96 + 163.11)              10.23 um
+die height                  51.84 + 3 x 172.80 + 163.11 + 10 um, rounded up     743.58 um
+north margin                743.58 - (51.84 + 3 x 172.80 + 163.11)              10.23 um
 ==========================  ==================================================  =========
 
-The channels come out at 11.85 um, inside the 12 um that a plain channel may take. The strip has 50.76 um of rows above
+The channels come out at 9.69 um, inside the 12 um that a plain channel may take. The strip has 50.76 um of rows above
 the core edge at 1.08 um, which takes the 42 um tall SRAMs with their halos.
 
 Strip

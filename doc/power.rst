@@ -159,7 +159,7 @@ crossings differ from the others, and on a crossing without a via.
 Top
 ---
 
-The bumps form an array of 3 by 15 on the die of 146.34 by 750.06 um (23 ``VDD`` and 22 ``VSS``). Each bump's pad holds
+The bumps form an array of 3 by 15 on the die of 146.34 by 743.58 um (23 ``VDD`` and 22 ``VSS``). Each bump's pad holds
 points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 348 points for ``VDD`` and 342 for
 ``VSS``, fewer than 16 a pad where a strap ends inside a pad. A single point at each bump centre would load the thin M9
 far more than the pad does.

@@ -2,9 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set source [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "6_final.odb"}]
+read_db $::env(RESULTS_DIR)/$source
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+source $::env(LAYER_PARASITICS_FILE)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef

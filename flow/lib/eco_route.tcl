@@ -30,6 +30,49 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists ::eco_nets]} {
+  set touched [dict merge $touched $::eco_nets]
+}
+
+# Neighbours of changed cells
+# A new or moved cell can take the access point of a pin beside it, whose
+# old wire then ends on no legal access and stops the router (DRT-1231).
+# Every net on a cell within a micron of a changed one is routed again too.
+set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+set bucket [expr {4 * $reach}]
+set buckets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
+    for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
+      if {![dict exists $buckets "$i,$j"]} continue
+      foreach other [dict get $buckets "$i,$j"] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "ECO: $neighbours nets of neighbouring cells"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -38,9 +81,9 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/7_eco.v
+set result [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco"}]
+write_db $::env(RESULTS_DIR)/$result.odb
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$result.v

@@ -1,14 +1,95 @@
 # link_checker ECO on the routed database
 #
-# A timing round at both corners on extracted parasitics (ECO_SPEF, for
-# example sign-off's, or else the flow's own 6_final.spef), written as
-# 7_eco.odb beside the frozen 6_final.odb.
+# Starts from the routed 5_route.odb (ECO_ODB) with the parasitics that the
+# final report extracted from it, and writes 6_1_fill.odb (ECO_OUT), from
+# which the flow's final report and GDS steps run again. A rerun starts from
+# the same database and gives the same result.
 
 source $::env(FLOW_LIB)/eco_load.tcl
+set block [ord::get_db_block]
+set ::eco_nets {}
 
 report_worst_slack -max
 report_worst_slack -min
+
+# Late port registers
+# The port budgets count from the mean clock arrival of all registers, and
+# every port register must be clocked within 50 ps of it. A register more
+# than 45 ps late moves one level up the tree, to the input net of its leaf
+# buffer, which takes one buffer delay off its arrival. A leaf buffer left
+# without a load is removed.
+set limit 45e-12
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set sum 0.0
+set arrival {}
+dict for {pin corners} $latencies {
+  set sum [expr {$sum + [dict get $corners slow]}]
+  dict set arrival [get_full_name $pin] [dict get $corners slow]
+}
+set mean [expr {$sum / [dict size $latencies]}]
+
+set port_registers {}
+set inputs [get_ports {rx_* tx_ready log_ready}]
+set outputs [get_ports {tx_data* tx_valid tx_start cor_* log_data* log_valid}]
+foreach cell [concat [sta::get_fanout -from $inputs -endpoints_only -only_cells] \
+    [sta::get_fanin -to $outputs -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] $cell
+}
+
+set moved 0
+dict for {name cell} $port_registers {
+  if {![dict exists $arrival $name/CLK] || [dict get $arrival $name/CLK] - $mean <= $limit} continue
+  set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set parent_net [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  dict set ::eco_nets [$leaf_net getName] $leaf_net
+  dict set ::eco_nets [$parent_net getName] $parent_net
+  incr moved
+  if {[llength [$leaf_net getITerms]] == 1} {
+    dict unset ::eco_nets [$leaf_net getName]
+    if {[$leaf_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$leaf_net getWire]
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "ECO: $moved port registers moved up the clock tree (mean arrival [format %.1f [expr {$mean * 1e12}]] ps)"
+
+# Scan outputs
+# Stitching joins a chain's last flop to its scan_out port, and where that
+# flop's output also feeds logic the port had no buffer of its own.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} continue
+  set index [string trim [string range [$bterm getName] 8 end] {[]}]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
+  $buffer setPlacementStatus PLACED
+  dict set ::eco_nets [$net getName] $net
+  puts "ECO: buffer on [$bterm getName]"
+}
+global_connect
+
+# Slew, capacitance and timing at both corners
+repair_design
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup
+report_worst_slack -max
+report_worst_slack -min
 
 source $::env(FLOW_LIB)/eco_route.tcl

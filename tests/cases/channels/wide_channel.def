@@ -1,12 +1,12 @@
-# u_link2 moved 2.2 um south: a 14.05 um channel above it
+# u_link2 moved 4.4 um south: a 14.09 um channel above it
 VERSION 5.8 ;
 DESIGN holme_lbc ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 146340 750060 ) ;
+DIEAREA ( 0 0 ) ( 146340 743580 ) ;
 COMPONENTS 4 ;
-    - u_link0 link_checker + FIXED ( 10368 576720 ) N ;
-    - u_link1 link_checker + FIXED ( 10368 401760 ) N ;
-    - u_link2 link_checker + FIXED ( 10368 224600 ) N ;
+    - u_link0 link_checker + FIXED ( 10368 570240 ) N ;
+    - u_link1 link_checker + FIXED ( 10368 397440 ) N ;
+    - u_link2 link_checker + FIXED ( 10368 220240 ) N ;
     - u_link3 link_checker + FIXED ( 10368 51840 ) N ;
 END COMPONENTS
 END DESIGN
