@@ -15,7 +15,7 @@ BLOCKS := link_checker holme_lbc
 STAGES := synth floorplan place cts route final
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
@@ -81,7 +81,9 @@ $(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
 # The ECO script reads 5_route.odb with the parasitics of its first final
 # report and writes 6_1_fill.odb, and the final report and GDS are then made
 # again from it. The stamp keeps a later make from repeating the round on the
-# same routed database.
+# same routed database. Its detailed routing still stops on pins without an
+# access point (DRT-1231), so the views are written from the flow's own final
+# database until it routes.
 eco_stamp = $(call results,link_checker)/eco.done
 
 link_checker-eco: $(eco_stamp)
@@ -120,7 +122,7 @@ link_checker-check:
 # Hand-off views
 # Each Liberty corner is written in a session of its own, from an SDC without
 # a clock driver.
-views_from_link_checker := link_checker-eco
+views_from_link_checker := link_checker-final
 views_from_holme_lbc := holme_lbc-final
 
 define view_rules

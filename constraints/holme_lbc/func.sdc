@@ -9,11 +9,18 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Test controls
-# Scan and test mode are off in functional operation. The scan flop's SI
-# checks stay on under scan_en = 0, so the flow repairs shift hold in this
-# mode too.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan and test mode are off in functional operation. The flow sets
+# FLOW_TEST_FREE and leaves both free instead, so that their nets get buffer
+# trees (scan_en reaches the partitions and every flop of the strip) and the
+# shift paths get hold repair. Both change only between shift and capture, at
+# the 100 MHz shift clock, so the flow drops their setup checks at the core
+# clock. The shift mode times them.
+if {[info exists ::env(FLOW_TEST_FREE)]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -94,9 +101,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and ring_rst_n are synchronised inside each level (sync_reset), so
-# their paths get the same one-cycle bound and no hold check. The input delays only
-# place them in their clock domains.
+# their paths get a bound of one cycle of their own clock and no hold check.
+# The input delays only place them in their clock domains, but their
+# reference pin's latency still counts against the bound. The top's
+# registers are clocked at the partitions' leaf arrival, about one core cycle
+# after the clock pin, so rst_n gets that cycle on top of its own.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -93,9 +93,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and ring_rst_n are synchronised inside each level (sync_reset), so
-# their paths get the same one-cycle bound and no hold check. The input delays only
-# place them in their clock domains.
+# their paths get a bound of one cycle of their own clock and no hold check.
+# The input delays only place them in their clock domains, but their
+# reference pin's latency still counts against the bound. The top's
+# registers are clocked at the partitions' leaf arrival, about one core cycle
+# after the clock pin, so rst_n gets that cycle on top of its own.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -16,9 +16,10 @@ export VERILOG_FILES = $(foreach m,$(TOP_MODULES),$(PROJECT_HOME)/rtl/$(m).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_HOME)/constraints/holme_lbc/func.sdc
 export BLOCK_SDC = $(SDC_FILE)
+export FLOW_TEST_FREE = 1
 
 # Partition views and SRAMs
-LINK_VIEWS ?= $(PROJECT_HOME)/build/link_checker/views
+export LINK_VIEWS ?= $(PROJECT_HOME)/build/link_checker/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LINK_VIEWS)/link_checker.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_slow.lib
 export ADDITIONAL_GDS = $(LINK_VIEWS)/link_checker.gds
@@ -28,6 +29,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LINK_VIEWS)/link_checker_typical.lib
 
 # Synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -38,19 +40,24 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 
 # Floorplan
 # One column of partitions over a strip for the shared logic and SRAMs, with
-# margins of about 10 um on the north, west and east and channels of about
-# 10 um. Partition corners lie on the rows and on the M4 and M5 tracks (every
-# 2.16 um in y, 0.432 um in x), so the channels come out a little wider.
+# margins of about 10 um on the north, west and east and channels of at most
+# 12 um. A partition's pins lie on its own tracks, so its corner must lie on
+# the top's tracks too: in y on the rows, M4 and M6 (every 8.64 um), in x on
+# the sites, M3, M5 and M7 (every 1.728 um). Off those, the M6 pins of
+# u_link0, u_link1 and u_link2 sat half a track off the top's grid and
+# detailed routing stalled at 10,000 violations on their edges. The pitch of
+# the column is therefore the largest multiple of 8.64 um that keeps the
+# channels within TOP_CHANNEL.
 # TOP_PLAN holds the partition column's x, the south edge of u_link3, the
 # pitch of the column, and the die's width and height (um).
 export TOP_MARGIN = 10
-export TOP_CHANNEL = 10
+export TOP_CHANNEL = 12
 export TOP_STRIP = 50
 LINK_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_VIEWS)/link_checker.lef)
 export TOP_PLAN := $(shell python3 -c "import math; \
   up = lambda v, g: math.ceil(round(v * 1000) / g) * g; \
   w, h = (round(float(v) * 1000) for v in '$(LINK_SIZE)'.split()); \
-  x = up($(TOP_MARGIN), 432); y = up($(TOP_STRIP), 2160); step = up(h / 1000 + $(TOP_CHANNEL), 2160); \
+  x = up($(TOP_MARGIN), 1728); y = up($(TOP_STRIP), 8640); step = (h + $(TOP_CHANNEL) * 1000) // 8640 * 8640; \
   width = 2160 + up((x + w - 2160) / 1000 + $(TOP_MARGIN), 54); \
   height = 2160 + up((y + 3 * step + h - 2160) / 1000 + $(TOP_MARGIN), 270); \
   print(*(v / 1000 for v in (x, y, step, width, height)))")
@@ -72,19 +79,20 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_done.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_done.tcl
 export SCAN_CHAINS = clk:36-37 ring_clk:38
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_start.tcl
 export SRAM_MASTERS = fakeram_256x64
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
-# Insertion delay of the partition's tree at the slow corner, from its clock stage
-export LINK_INSERTION = 300
+# Insertion of the partition's tree at the slow corner (ps), for views that
+# do not record it beside them (link_checker_slow.clock)
+export LINK_INSERTION = 360
 
 # Routing
 # Signals to M7; M8 and M9 carry only power.

@@ -33,6 +33,18 @@ set name $::env(DESIGN_NAME)
 file mkdir $::env(EARLY_VIEWS_DIR)
 write_timing_model -scene $corner $::env(EARLY_VIEWS_DIR)/${name}_$corner.lib
 
+# Mean insertion of each clock, which the top's registers are delayed to
+set record [open $::env(EARLY_VIEWS_DIR)/${name}_$corner.clock w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  if {$::clock_tree_built} {
+    puts $record "$clock_name [format %.1f [mean_clock_arrival $clock_name]]"
+  } elseif {$clock_name eq "clk"} {
+    puts $record "$clock_name $::env(EARLY_INSERTION)"
+  }
+}
+close $record
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(EARLY_VIEWS_DIR)/$name.lef
   set source [open $::env(EARLY_VIEWS_DIR)/source.txt w]

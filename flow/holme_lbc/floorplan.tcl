@@ -14,7 +14,7 @@ set core [$block getCoreArea]
 lassign $::env(TOP_PLAN) column_x south pitch
 
 # Partitions
-# TOP_PLAN puts every corner on the rows and on the M4 and M5 tracks.
+# TOP_PLAN puts every corner on the rows and on the tracks of M3 to M7.
 set links [lreverse [macros_of link_checker]]
 set y $south
 foreach link $links {
@@ -57,3 +57,17 @@ foreach inst [$block getInsts] {
   incr members
 }
 puts "Strip fence: $members cells"
+
+# Global placement spreads a fence's cells over the fence's bounding box and
+# does not see the macros inside it, so it put 4,400 of them on the SRAMs.
+# A blockage of zero density over each SRAM and its keep-out keeps them off.
+# It is partial, so it goes with the pin strips after global placement.
+set keepout_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set keepout_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach sram [macros_of fakeram_256x64] {
+  set box [$sram getBBox]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $keepout_x, [$core xMin])}] [expr {max([$box yMin] - $keepout_y, [$core yMin])}] \
+    [expr {min([$box xMax] + $keepout_x, [$core xMax])}] [expr {min([$box yMax] + $keepout_y, $strip_north)}]]
+  $blockage setMaxDensity 0
+}

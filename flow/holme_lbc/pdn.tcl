@@ -41,7 +41,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions, joined on their M6 supply pins
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells link_checker -grid_over_boundary
+# Their west and east edges hold over 550 signal pins on M4 and M6 at 0.128
+# um. M5 and M6 straps of the core grid within 0.2 um of them left no way out
+# on M6 (10,500 shorts and end-of-line faults on M6, V6 and M7 in detailed
+# routing), so the grid keeps 3 um clear of those edges. The rails stay.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells link_checker -grid_over_boundary \
+  -halo {3.0 0.0 3.0 0.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Strip SRAMs

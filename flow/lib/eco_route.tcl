@@ -6,11 +6,20 @@
 
 set block [ord::get_db_block]
 set held {}
+set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $::eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  } elseif {![dict exists $::eco_before [$inst getName]]} {
+    lappend added [$inst getName]
   }
+}
+
+# A new cell abutting an unchanged scan flop can cover the only access points
+# of its SE or SI pin (DRT-1231), so new cells keep one site to each side.
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -37,8 +46,8 @@ if {[info exists ::eco_nets]} {
 # Neighbours of changed cells
 # A new or moved cell can take the access point of a pin beside it, whose
 # old wire then ends on no legal access and stops the router (DRT-1231).
-# Every net on a cell within a micron of a changed one is routed again too.
-set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+# Every net on a cell that touches a changed one is routed again too.
+set reach [expr {[$block getDbUnitsPerMicron] * 3 / 10}]
 set bucket [expr {4 * $reach}]
 set buckets {}
 foreach inst [$block getInsts] {

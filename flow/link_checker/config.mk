@@ -70,6 +70,7 @@ export SRAM_MASTERS = $(MACROS)
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2

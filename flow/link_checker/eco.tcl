@@ -60,35 +60,47 @@ dict for {name cell} $port_registers {
 }
 puts "ECO: $moved port registers moved up the clock tree (mean arrival [format %.1f [expr {$mean * 1e12}]] ps)"
 
-# Scan outputs
-# Stitching joins a chain's last flop to its scan_out port, and where that
-# flop's output also feeds logic the port had no buffer of its own.
+# Scan ports
+# Stitching joins a chain's ends to their scan ports. Where the last flop's
+# output also feeds logic, or the port net reaches a flop without a buffer,
+# the port gets a buffer of its own.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
   set net [$bterm getNet]
-  set driver [[$net getFirstOutput] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]]} continue
-  set index [string trim [string range [$bterm getName] 8 end] {[]}]
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength [lsearch -all -inline -not -glob $cells BUF*]] == 0} continue
+  set index [string trim [string range $name [string first "\[" $name] end] {[]}]
+  set kind [lindex [split $name "\["] 0]
+  set buffer [odb::dbInst_create $block $buffer_master ${kind}_buffer_$index]
+  set port_net [odb::dbNet_create $block ${kind}_port_$index]
   $bterm disconnect
   $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set pin [lindex [$bterm getBPins] 0]
-  set box [$pin getBBox]
+  if {$kind eq "scan_out"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
   $buffer setPlacementStatus PLACED
   dict set ::eco_nets [$net getName] $net
-  puts "ECO: buffer on [$bterm getName]"
+  puts "ECO: buffer on $name"
 }
 global_connect
 
 # Slew, capacitance and timing at both corners
+# Hold is repaired with a smaller margin than in the flow, which already gave
+# every path 15 ps, so that few new cells join the routed rows.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min
 

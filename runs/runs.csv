@@ -1,0 +1,8 @@
+run,commit,level,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),GR overflow,DRC count,std-cell area (um2),cells,note
+link_checker 07:40,earlier netlist (RECORDS_PER_BEAT = 2),link_checker,clock tree,9.0,0,14.8,,,6926,,placed WNS -15.8 ps; die 127.0 x 164.5 um
+link_checker 14:20,89dbed3,link_checker,global route,98.4 (tree),0,14.3 (tree),0,,,50370,placed WNS +94.8 ps; stopped: scan_en unbuffered (fanout 7017) under the flow's case analysis
+link_checker 14:40,89dbed3 + scan_en free,link_checker,global route,-178.9 (global route),,,0,,,,stopped: scan_en and test_mode timed at 1 GHz from a 500 ps input delay
+link_checker 14:55,2c5fca5 without the track snap,link_checker,detailed route,9.2 (global route),0,15.0 (global route),0,failed (DRT-0255),,,placed WNS +97.3 ps; error log pins off the M4 tracks
+link_checker 15:25,2c5fca5,link_checker,sign-off,30.5 (sign-off SS),0,6.1 (sign-off),0,1 (router) / 0 (deck),7466.6,,die 125.93 x 163.11 um; sign-off FAIL: routing (abutting banks); electrical; clocks port_skew; record
+link_checker 16:32,622cb69,link_checker,sign-off,-4.3 (sign-off SS),-4.3,-4.9 (sign-off FF),0,0 (router) / 0 (deck),7411.4,51625,banks 1.08 um apart; global route setup +1.4 ps; sign-off FAIL: slack; clocks port_skew 56.4 ps; electrical; 25 checks pass
+link_checker 16:32 ECO,f3e65a2 and later,link_checker,ECO detailed route,+21.2 (flow SS),,+15.0 (flow),,failed (DRT-1231),,,three rounds; runs/partition_eco.rst
