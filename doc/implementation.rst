@@ -202,30 +202,33 @@ The port budgets count from the mean clock arrival at the level's registers. Onc
 mean insertion of ``clk`` at the slow and fast corners, and repairs setup and hold at both corners with 15 ps of hold
 margin.
 
-The top plans for about 300 ps of insertion at SS inside the partition. The tree builder has no insertion target, so the
-figure that the partition's clock script prints is the one the top must use, as ``LINK_INSERTION`` in the top's
-settings. Early views written from a partition database without a tree carry the same 300 ps (``EARLY_INSERTION``).
-
-After the clock stage, the netlist of run "link_checker 07:40" had setup slack of +9.0 ps and hold slack of +14.8 ps,
-and the first run of the current RTL +0.41 ps and +14.7 ps. Both rest on placement parasitics and the SRAMs'
-typical-only views, so they are estimates.
+The top planned for about 300 ps of insertion at SS inside the partition. The tree builder has no insertion target, and
+the built trees came out at 348 ps at SS and 209 ps at FF on placement parasitics (clock stage of run "link_checker
+16:32"), and at 334 ps at SS and 202 ps at FF in that run's sign-off, on extracted parasitics. The views carry the
+routed figure of each corner in ``link_checker_<corner>.clock`` (312 ps at SS and 195 ps at FF for the views that the
+top was built on), and the top reads its partition insertion from there. Early views written from a database without
+a tree carry 300 ps (``EARLY_INSERTION``).
 
 Top
 ---
 
-``clk`` and ``ring_clk`` enter on the south edge and run north on a spine in the column of the partitions' ``clk`` pins,
-which lie in the middle third of each partition's north edge. Each partition has its tap in the channel above it, and
-``u_link0`` in the north margin. The taps are balanced, so the four partitions see one arrival. The top's own registers
-in the strip are clocked at the partitions' leaf arrival, that is the arrival at a partition's ``clk`` pin plus its
-insertion. The port budgets then hold at both levels, because the partition's budgets are the top's, tightened by the
-top's port buffers and wires (50 ps on the west and east edges).
+``clk`` and ``ring_clk`` enter on the south edge. The partitions' ``clk`` pins are held off the tree builder
+(``flow/holme_lbc/clock_start.tcl``), and the clock script (``flow/holme_lbc/clock.tcl``) builds the spine by hand: a
+trunk runs north in the east margin with a buffer at least every 60 um and ends in a tree of equal branches, with one
+tap beside each partition's ``clk`` pin in the channel above it. The top's own register tree starts at the spine's root
+and returns down the same margin, with delay cells, so that the top's registers are clocked at the partitions' leaf
+arrival, that is the arrival at a partition's ``clk`` pin plus its insertion from the views. The port budgets then hold
+at both levels, because the partition's budgets are the top's, tightened by the top's port buffers and wires (50 ps on
+the west and east edges).
 
-The pin and macro placement prepare this structure, and the tree itself is built by the flow's tree builder with the
-partitions' ``clk`` pins among its sinks. The top's SRAM clock pins are handled as in the partition. The top's clock
-script (``flow/holme_lbc/clock.tcl``) prints the mean arrival at the partitions' leaves, the mean arrival at the top's
-registers and their offset at the slow corner. The top has not yet been run past synthesis, so neither the balance of
-the taps nor the offset has been measured. Sign-off's clocks check holds the arrival at the port registers of each level
-to its mean.
+The four registers that drive the partitions' ``log_ready`` take their clock from a tree net about 90 ps ahead of the
+mean, because that wire runs the height of the column. Their scan neighbours get buffers of their own, so that hold
+repair on the chain does not slow the ``log_ready`` path.
+
+In run "holme_lbc F6" the four ``clk`` pins were within 0.1 ps of each other at placement. Once routed, the south pair
+arrived 44 ps after the north pair at SS (611 against 567 ps), since the trunk, the return path and the south branch
+share the east margin, and the top's registers about 30 ps after the partitions' leaves. ``ring_clk`` has no spine of
+its own yet and is built by the tree builder. The top's SRAM clock pins are handled as in the partition.
 
 Scan
 ====

@@ -54,9 +54,10 @@ each instance.
 Clocks and resets
 =================
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. Both reach the partitions through a spine with a
-balanced tap above each partition. The top's own registers are clocked at the partitions' leaf arrival, so the port
-budgets in :doc:`interface` hold against the mean arrival at the top.
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. ``clk`` reaches the partitions through a spine
+in the east margin with a balanced tap above each partition, and ``ring_clk`` through the tree builder's tree. The top's
+own registers are clocked at the partitions' leaf arrival, so the port budgets in :doc:`interface` hold against the mean
+arrival at the top.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronised inside each level. After ``rst_n`` rises the
 macro clears its SRAMs for 259 cycles and ignores received flits meanwhile.

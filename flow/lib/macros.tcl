@@ -81,7 +81,8 @@ proc snap_pins_to_tracks {inst} {
 # Place a macro with its lower left corner near x y (um) and its pins facing
 # side. The row segments that tapcell cuts east of the macro start at its east
 # edge plus the row halo, so x moves to put that point on the site grid;
-# otherwise their end caps and taps lie off the grid.
+# otherwise their end caps and taps lie off the grid. A macro that the
+# rounding would push out of the core moves one site east instead.
 proc place_macro_facing {inst x y side} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,6 +96,9 @@ proc place_macro_facing {inst x y side} {
       set width [[$inst getBBox] getDX]
       set east [expr {round($x * $dbu) + $width + $halo - $core_west}]
       set east [expr {$core_west + round($east / double($site)) * $site}]
+      if {$east - $halo - $width < $core_west} {
+        set east [expr {$east + $site}]
+      }
       set x [expr {($east - $halo - $width) / double($dbu)}]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       snap_pins_to_tracks $inst
