@@ -52,7 +52,8 @@ $(foreach b,$(BLOCKS),$(eval $(call function_rule,$(b))))
 ci-early: ci-flow
 	signoff run signoff/link_checker.toml --early $(call results,link_checker)/3_place.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/link_checker.early
-	$(MAKE) link_checker-early-views holme_lbc-early-synth
+	$(MAKE) link_checker-early-views
+	$(MAKE) holme_lbc-early-synth
 	signoff run signoff/holme_lbc.toml --early $(call results,holme_lbc)/1_2_yosys.v -D link_views=build/link_checker/views_early \
 	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/holme_lbc.early
 
@@ -148,7 +149,7 @@ final_image = $(BUILD)/$(1)/reports/asap7/$(1)/base/final_all.webp.png
 .PHONY: pictures
 pictures: doc/img/link_checker.png doc/img/holme_lbc.png
 
-$(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; convert $$< -resize 400x -colors 64 PNG8:$$@))
+$(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; convert $$< -resize 400x600 -colors 64 PNG8:$$@))
 
 # Sign-off
 # Every level from a clean checkout to GDS and views, then the command on each

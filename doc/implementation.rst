@@ -123,6 +123,11 @@ three 256x64 SRAMs. The margins on the west, east and north, and the channels be
 carry the buffers of the ``log_`` wires, the ring hops, the scan connections and the clock taps. The north margin gives
 room for the clock tap, port buffers and north pins of ``u_link0``.
 
+.. figure:: img/holme_lbc.png
+
+   The routed top of run "holme_lbc F6" (146.34 by 743.58 um), with the M8 and M9 mesh over the four partitions and the
+   strip along the south edge.
+
 Size
 ----
 

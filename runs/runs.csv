@@ -6,3 +6,7 @@ link_checker 14:55,2c5fca5 without the track snap,link_checker,detailed route,9.
 link_checker 15:25,2c5fca5,link_checker,sign-off,30.5 (sign-off SS),0,6.1 (sign-off),0,1 (router) / 0 (deck),7466.6,,die 125.93 x 163.11 um; sign-off FAIL: routing (abutting banks); electrical; clocks port_skew; record
 link_checker 16:32,622cb69,link_checker,sign-off,-4.3 (sign-off SS),-4.3,-4.9 (sign-off FF),0,0 (router) / 0 (deck),7411.4,51625,banks 1.08 um apart; global route setup +1.4 ps; sign-off FAIL: slack; clocks port_skew 56.4 ps; electrical; 25 checks pass
 link_checker 16:32 ECO,f3e65a2 and later,link_checker,ECO detailed route,+21.2 (flow SS),,+15.0 (flow),,failed (DRT-1231),,,three rounds; runs/partition_eco.rst
+holme_lbc E1,early partition views,holme_lbc,detailed route (stopped),-73.6 (global route),-73.6,15.0 (global route),0,10482 (stopped),1723 (placed),12857,partition corners off the M6 tracks; DRT not converging
+holme_lbc F1,views of 16:31,holme_lbc,detailed route (stopped),-104.6 (global route),-104.6,15.0 (global route),0,~10100 (stopped),1728 (placed),12900,u_link0/log_ready through the margins
+holme_lbc F4,views of 17:41,holme_lbc,GDS,-12.45 (routed),-23.5,-76.95 (routed ring_clk),0,0,1944,14836,corners on 8.64 um by 1.728 um; ring clock gates on the partitions' tree
+holme_lbc F6,views of 17:41,holme_lbc,sign-off,-16.0 (sign-off SS),-16.0,-25.2 (sign-off FF),0,0 (router) / 0 (deck),1940.3,14782,sign-off FAIL: slack; clocks; electrical; ir; gatesim; levels; 23 checks pass
