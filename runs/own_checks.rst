@@ -11,6 +11,8 @@ fail once on a bad input: the floorplan check on the databases of runs "link_che
 script                                 result                                                                          verdict
 =====================================  ==============================================================================  =======
 ``scan_shift_sim.py``, partition       9 chains shifted through (8 ``clk`` of 866 to 868 flops, 1 ``ring_clk`` of 79)  PASS
+``scan_shift_sim.py``, top             39 chains, 30,203 scan flops, shifted through both levels' final netlists       PASS
+``xstate_sim.py``, top netlist         545 ``clk`` and 52 ``ring_clk`` cycles, no control output unknown               PASS
 ``xstate_sim.py``, partition netlist   545 ``clk`` and 52 ``ring_clk`` cycles, no control output unknown               PASS
 ``xstate_sim.py``, RTL of both levels  the same sampling, no control output unknown                                    PASS
 ``vt_share.py``                        SLVT 8.5% of 51,625 (partition), 5.8% of 14,782 (top)                           PASS
@@ -19,7 +21,6 @@ script                                 result                                   
 ``flat_timing.py``                     setup -112 ps (func), -681 ps (shift) at SS; hold -21 ps (SS), -72 ps (FF)      FAIL
 =====================================  ==============================================================================  =======
 
-The scan shift simulation and the four-state simulation of the top's final netlist were not run in this session, and
-the flat timing paths have not been read. ``ir_instances.py`` reads a top voltage map with one node for each partition,
+The flat timing paths have not been read. ``ir_instances.py`` reads a top voltage map with one node for each partition,
 so it adds the partition's own worst drop to the top's drop at that node; the top's own 2.68% on VSS, in the strip,
 is outside the instances and fails sign-off's ``ir`` check at the top.
