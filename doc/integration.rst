@@ -18,10 +18,11 @@ view                         content
 ``<level>.lef``              abstract with pins, obstructions and the M6 (partition) or M9 (top) supply pins
 ``<level>_slow.lib``         timing model at SS, 0.63 V, 100 C, written in a session with only that corner
 ``<level>_fast.lib``         timing model at FF, written in its own session
+``<level>_typical.lib``      timing model at TT, written in its own session, for power at the next level
 ``<level>.v``                final netlist
-``<level>_<corner>.spef``    extracted parasitics
-``<level>_func.sdc``         functional-mode constraints
-``<level>_shift.sdc``        scan-shift constraints
+``<level>.spef``             parasitics extracted by the flow's final report
+``<level>.sdc``              functional-mode constraints as the views read them; the shift-mode SDC is in ``constraints/``
+``<level>_<corner>.clock``   mean insertion of each clock in the view's corner
 ===========================  =================================================================
 
 The Liberty views are written from constraints without a driving cell on the clock port, and each in a session that holds
