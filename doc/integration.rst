@@ -3,74 +3,243 @@ Integration notes
 =================
 
 Holme-LBC is handed over as one hard macro, ``holme_lbc``, with four copies of the hardened partition ``link_checker``
-inside. This page lists what the chip team needs to place it, feed it and time it. Ports and registers are in
-:doc:`interface`, and the floorplan and grid in :doc:`implementation`.
+inside. The chip needs only the top's views. The partition's views come along for flat timing and for checking the
+power landing inside the macro. Ports and registers are in :doc:`interface`, the floorplan in :doc:`implementation` and
+the grid in :doc:`power`.
+
+Every figure on this page comes from the final databases of run "link_checker 16:32" (partition) and run "holme_lbc F6"
+(top), from their sign-off runs, or from the hand-off reports written from those runs. The design is not signed off.
+The misses that an integrator sees are listed at the end.
 
 Views
 =====
 
-``make views`` writes the hand-off views of both levels into ``build/<level>/views/``:
+``make views`` writes the views of each level into ``build/<level>/views/``. ``make handoff`` then collects them with
+the sign-off results into ``build/handoff/<level>/``, with a manifest that gives each file's size, sha256, run and commit
+(``scripts/handoff.py``). The package stops if any input is missing, if sign-off judged another database or GDS, or if
+a view is older than the final database.
 
-===========================  =================================================================
-view                         content
-===========================  =================================================================
-``<level>.gds``              layout, the kit's cells referenced by name
-``<level>.lef``              abstract with pins, obstructions and the M6 (partition) or M9 (top) supply pins
-``<level>_slow.lib``         timing model at SS, 0.63 V, 100 C, written in a session with only that corner
-``<level>_fast.lib``         timing model at FF, written in its own session
-``<level>_typical.lib``      timing model at TT, written in its own session, for power at the next level
-``<level>.v``                final netlist
-``<level>.spef``             parasitics extracted by the flow's final report
-``<level>.sdc``              functional-mode constraints as the views read them; the shift-mode SDC is in ``constraints/``
-``<level>_<corner>.clock``   mean insertion of each clock in the view's corner
-===========================  =================================================================
+=============================================  ==========================================================================
+file                                           use
+=============================================  ==========================================================================
+``layout/<level>.gds``                         layout for the chip's GDS, the kit's cells referenced by name
+``layout/<level>.lef``                         abstract for placement and routing: pins, obstructions, supply pins
+``liberty/<level>_slow.lib``                   timing model for setup at SS, 0.63 V, 100 C
+``liberty/<level>_fast.lib``                   timing model for hold at FF
+``liberty/<level>_typical.lib``                timing and power model at TT, for the chip's power analysis
+``liberty/<level>_<corner>.clock``             mean clock insertion at each corner, which the level above balances to
+``netlist/<level>.v``                          final netlist without physical-only cells, for equivalence and flat timing
+``parasitics/<level>_<corner>.spef``           sign-off's extraction for SS, TT and FF, for flat timing
+``constraints/<level>_<mode>.sdc``             the SDC of each mode as committed (it sources the sign-off helper)
+``constraints/*.effective.sdc``                the same constraints as sign-off read them at each corner, with every
+                                               port budget resolved to its reference register
+``power/``                                     drop per rail, drop map of each rail, feed points, instance sums
+``timing/<mode>_<corner>/``                    worst paths per clock group, slew and capacitance (sign-off's own
+                                               reports), port budgets and port-register clocks (``sta``)
+=============================================  ==========================================================================
 
-The Liberty views are written from constraints without a driving cell on the clock port, and each in a session that holds
-only its own corner. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses
-at the next level.
+Each Liberty view was written in a session that held only its own corner, from constraints without a driving cell on
+the clock ports. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at
+the chip level. The views hold scan and test mode off, as the functional mode does, so scan shift must be timed flat
+with the shift-mode SDC.
+
+The ASAP7 kit has one set of RC rules, so the three SPEF files of a level carry the same parasitics. The corners differ
+in their cell libraries only.
+
+The port-budget and port-clock reports come from our own ``sta`` sessions on sign-off's netlist, parasitics and
+constraints (``scripts/handoff_timing.tcl``). They agree with sign-off on the partition's worst output, -4.3 ps at
+``cor_data[214]`` at SS, but read the top's worst hold at FF, from ``scan_in[26]`` into ``u_link2``, as -18.1 ps where
+sign-off reads -25.2 ps. Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and corner, are the ones
+that count.
 
 Placement
 =========
 
-The macro is a rectangle with its receive side (``rx_``) on the west and its transmit and corrected beats on the east,
-because the receive and transmit SerDes sit on opposite sides of the die. It must be placed in R0 or MX so that those sides
-face their PHYs. The control ring enters on the north edge and leaves on the south. The clock and resets enter on the
-south edge, where the clock spine starts.
+The macro measures 146.34 by 743.58 um and must be placed in R0 or MX, so that the receive side faces the receive
+SerDes on the west and the transmit and corrected beats face the east. Signals use M2 to M7 inside the macro. M8 and M9
+carry only power, and the chip's bump array lands on M9.
 
-Signals use M1 to M7 inside the macro. M8 and M9 carry only power, and the chip's bump array lands on M9.
+=========================================  ======  ===========  ============  ====================  =====================
+ports                                      count   side         clock         budget                driver or load
+=========================================  ======  ===========  ============  ====================  =====================
+``rx_data``, ``rx_valid``, ``rx_start``    1,032   west         ``clk``       input 380 ps          ``BUFx4_ASAP7_75t_R``
+``tx_ready``                               4       east         ``clk``       input 380 ps          ``BUFx4_ASAP7_75t_R``
+``tx_data``, ``tx_valid``, ``tx_start``    1,032   east         ``clk``       output 400 ps         10 fF
+``cor_data``, ``cor_flags``,               1,160   east         ``clk``       output 500 ps         10 fF
+``cor_valid``, ``cor_start``
+``ring_in_data``, ``ring_in_valid``        17      north        ``ring_clk``  input 4.5 ns          ``BUFx4_ASAP7_75t_R``
+``ring_out_data``, ``ring_out_valid``      17      south        ``ring_clk``  output 4.5 ns         10 fF
+``scan_in``                                39      east, south  both          input 500 ps or 4.5   ``BUFx4_ASAP7_75t_R``
+                                                                              ns (ring chains)
+``scan_out``                               39      west, south  both          output 500 ps or 4.5  10 fF
+                                                                              ns (ring chains)
+``scan_en``, ``test_mode``                 2       south        ``clk``       input 500 ps          ``BUFx4_ASAP7_75t_R``
+``rst_n``, ``ring_rst_n``                  2       south        none          asynchronous          ``BUFx4_ASAP7_75t_R``
+``clk``, ``ring_clk``                      2       south        own           clock                 ``BUFx8_ASAP7_75t_R``
+=========================================  ======  ===========  ============  ====================  =====================
+
+Each budget is counted from the mean clock arrival at the macro's own registers, so the chip must launch and capture at
+that arrival (see Clocks). The sides are read from the LEF by the hand-off script. Link ``k`` has its receive pins
+beside ``u_link k`` on the west and its transmit and corrected pins beside it on the east, so the four links are stacked
+north (link 0) to south (link 3). The scan inputs of link ``k`` enter on the east edge in the channel above ``u_link k``,
+and its scan outputs leave on the west. The clocks, resets, test controls and the top's own chains (bits 36 to 38) enter
+on the south edge.
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other. Both run at 100 MHz in scan shift.
+Setup uncertainty is 30 ps on ``clk`` and 300 ps on ``ring_clk``, hold uncertainty 8 ps, and every level carries 5% OCV
+derates. The chip's registers on the macro's ports must be balanced to the macro's insertion below, which the
+``.clock`` file of each corner gives.
+
+=========  ============  ==========================  ==========================  ==========================
+level      clock         SS (ps)                     TT (ps)                     FF (ps)
+=========  ============  ==========================  ==========================  ==========================
+top        ``clk``       919.1 / 934.5               712.0 / 721.4               591.9 / 598.0
+top        ``ring_clk``  780.5 / 795.0               583.2 / 592.0               472.3 / 478.1
+partition  ``clk``       312.3 / 334.0               237.9 / 249.6               195.2 / 202.5
+partition  ``ring_clk``  139.1 / 156.1               109.0 / 118.1               91.4 / 97.0
+=========  ============  ==========================  ==========================  ==========================
+
+The first figure of each pair is the mean insertion written into the view's ``.clock`` file on the flow's own
+extraction, the second sign-off's mean arrival on its extraction (``clock_arrival`` figures of the runs named above).
+The top's insertion includes a partition's: its own registers are clocked at the partitions' leaf arrival, which is
+the arrival at a partition's ``clk`` pin (600 to 647 ps at SS, late arrival in the hand-off report) plus the
+partition's own insertion. That is why the top's
+insertion is close to one core cycle at SS.
+
+The arrival at the registers next to each port group, at each mode and corner, is in
+``timing/<mode>_<corner>/port_clocks.rpt`` of the package.
 
 Power
 =====
 
-The package puts bumps at a 50 um pitch over the whole die, VDD where ``i + j`` is even and VSS where it is odd, with
-centres at ``x = 25 + 50i`` and ``y = 25 + 50j`` um from the die's lower left corner. The macro's M9 straps are placed so
-that every bump of the array lands on a strap of its own rail. Each instance of the partition therefore sits at a
-different offset to the array, and the drop is read at all four.
+The chip's package puts bumps at a 50 um pitch over the whole macro, with centres at ``x = 25 + 50i`` and
+``y = 25 + 50j`` um from the macro's lower left corner, ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd.
+That is an array of 3 by 15 bumps with 23 ``VDD`` and 22 ``VSS`` pads of 16 um. Under each bump column the top's M9
+straps of both rails pass (``VDD`` at 17.08 to 19.08 and 21.58 to 23.58 um east of the column's left, ``VSS`` at 26.48
+to 28.48 and 30.98 to 32.98 um, offset by ``50i``), and the M8 straps repeat the offsets in y, so every pad lands on two
+straps of its own rail. The macro is fed at 348 ``VDD`` and 342 ``VSS`` points on M9 under the pads
+(``power/holme_lbc_feed_points.toml``). The macro must sit on the array exactly as drawn: a shift by a fraction of
+the pitch moves the pads off their straps, and a shift by an odd number of pitches swaps the rails.
 
-The static IR limit is 3% per rail at 1.25 times the peak workload's power, so 2.4% at the workload's power. It is shared
-as 0.8% inside the partition (from its M6 straps where the top's M7 straps cross them, to its cells) and 1.6% in the top
-(from the bumps to those crossings, and to the top's own cells). The project's script adds the two drops by location at
-each instance.
+Inside the macro, each partition's supply pins are 30 M6 straps per rail, 0.288 um wide and 5.4 um apart, running the
+full width of its core. ``VSS`` lies at y = 1.593 + 5.4j um and ``VDD`` at 1.977 + 5.4j um (centres, in the partition's
+frame). They expect the top's M7 straps of 0.544 um at ``VSS`` x = 2.512 + 5.4k um and ``VDD`` x = 3.536 + 5.4k um in
+the same frame, 23 of each, with an M6 to M7 via at each of the 690 crossings per rail. This holds for every instance
+only because all four sit unrotated at x = 10.368 um on the top's 5.4 um M7 pitch
+(``power/link_checker_feed_points.toml``).
 
-Clocks and resets
-=================
+The limit of 3% per rail at 1.25 times the peak workload's power is shared as 0.8% inside the partition and 1.6% in the
+top at the workload's power:
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. ``clk`` reaches the partitions through a spine
-in the east margin with a balanced tap above each partition, and ``ring_clk`` through the tree builder's tree. The top's
-own registers are clocked at the partitions' leaf arrival, so the port budgets in :doc:`interface` hold against the mean
-arrival at the top.
+=====================================  =========  =========  ======================================================
+figure                                 VDD        VSS        run
+=====================================  =========  =========  ======================================================
+partition, worst cell                  3.19 mV    3.21 mV    sign-off of "link_checker 16:32", 42.18 mW (passes)
+                                       0.46%      0.46%
+top, worst node                        11.9 mV    18.7 mV    sign-off of "holme_lbc F6", 21.92 mW of its own
+                                       1.70%      2.68%      (fails its 1.6% share)
+both levels at each instance,          0.57 to    0.58 to    ``scripts/ir_instances.py`` on both runs (passes)
+1.25 times the power                   0.62%      0.69%
+=====================================  =========  =========  ======================================================
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronised inside each level. After ``rst_n`` rises the
-macro clears its SRAMs for 259 cycles and ignores received flits meanwhile.
+The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um). The drop maps are in
+``power/``.
 
-Test
+Resets
+======
+
+Each clock domain has its own reset, asynchronous at the pin and synchronised at each level by two flops, which
+``test_mode`` bypasses. Each reset reaches the logic two cycles of its own clock after the pin.
+
+==============  ==============  ==============================================================================
+reset           domain          effect
+==============  ==============  ==============================================================================
+``rst_n``       ``clk``         clears the data path, lock, counters, queues, transmit generator and control
+                                registers; ``tx_valid`` and ``cor_valid`` are low. After release each level
+                                writes zeros to its SRAMs, and the clear ends 259 cycles after ``rst_n`` rises
+                                at the pin. Received flits are ignored and counted until then, so the first flit
+                                taken starts 256 to 272 cycles after the reset.
+``ring_rst_n``  ``ring_clk``    clears the ring nodes and their side of the crossings. A frame in flight is lost
+                                and ``ring_out_valid`` is low. Traffic and the core registers are unaffected.
+==============  ==============  ==============================================================================
+
+A ring access to a node whose core domain is in reset
+completes without effect, and a read returns 0. The chip's ring master must resend a frame that does not return.
+
+Scan
 ====
 
-``test_mode`` forces every clock gate on and bypasses the reset synchronisers. In scan shift, ``scan_en`` is high and both
-clocks run at 100 MHz. The macro has 39 chains: nine from each partition (eight ``clk`` chains and one ``ring_clk``
-chain) and three of the top's own. Chains are stitched by placement, and each chain stays within one clock domain. Cells
-of the kit's scan flop have only an inverted output, so a chain of odd length inverts the shifted data. The chain lengths
-and polarities are written by the flow into ``build/<level>/reports/.../scan_chains.rpt``.
+In scan shift, ``scan_en`` and ``test_mode`` are high, and both clocks run at 100 MHz. ``test_mode`` forces every clock
+gate open and bypasses the reset synchronisers. Each chain stays in one clock domain, so no lockup latch is needed
+between chains of different clocks.
 
-Memory BIST runs in functional mode from the control ring (``CMD.start_bist`` at each node, with checking stopped) and
-covers all fifteen SRAMs.
+==========================  ============  ======  ==============  ============================================
+scan port bits              clock         chains  flops a chain   source
+==========================  ============  ======  ==============  ============================================
+``9k`` to ``9k+7``          ``clk``       32      868, 867 (x7)   ``scan_chains.rpt`` of "link_checker 16:32"
+``9k+8``                    ``ring_clk``  4       79              the same
+36, 37                      ``clk``       2       1,030           ``scan_chains.rpt`` of "holme_lbc F6"
+38                          ``ring_clk``  1       79              the same
+==========================  ============  ======  ==============  ============================================
+
+Bits ``9k`` to ``9k+8`` pass straight to the chains of ``u_link k``. The kit's scan flop has only an inverted output, so
+a chain of odd length inverts the data shifted through it. The shift simulation of both final netlists
+(``scripts/scan_shift_sim.py``) shifted through all 39 chains, 30,203 flops.
+
+Memory BIST
+===========
+
+BIST runs March C- in the core clock domain over the SRAMs of one level, started from the ring. Each level has its own
+controller: the partitions test their two raw-beat banks and error log, the top its two histogram banks and event
+history. A start is ignored while that level's traffic checking is enabled, while it clears its SRAMs, or while BIST
+is busy. The ring addresses a node by its hop count: 0 to 3 for ``u_link0`` to ``u_link3``, 4 for the top.
+
+=====  ======================================  ==============================================================
+step   partition (hop 0 to 3)                  top (hop 4)
+=====  ======================================  ==============================================================
+1      write ``CTRL`` with ``check_enable`` 0  write ``CTRL`` with ``accept_enable`` 0 (0x0)
+       (0x6 keeps transmit running)
+2      write ``CMD`` = 0x2 (``start_bist``)    write ``CMD`` = 0x2
+3      read ``STATUS`` until ``bist_done``     the same
+       [3] is set
+4      ``bist_fail`` [4], failing macro [7:5]  ``bist_fail`` [4], failing macro [6:5] (0 and 1 histogram
+       (0 and 1 raw-beat banks, 2 error log)   banks, 2 event history)
+5      write ``CTRL`` back                     write ``CTRL`` = 0x1
+=====  ======================================  ==============================================================
+
+The march takes 2,560 core cycles, about 2.6 us, and leaves every word zero. Meanwhile the level ignores received flits
+and its log port stays idle. A partition restarts unlocked. The top bench's ``bist`` run exercises this sequence on all
+five levels, including a start while checking is on.
+
+Estimates
+=========
+
+The SRAMs (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``) have typical-only abstract views. The
+constraints give them twice the cell derate (10%), but the following figures rest on those views and are estimates:
+
+* every setup and hold slack into and out of an SRAM, at every corner, among them the partition's hold miss at FF into
+  a raw-beat bank
+* the minimum period of every SRAM
+* power of both levels, which adds the specification's SRAM figures to the views' own
+* every IR drop figure above, since the SRAMs' current comes from that power, and the top's worst node sits at an SRAM
+
+Open at hand-off
+================
+
+The design is not signed off (``signoff/pending``). What the chip team sees of the misses:
+
+=====================================================  ==========================================================
+miss                                                   run
+=====================================================  ==========================================================
+setup -4.3 ps at ``cor_data[214]`` of a partition      sign-off of "link_checker 16:32"; the partition's Liberty
+(a port register 56 ps after the mean)                 carries it into the chip's timing
+hold -4.9 ps at FF into a raw-beat bank (estimate)     the same
+setup -16.0 ps into ``u_link0/log_ready``, hold        sign-off of "holme_lbc F6"; both inside the macro
+-25.2 ps at FF from ``scan_in[26]`` into ``u_link2``
+clock slew 78 ps at 19 pins and slew at 39 pins        the same
+top IR share: ``VSS`` 2.68%, ``VDD`` 1.70% (estimate)  the same
+the top bench fails on the gate-level netlists         the same
+=====================================================  ==========================================================

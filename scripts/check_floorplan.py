@@ -62,10 +62,11 @@ def check_settings(config, report):
             raise SystemExit(f"check_floorplan: {name} is not set in the flow settings")
         return float(config[name])
 
-    utilisation = number("CORE_UTILIZATION")
-    report.check(abs(utilisation - UTILISATION_PCT[0]) <= 1.0, f"settings: CORE_UTILIZATION {utilisation:g}")
-    aspect = number("CORE_ASPECT_RATIO")
-    report.check(abs(aspect - ASPECT_RATIO[0]) <= 0.05, f"settings: CORE_ASPECT_RATIO {aspect:g}")
+    core = [float(value) for value in config.get("CORE_AREA", "").split()]
+    if len(core) != 4:
+        raise SystemExit("check_floorplan: CORE_AREA is not four coordinates in the flow settings")
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
+    report.check(abs(aspect - ASPECT_RATIO[0]) <= 0.05, f"settings: core height {aspect:.3f} x width")
     layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
     report.check(layers == SIGNAL_LAYERS, f"settings: routing layers {layers[0]} to {layers[1]}")
     chains = config.get("SCAN_CHAINS", "")

@@ -70,3 +70,8 @@ max = 16
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen with the RTL: the partition column with channels of at most 12 um, and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 110000.0

@@ -49,3 +49,8 @@ max = 16
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen with the RTL: core from the frozen netlist at 53% starting utilization, height 1.3 x width
+[[goal]]
+figure = "die_area_um2"
+max = 20750.0

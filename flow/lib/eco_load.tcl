@@ -18,4 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set ::eco_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental

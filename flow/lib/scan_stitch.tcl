@@ -69,6 +69,39 @@ proc only_register_load {net} {
   return ""
 }
 
+# A buffer between a scan port and its chain, placed at the port
+# Stitching joins a port to a net that may also feed logic (a chain's last
+# register) or reach a register straight from the pin, and every switching
+# port needs a buffer of its own.
+proc buffer_scan_port {bterm} {
+  set block [$bterm getBlock]
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set pins [$net getITerms]
+  set buffer [expr {[llength $pins] == 1 ? [[lindex $pins 0] getInst] : ""}]
+  if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+    set other [[$buffer findITerm [expr {$output ? "A" : "Y"}]] getNet]
+    if {$output || [llength [$other getBTerms]] == 0} {
+      return
+    }
+  }
+  regexp {\[(\d+)\]} $name -> bit
+  set kind [lindex [split $name "\["] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${kind}_buffer_$bit]
+  set port_net [odb::dbNet_create $block ${kind}_port_$bit]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm [expr {$output ? "Y" : "A"}]] connect $port_net
+  [$buffer findITerm [expr {$output ? "A" : "Y"}]] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Registers by clock domain and edge
 set registers {}
 foreach inst [$block getInsts] {
@@ -217,6 +250,8 @@ dict for {port members} $registers {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tied
     }
+    buffer_scan_port [$block findBTerm "scan_in\[$bit\]"]
+    buffer_scan_port $scan_out
     puts $report "chain $bit $port [llength $order] [[lindex $order 0] getName] [$tail getName]"
   }
 }

@@ -1,6 +1,7 @@
 # link_checker after the clock tree
 
 source $::env(FLOW_LIB)/sram_clock_attach.tcl
+source $::env(FLOW_LIB)/port_registers.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now that the tree exists.
@@ -11,6 +12,17 @@ estimate_parasitics -placement
 # The top plans for about 300 ps of insertion at the slow corner
 puts "Clock tree: mean insertion of clk [mean_clock_arrival clk slow] at slow, [mean_clock_arrival clk fast] at fast"
 report_clock_skew
+
+# Port registers
+# Every port register must be clocked within 50 ps of the mean arrival at
+# both corners. The tree builder leaves some of the east edge's registers on
+# the last leaves of long branches, so those more than 30 ps late get a leaf
+# buffer of their own, which leaves 20 ps for routing.
+source $::env(BLOCK_DIR)/setup.tcl
+report_port_skew clk $::plan(port_groups) 50e-12
+buffer_late_registers clk [port_registers [concat {*}[dict values $::plan(port_groups)]]] 30e-12 10e-12 slow
+estimate_parasitics -placement
+report_port_skew clk $::plan(port_groups) 50e-12
 
 # Repair at both corners
 repair_timing_helper

@@ -42,9 +42,11 @@ export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
 export CLOCK_GATE_MIN_REGISTERS = 8
 
 # Floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 1
+# The outline was frozen with the RTL: the core was sized for 53% utilization
+# of the frozen netlist at 1.3 times as tall as wide. It is kept as fixed
+# coordinates, so that no later change to the netlist can move it.
+export DIE_AREA = 0 0 125.93 163.109
+export CORE_AREA = 1.026 1.08 124.902 162.0
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -68,8 +70,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
 export SRAM_MASTERS = $(MACROS)
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
+# Repair
+# Hold repair after the tree inserts about 7,100 buffers at a margin of
+# 15 ps, and at 20 ps it ran out of buffers (RSZ-0060). The SRAM inputs,
+# whose hold moved most after routing, get their clock from a buffer of
+# their own instead (SRAM_CLOCK_BUFFER). Slew and capacitance are
+# repaired 15% below their limits, since routing added up to 5% to the worst
+# pins.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
 
 # Routing

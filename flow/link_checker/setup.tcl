@@ -14,3 +14,10 @@ set ::plan(south) {log_* ring_out_*}
 
 # Clocks in the middle third of the north edge, under the top's clock taps
 set ::plan(clocks) {clk ring_clk}
+
+# Port groups whose registers are held to the port skew limit, by edge
+set ::plan(port_groups) {
+  west {rx_*}
+  east {tx_* cor_*}
+  south {log_*}
+}
