@@ -82,9 +82,7 @@ $(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
 # The ECO script reads 5_route.odb with the parasitics of its first final
 # report and writes 6_1_fill.odb, and the final report and GDS are then made
 # again from it. The stamp keeps a later make from repeating the round on the
-# same routed database. Its detailed routing still stops on pins without an
-# access point (DRT-1231), so the views are written from the flow's own final
-# database until it routes.
+# same routed database.
 eco_stamp = $(call results,link_checker)/eco.done
 
 link_checker-eco: $(eco_stamp)
@@ -123,7 +121,7 @@ link_checker-check:
 # Hand-off views
 # Each Liberty corner is written in a session of its own, from an SDC without
 # a clock driver.
-views_from_link_checker := link_checker-final
+views_from_link_checker := link_checker-eco
 views_from_holme_lbc := holme_lbc-final
 
 define view_rules
@@ -212,6 +210,12 @@ check-channels-case:
 	$(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/column.def --lef $(CHANNEL_CASE)/link_checker.lef
 	! $(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/wide_channel.def --lef $(CHANNEL_CASE)/link_checker.lef
 
+# The partition bench at 3 and 4 records a beat, built on a copy of the
+# package with only RECORDS_PER_BEAT changed; every run must pass
+.PHONY: check-records-per-beat
+check-records-per-beat:
+	$(PYTHON) scripts/records_per_beat_sim.py --records 3 4 --threads 3 --work $(BUILD)/records_per_beat
+
 # Top level
 # The top reads the partition's views from LINK_VIEWS. Before the partition
 # is routed, early views from its newest database serve instead
@@ -282,3 +286,32 @@ check-ir-instances-case:
 	! $(ir_case) --top-def $(IR_CASE)/off_column/final.def >$(BUILD)/ir_instances_case.log
 	cat $(BUILD)/ir_instances_case.log
 	grep -q "has no node at the feed point" $(BUILD)/ir_instances_case.log
+
+# Hand-off package
+# Both levels from their final databases, their views (make views) and
+# their sign-off runs under build/signoff, into build/handoff with a
+# manifest. HANDOFF_RUNS names each level's signed-off run as runs/runs.csv
+# records it, with its commit. The package stops on any missing input before
+# it runs anything. handoff-case must fail on a partition run without its
+# fast-corner parasitics.
+HANDOFF_RUNS := --run "link_checker=link_checker 16:32@622cb69" --run "holme_lbc=holme_lbc F6@ead4819"
+HANDOFF_JOBS := 2
+HANDOFF_CASE := $(BUILD)/handoff_case
+
+.PHONY: handoff handoff-case
+
+handoff:
+	$(PYTHON) scripts/handoff.py $(HANDOFF_RUNS) --jobs $(HANDOFF_JOBS)
+
+handoff-case:
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/signoff/link_checker/parasitics
+	for entry in $(BUILD)/signoff/link_checker/*; do \
+	  [ $$(basename $$entry) = parasitics ] || ln -s $$entry $(HANDOFF_CASE)/signoff/link_checker/; \
+	done
+	ln -s $(BUILD)/signoff/link_checker/parasitics/SS.spef $(BUILD)/signoff/link_checker/parasitics/TT.spef \
+	  $(HANDOFF_CASE)/signoff/link_checker/parasitics/
+	! $(PYTHON) scripts/handoff.py --levels link_checker $(HANDOFF_RUNS) --signoff $(HANDOFF_CASE)/signoff \
+	  --out $(HANDOFF_CASE)/package >$(HANDOFF_CASE)/handoff.log
+	cat $(HANDOFF_CASE)/handoff.log
+	grep -q "parasitics/FF.spef (extracted parasitics)" $(HANDOFF_CASE)/handoff.log

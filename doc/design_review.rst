@@ -82,17 +82,20 @@ the review, and the current ones are derived in :doc:`implementation`.
      - Each level clears its SRAMs after a core reset before taking traffic. BIST starts only while checking is stopped and
        ends with every word zero.
      - ``link_checker_tb +test=bist`` and ``holme_lbc_tb +test=bist`` (BIST refused while checking, the words read back
-       zero after it), ``link_checker_tb +test=reset_core`` and ``holme_lbc_tb +test=core_reset`` (reset in mid-traffic,
-       flits ignored during the clear, histograms read back). Not covered: no run reads the error log or the event
-       history back after a core reset.
+       zero after it), ``link_checker_tb +test=reset_core`` (reset in mid-traffic, flits ignored during the clear, then
+       the error log read back through the ring, with the records of the flits taken since the reset from word 0 and
+       zeros in the words written before it) and ``holme_lbc_tb +test=core_reset`` (reset in mid-traffic, flits ignored
+       during the clear, histograms read back). Not covered: no run reads the event history back after a core reset.
    * - 9
      - The single-port error log could not serve ring reads while written every cycle, and at 3 or 4 records a beat needed
        1.5 or 2 words a cycle. Limiting the parameter to 1 and 2 was rejected, since 1 to 4 is required.
      - medium
      - A short queue drains one word a cycle and counts drops when full. The ring reads the log only while logging is frozen.
      - ``link_checker_tb +test=records`` (more errored bytes in a beat than it records, the log frozen and read in
-       mid-traffic), ``+test=classes`` and ``holme_lbc_tb +test=errors`` (``LOG_DATA`` reads 0 until frozen). Not
-       covered: the benches run at ``RECORDS_PER_BEAT = 1`` only, so a full queue at 3 or 4 is never simulated.
+       mid-traffic, and five flits in a row with every beat errored, whose records must all reach the log or be counted
+       in ``records_dropped``), ``+test=classes`` and ``holme_lbc_tb +test=errors`` (``LOG_DATA`` reads 0 until
+       frozen). ``make check-records-per-beat`` runs the partition bench at ``RECORDS_PER_BEAT`` 3 and 4, where that
+       burst fills the queue and 28 and 68 of its records are dropped and counted.
    * - 10
      - Port budgets count from the mean clock arrival at the top's own registers, while the port registers sit behind the
        spine and the partition's tree. With a stock tree ``cor_`` missed by about 250 ps.

@@ -4,32 +4,83 @@ Mutants
 
 Sign-off's mutant check flips or sticks one bit of an operator, condition, constant or register in the RTL and reruns
 the level's bench. It draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 of
-the 30 and 14 of the 20. We ran it alone on both levels, with three threads each, one level after the other:
+the 30 and 14 of the 20. The first runs took each level alone, with three threads, one level after the other:
 
 .. code-block:: text
 
     signoff run signoff/link_checker.toml --only mutants -j 3 --out build/signoff/doc_mutants_lc
     signoff run signoff/holme_lbc.toml --only mutants -j 3 --out build/signoff/doc_mutants_top
 
-Both pass. The top's draw reaches into the partitions, since its bench runs all four of them.
+Both passed. The top's draw reaches into the partitions, since its bench runs all four of them. The partition's bench
+then got tests for its survivors (below), and the partition was run again with its bench and coverage:
 
-==============  ===========  ===============  ======================================  =======
-level           draw         caught           not counted                             time
-==============  ===========  ===============  ======================================  =======
-link_checker    all          27 of 30 (90%)   1 set aside (an SRAM address pin)       239 s
-link_checker    control      17 of 20 (85%)
-holme_lbc       all          27 of 30 (90%)   none                                    894 s
-holme_lbc       control      18 of 20 (90%)   2 proved equivalent and redrawn
-==============  ===========  ===============  ======================================  =======
+.. code-block:: text
 
-One top mutant, ``request_seen`` of ``u_link0``'s crossing stuck at 1, hung ``+test=workload`` and counts as caught. The
-draw repeats exactly: the CI target ``test-function`` earlier gave the same scores and the same survivors at both
-levels. Neither ``tb/pending`` nor ``signoff/pending`` exists, so no survivor is waived.
+    signoff run signoff/link_checker.toml --only bench,coverage,mutants -j 3 --out build/signoff/tests.3
+
+It passes all three checks: every run of the bench passes, coverage stays at 98.7% of lines and 97.0% of branches, and
+one more mutant is caught. Run tests.1, on the same tests before a change of names and messages in the bench, gave the
+same verdict for every mutant. The partition's mutant check took 239 s in the first run and 350 s in run tests.3,
+whose time is in the table. The top's bench changed its reset checks, and the top was run again with the same draw:
+
+.. code-block:: text
+
+    signoff run signoff/holme_lbc.toml --only bench,mutants -j 3 --out build/signoff/gatesim.mut
+    PASS  bench        13 of 13 items passed, 103 s
+    PASS  mutants      2 of 2 items passed, 934 s
+
+Its scores and survivors are those of the first run, and its mutant check took 934 s against 894 s. The second run in
+the table is tests.3 for the partition and gatesim.mut for the top. The partition's changed bench also passes on both of
+the partition's netlists, from all four starts:
+
+.. code-block:: text
+
+    signoff run signoff/link_checker.toml --only gatesim -j 3 --out build/signoff/tests.2
+    PASS  gatesim      22 of 22 items passed, 207 s
+
+==============  ===========  ===============  ===============  ======================================  =======
+level           draw         first run        second run       not counted                             time
+==============  ===========  ===============  ===============  ======================================  =======
+link_checker    all          27 of 30 (90%)   28 of 30 (93%)   1 set aside (an SRAM address pin)       350 s
+link_checker    control      17 of 20 (85%)   17 of 20 (85%)
+holme_lbc       all          27 of 30 (90%)   27 of 30 (90%)   none                                    934 s
+holme_lbc       control      18 of 20 (90%)   18 of 20 (90%)   2 proved equivalent and redrawn
+==============  ===========  ===============  ===============  ======================================  =======
+
+The draw repeats exactly: run tests.3 drew the same 50 mutants as the first, since the RTL did not change. In the top's
+first run ``request_seen`` of ``u_link0``'s crossing stuck at 1 hung ``+test=workload``, and in gatesim.mut the top's
+own acknowledge synchroniser inverted hung it instead. A hang counts as caught. No entry of ``signoff/pending`` names
+the mutant check, so no survivor is waived.
+
+New partition tests
+===================
+
+``+test=backpressure`` now also holds ``log_ready`` low for 34,400 cycles at line rate. That drops 4,409 flit records
+(seed 1), so ``log_port_drops`` passes 4,096 and its upper part counts, and the held record must not change in all that
+time. This run catches bit 4 of the upper part of counter 9 stuck at 0.
+
+``+test=reset_core`` reads the error log back after its reset in mid-traffic (row 8 of the design review), and then
+makes 60 more core resets. In each of them a ring access (a read of ``ID`` or a write of ``SEED``) is sent while the
+core is in reset, and the reset ends one core cycle later than in the one before, from 0 to 59 cycles after the frame's
+first word. An access that reaches the core in reset must complete without effect, and every access must be served up
+to some release time and none after it. With seed 1 the last access served is the one released 24 cycles after its
+frame, so the accesses around it reach the core in the first cycles after the reset ends.
+
+``+test=records`` ends with five flits in a row in which every beat has 5 to 10 errored bytes (row 9 of the design
+review). At one record a beat every record must reach the log. At 3 or 4 a record may be missing from the log only when
+earlier beats have left more records than the queue drains, it must then be counted in ``records_dropped``, and the
+burst must drop at least one.
+
+The bench now takes 2.6 s on the RTL (``rtl_simulation_s`` of run tests.3), against 1.8 s in the earlier run of the
+CI target ``test-function-link_checker``. Each new check was seen to fail on a bad input. The long hold catches the
+counter mutant, and the burst and the other two fail on broken copies of the RTL outside the repository: drops left
+uncounted fail the burst's count, the error log left uncleared after a reset fails the read-back, and a register file
+that leaves reset two cycles after the crossing fails the sweep with an access that gets no reply.
 
 Survivors
 =========
 
-The report names each survivor. Next to it is why no run catches it, from the RTL:
+The report names each survivor. Next to it is why no port-level test catches it, from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -40,24 +91,38 @@ The report names each survivor. Next to it is why no run catches it, from the RT
    * - partition: ``u_log.sram_enable`` takes ``bist_enable`` stuck at 1 (``error_log.sv``, line 89)
      - The log SRAM is enabled in every cycle, so it also reads in idle cycles. Writes and addresses are unchanged and
        the extra read data reaches no output, so only power changes.
-   * - partition: bit 4 of the high part of counter 9 (``error_counters.sv``, line 211) stuck at 0
-     - Counter 9 is ``log_port_drops``, and the bit stands for 4,096 drops. The partition's bench drops 116 records, in
-       ``+test=backpressure``.
    * - partition: ``!ring_rst_n`` stuck at 0 in the reset of ``request_toggle`` (``cdc_handshake.sv``, line 66), drawn
        twice
-     - The toggle is cleared only when both resets overlap, which every bench does only at power-up, where a two-state
-       simulation already starts it at 0. The reset is there for four-state simulation, and the project's four-state
-       reset check is where it can show.
+     - The toggle is cleared only while both resets are asserted. The core side copies the toggle for as long as the
+       core is in reset, so after both resets the two sides agree whether it was cleared or not. Without the clear the
+       only change is that the core no longer makes the one read of ``ID`` that the specification allows when both
+       resets overlap. The sweep in
+       ``+test=reset_core`` and the frame in the first ring cycle after a ring reset in ``+test=reset_ring`` do not
+       show it. The reset is there for four-state simulation, where the toggle would stay unknown, but the project's
+       four-state check sends no ring frame, so it would not show it either.
    * - partition: reset value of ``log_read_request`` stuck at 1 (``link_regs.sv``, line 139)
-     - One log read is left pending when the core reset ends. It waits for the clear, runs once, and its reply is
-       dropped, because no register access is waiting for it.
+     - The error log then takes one read request in the first cycle after a core reset. The clear holds it back until
+       every log word is zero, and it then reads word 0 once. Its reply can stand in for a ``LOG_DATA`` read only if
+       one is waiting at that moment, which needs ``log_freeze`` written during the clear. No flit has been logged by
+       then, so the reply is zero, as the right one is, and it arrives at most a few core cycles early, which the
+       ring's timing leaves open. The sweep in ``+test=reset_core`` reads in the first cycles after the reset and does
+       not show it.
    * - partition: ``u_mbist.fail`` never set on a mismatch (``mbist_controller.sv``, line 212)
-     - No run has a faulty SRAM, and the bench cannot plant one without reaching inside the design.
+     - No run has a faulty SRAM. Nothing at the ports can disturb a macro, so the fail path needs a fault planted in
+       the SRAM model, which the bench may not do.
    * - top: ``pair`` of ``u_link1``'s record queue needs three records instead of two (``record_queue.sv``, line 98)
-     - At one record a beat the queue gets at most one record a cycle and drains one word a cycle, so in these runs it
-       never holds two and the pairing is never used.
+     - At one record a beat the queue gets at most one record a cycle and drains one word a cycle. It can hold two only
+       when a record arrives while the memory controller owns the error log, and no port sequence makes that happen.
+       After a core reset the clear hands the log back before the first flit is accepted, and a record comes more than
+       14 cycles after its flit starts. BIST starts only after an earlier ring write has turned ``check_enable`` off,
+       which took 140 core cycles even with back-to-back writes in a copy of the bench, while the last accepted flit's
+       records are in the log about 22 cycles after its start. The bench cannot set ``RECORDS_PER_BEAT``, so no
+       port-level test of the top reaches the pairing. A probe in that copy saw at most one record queued on every link
+       in all nine runs. ``make check-records-per-beat`` (below) uses the pairing, outside the mutant check.
    * - top: ``counter_saturated`` never set (``top_regs.sv``, line 158)
-     - No top counter reaches 2\ :sup:`32` in any run.
+     - Every top counter but ``receiver_drops`` (0 by design) counts at most one event a cycle, so the first
+       saturation needs over 4.29 s of core time, about 60 hours of simulation. The counters are read-only and clear
+       only to zero, so the ring cannot preset one near its limit, and no port-level test reaches the bit.
    * - top: first stage of ``u_link2``'s core reset synchroniser in the ring domain stuck at 0 (``sync_bit.sv``, line
        10)
      - The ring side then always sees the core in reset, so a ring reset alone clears the request toggle. As the
@@ -70,11 +135,20 @@ The report names each survivor. Next to it is why no run catches it, from the RT
    * - top: bit 15 of ``u_link2``'s transmit flit number stuck at 0 (``flit_generator.sv``, line 34)
      - It matters from flit 32,768 on, far beyond any run.
 
+Records per beat
+================
+
+``make check-records-per-beat`` (``scripts/records_per_beat_sim.py``) builds the partition bench with Verilator on a
+copy of the package in which only ``RECORDS_PER_BEAT`` differs, at 3 and at 4, and runs all eleven runs with seeds 1
+and 2. All 44 pass. In the long burst of ``+test=records`` the queue fills, and 28 records (at 3) and 68 (at 4) miss the
+log and are counted in ``records_dropped``. The byte counters and ``records_overflow`` match the bench's model exactly
+in every run. The check fails on a copy of the RTL whose queue does not count its drops, and on one whose queue holds
+two records.
+
 Not checked
 ===========
 
-The explanations above come from reading the RTL. We did not rerun any survivor with a test written for it, and the
-four-state reset check was not run against the ``request_toggle`` mutant. The counter and flit-number survivors need
-4,096 drops, 2\ :sup:`32` counts and 32,768 flits. A run to 4,096 drops, about 33,000 cycles with ``log_ready`` low,
-would fit the benches' time and has not been written. The partition's BIST failure path is not exercised by any run. All
-runs use ``RECORDS_PER_BEAT = 1``, so the queue's pairing and full behaviour stay untested.
+The survivors' explanations come from reading the RTL, and none of these survivors was run with a test of its own beyond
+those above. The top's bench does not read the event history back after a core reset. A BIST failure is not exercised by
+any run. ``make check-records-per-beat`` runs outside sign-off, so its runs count for neither the coverage nor the
+mutant check.

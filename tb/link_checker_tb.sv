@@ -20,6 +20,11 @@ module link_checker_tb;
   localparam int LOCK_BEFORE = 8;
   localparam int LOCK_AFTER = 16;
 
+  // Run lengths
+  localparam int SWEEP_CYCLES = 60;
+  localparam int BURST_FLITS = 5;
+  localparam int LONG_HOLD_FLITS = 4300;
+
   // Bench limits
   localparam int RING_TIMEOUT = 300;
   localparam int WATCHDOG_CYCLES = 250000;
@@ -182,6 +187,7 @@ module link_checker_tb;
     bit [30:0] header_seed = '0;
     bit [1:0] byte_class [256];
     int class_count [4];
+    int beat_records [8];
     Record record;
 
     // Correction, CRC and classes of a complete flit
@@ -218,10 +224,12 @@ module link_checker_tb;
       for (int i = 0; i < FLIT_BYTES; i++) begin
         if (i % BEAT_BYTES == 0) begin
           taken = 0;
+          beat_records[i / BEAT_BYTES] = 0;
         end
         if (byte_class[i] != CLEAN) begin
           if (taken < records_per_beat) begin
             taken++;
+            beat_records[i / BEAT_BYTES]++;
             records.push_back(byte_record(header_number, i, byte_class[i], raw[8*i +: 8], corrected[8*i +: 8],
                                           expected[8*i +: 8]));
           end else begin
@@ -290,6 +298,9 @@ module link_checker_tb;
   int port_drops = 0;
   bit [63:0] log_expected [$];
   bit log_maybe [$];
+  bit log_droppable [$];
+  int queue_backlog = 0;
+  int queue_cycle = 0;
   bit freeze_uncertain = 1'b0;
   int maybe_pending = 0;
   int maybe_skipped = 0;
@@ -337,6 +348,7 @@ module link_checker_tb;
 
   // Log port
   bit log_force_ready = 1'b0;
+  bit log_hold = 1'b0;
   bit backpressure_mode = 1'b0;
   bit log_state = 1'b1;
   int log_run = 0;
@@ -360,6 +372,7 @@ module link_checker_tb;
   flit_t capture_flit = '0;
   int last_rx_valid = 0;
   int phase = 0;
+  int burst_first = 0;
 
   // Generated stream
   bit [23:0] source_number = '0;
@@ -526,21 +539,48 @@ module link_checker_tb;
     count_maybe(C_UNCORRECTABLE);
   endfunction
 
+  // Records above the queue's drain of two a cycle, carried from beat to beat. A record can find the queue full only
+  // while earlier beats have left such a backlog, so the records of a lone errored beat are never lost.
+  function automatic bit queue_busy(int t, int arrivals);
+    bit busy;
+    queue_backlog -= 2 * (t - queue_cycle - 1);
+    if (queue_backlog < 0) begin
+      queue_backlog = 0;
+    end
+    busy = queue_backlog > 0;
+    queue_backlog += arrivals - 2;
+    if (queue_backlog < 0) begin
+      queue_backlog = 0;
+    end
+    queue_cycle = t;
+    return busy;
+  endfunction
+
   function automatic void select_records(Flit f);
     bit [63:0] records [$];
+    bit frozen;
+    bit busy;
+    int next;
     count(C_OVERFLOW, f.byte_records(RECORDS_PER_BEAT, records));
-    if (ctrl[16] && !freeze_uncertain) begin
-      freeze_drops += records.size();
-    end else begin
-      foreach (records[k]) begin
-        log_expected.push_back(records[k]);
-        log_maybe.push_back(freeze_uncertain);
-      end
-      if (freeze_uncertain) begin
-        maybe_pending += records.size();
-      end
-      if (RECORDS_PER_BEAT > 2) begin
-        full_drops_possible += records.size();
+    frozen = ctrl[16] && !freeze_uncertain;
+    next = 0;
+    for (int b = 0; b < FLIT_BEATS; b++) begin
+      busy = queue_busy(f.start_cycle + b, frozen ? 0 : f.beat_records[b]);
+      for (int k = 0; k < f.beat_records[b]; k++) begin
+        if (frozen) begin
+          freeze_drops++;
+        end else begin
+          log_expected.push_back(records[next]);
+          log_maybe.push_back(freeze_uncertain);
+          log_droppable.push_back(busy);
+          if (freeze_uncertain) begin
+            maybe_pending++;
+          end
+          if (busy) begin
+            full_drops_possible++;
+          end
+        end
+        next++;
       end
     end
   endfunction
@@ -692,6 +732,8 @@ module link_checker_tb;
     clear_model_counters();
     log_expected.delete();
     log_maybe.delete();
+    log_droppable.delete();
+    queue_backlog = 0;
     log_next_word = 0;
     capture_on = 1'b0;
     capture_request = 1'b0;
@@ -1050,6 +1092,15 @@ module link_checker_tb;
       return g;
     endfunction
 
+    static function flit_t burst_every_beat(flit_t f, int low, int high);
+      flit_t g;
+      g = f;
+      for (int b = 0; b < FLIT_BEATS; b++) begin
+        g = burst_in_beat(g, b, $urandom_range(high, low));
+      end
+      return g;
+    endfunction
+
   endclass
 
   // Error and framing plan of each run, by captured flit index
@@ -1135,6 +1186,14 @@ module link_checker_tb;
       if (k < 2 || (phase == 1 && k % 16 != 0)) begin
         g = f;
       end
+      if (phase == 2) begin
+        g = (k >= burst_first && k < burst_first + BURST_FLITS) ? Errors::burst_every_beat(f, 5, 10) : f;
+      end
+      add_beats(item, g);
+    end else if (test_name == "reset_core") begin
+      if (k >= 2) begin
+        g = Errors::one_per_interleave(f);
+      end
       add_beats(item, g);
     end else begin
       if (k >= 2 && k % 2 == 0) begin
@@ -1164,7 +1223,13 @@ module link_checker_tb;
   endfunction
 
   function automatic bit next_log_ready();
-    if (log_force_ready || !backpressure_mode) begin
+    if (log_force_ready) begin
+      return 1'b1;
+    end
+    if (log_hold) begin
+      return 1'b0;
+    end
+    if (!backpressure_mode) begin
       return 1'b1;
     end
     if (log_run == 0) begin
@@ -1579,7 +1644,7 @@ module link_checker_tb;
           continue;
         end
         while (index < log_expected.size() && half[h] != log_expected[index]
-               && (log_maybe[index] || RECORDS_PER_BEAT > 2)) begin
+               && (log_maybe[index] || log_droppable[index])) begin
           if (log_maybe[index]) begin
             maybe_skipped++;
           end else begin
@@ -1599,7 +1664,7 @@ module link_checker_tb;
       for (int k = index; k < log_expected.size(); k++) begin
         if (log_maybe[k]) begin
           maybe_skipped++;
-        end else if (RECORDS_PER_BEAT > 2) begin
+        end else if (log_droppable[k]) begin
           full_drops_seen++;
         end else begin
           fail($sformatf("error log holds %0d of %0d records", index, log_expected.size()));
@@ -1610,6 +1675,7 @@ module link_checker_tb;
     $display("NOTE error log: %0d words, %0d records checked", words, index);
     log_expected.delete();
     log_maybe.delete();
+    log_droppable.delete();
     full_drops_possible = 0;
     maybe_pending = 0;
     log_next_word = wptr[7:0];
@@ -1712,11 +1778,16 @@ module link_checker_tb;
     flit_t f;
     bit [30:0] next_seed;
     bit [31:0] value;
+    bit [31:0] data;
     int rise;
     int at;
+    int words_before;
+    int word;
     start_run();
     start_capture();
-    wait_captured(12);
+    wait_captured(20);
+    ring_read(R_LOG_WPTR, value);
+    words_before = value[7:0];
     wait_cycles($urandom_range(7));
     rst_n_target = 1'b0;
     wait_cycles(RESET_SLACK + 2);
@@ -1789,6 +1860,85 @@ module link_checker_tb;
     check_counters();
     expect_register(R_CTRL, CTRL_RESET);
     expect_register(R_SEED, 32'h1);
+
+    // Error log read back: the records of the flits taken since the reset from word 0 on, and zeros in the words
+    // that held records before it
+    write_ctrl(ctrl | CTRL_FREEZE);
+    check_error_log();
+    ring_read(R_LOG_WPTR, value);
+    if (value[7:0] + 4 > words_before) begin
+      fail($sformatf("bench stimulus: %0d log words before the reset, %0d after", words_before, value[7:0]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      word = value[7:0] + k * (words_before - 1 - value[7:0]) / 7;
+      ring_write(R_LOG_ADDR, 32'(word));
+      for (int w = 0; w < 4; w++) begin
+        ring_read(R_LOG_DATA + 11'(w), data);
+        if (data != 0) begin
+          fail($sformatf("error log word %0d bits %0d up: %h after a core reset", word, 32 * w, data));
+        end
+      end
+    end
+    $display("NOTE error log after the reset: %0d words before it, %0d after, words %0d to %0d read zero",
+             words_before, value[7:0], value[7:0], words_before - 1);
+    reset_release_sweep();
+  endtask
+
+  // Core resets with a ring access that reaches the core at a later cycle each time, from well after the reset
+  // ends to well before. An access that arrives in reset completes without effect, so a read returns 0 and a write
+  // of SEED leaves 1. Along the sweep every access is served until one arrives in reset, and none after that.
+  task automatic reset_release_sweep();
+    bit [31:0] data;
+    bit [31:0] written;
+    bit served;
+    int boundary;
+    boundary = -1;
+    pause_traffic();
+    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+      written = 32'h2000_0000 | 32'(offset);
+      rst_n_target = 1'b0;
+      wait_cycles(RESET_SLACK + 2);
+      fork
+        begin
+          if (offset % 2 == 1) begin
+            ring_write(R_SEED, written);
+          end else begin
+            ring_read(R_ID, data);
+          end
+        end
+        begin
+          wait (ring_in_valid);
+          wait_cycles(offset);
+          rst_n_target = 1'b1;
+        end
+      join
+      while (core_reset_low || cyc < reset_rise + RESET_SLACK) begin
+        @(tick_done);
+      end
+
+      if (offset % 2 == 1) begin
+        ring_read(R_SEED, data);
+        served = data == written;
+        if (!served && data != 32'h1) begin
+          fail($sformatf("SEED %h after a write around the end of a core reset, %h or 1 expected", data, written));
+        end
+      end else begin
+        served = data == PARTITION_ID;
+        if (!served && data != 0) begin
+          fail($sformatf("read of ID around the end of a core reset returned %h", data));
+        end
+      end
+      if (!served && boundary < 0) begin
+        boundary = offset;
+      end else if (served && boundary >= 0) begin
+        fail($sformatf("access served with the release %0d cycles after its frame, one at %0d cycles was not", offset,
+                       boundary));
+      end
+    end
+    if (boundary <= 0) begin
+      fail($sformatf("bench stimulus: the sweep of %0d cycles did not cross the end of the reset", SWEEP_CYCLES));
+    end
+    $display("NOTE accesses served up to a release %0d cycles after the frame's first word", boundary - 1);
   endtask
 
   // Ring reset with a frame in flight, then a frame in the first ring cycle after it ends. That frame must be
@@ -1892,6 +2042,7 @@ module link_checker_tb;
     model_locked = 1'b0;
     log_expected.delete();
     log_maybe.delete();
+    log_droppable.delete();
     ring_read(R_STATUS, status);
     if (!status[2]) begin
       fail($sformatf("STATUS %h: BIST not busy right after CMD.start_bist", status));
@@ -1954,9 +2105,24 @@ module link_checker_tb;
     check_counters();
     $display("NOTE %0d flit records dropped at the log port, longest log_ready low %0d cycles", port_drops,
              log_low_longest);
+
+    // Held low past 4,096 drops, so that the upper part of log_port_drops counts as well
+    resume_traffic();
+    log_hold = 1'b1;
+    wait_cycles(LONG_HOLD_FLITS * FLIT_BEATS);
+    log_hold = 1'b0;
+    pause_traffic();
+    check_counters();
+    if (port_drops <= 4096) begin
+      fail($sformatf("bench stimulus: %0d flit records dropped, more than 4,096 needed", port_drops));
+    end
+    $display("NOTE %0d flit records dropped at the log port, longest log_ready low %0d cycles", port_drops,
+             log_low_longest);
   endtask
 
   task automatic run_records();
+    int drops_before;
+    longint crc_before;
     start_run();
     start_capture();
     wait_captured(10);
@@ -1978,6 +2144,30 @@ module link_checker_tb;
     write_ctrl(ctrl | CTRL_FREEZE);
     check_error_log();
     check_counters();
+
+    // Flits back to back with every beat errored beyond RECORDS_PER_BEAT. At 3 or 4 records a beat this fills the
+    // queue, and every record that misses the log must be counted in records_dropped.
+    write_ctrl(ctrl & ~CTRL_FREEZE);
+    phase = 2;
+    burst_first = capture_index;
+    drops_before = full_drops_seen;
+    crc_before = count_low[C_CRC];
+    resume_traffic();
+    wait_captured(burst_first + BURST_FLITS + 8);
+    pause_traffic();
+    if (count_low[C_CRC] != crc_before + BURST_FLITS) begin
+      fail($sformatf("bench stimulus: %0d CRC errors in the burst of %0d flits", count_low[C_CRC] - crc_before,
+                     BURST_FLITS));
+    end
+    write_ctrl(ctrl | CTRL_FREEZE);
+    check_error_log();
+    check_counters();
+    $display("NOTE long burst: %0d records lost to a full queue, at %0d records a beat", full_drops_seen - drops_before,
+             RECORDS_PER_BEAT);
+    if (RECORDS_PER_BEAT > 2 && full_drops_seen == drops_before) begin
+      fail($sformatf("no record lost in a burst of %0d flits at %0d records a beat, so the queue never filled",
+                     BURST_FLITS, RECORDS_PER_BEAT));
+    end
   endtask
 
   task automatic run_registers();

@@ -1,0 +1,73 @@
+================================
+Partition clock stage, run 22:10
+================================
+
+Sign-off of run "link_checker 16:32" found the port registers 56.4 ps after the mean clock arrival (limit 50 ps), a
+-4.3 ps output setup at ``cor_data[214]`` behind one of them, and -4.9 ps of hold at FF into the raw-beat bank
+(``wd_in``, 5 endpoints). Both come from the clock stage, so they are fixed there rather than in the ECO.
+
+Port registers
+==============
+
+``flow/lib/port_registers.tcl`` reports each port group's spread against the mean arrival of all ``clk`` registers at
+both corners, and gives the late registers a tree buffer of their own. We tried four ways of moving them on the tree of
+run "link_checker 16:32" (``4_cts.odb``, placement parasitics, slow corner, worst register of each group in ps):
+
+====================================================  =======  =======  =======
+move                                                  west     east     south
+====================================================  =======  =======  =======
+none (the tree as built)                              +33.2    +46.4    +13.6
+registers over 30 ps hung on the leaf's input net     +27.4    +59.9    +4.9
+new buffer on the leaf's input net, among them        +45.7    +43.6    +13.2
+one buffer per source net, beside its driver          +81.5    +39.9    +13.0
+one buffer per leaf, beside the source net's driver   +36.9    +16.9    +13.8
+====================================================  =======  =======  =======
+
+The second row was measured in the clock stage of a first run of the new netlist (run 21:44, stopped there), whose
+tree had the east group at +50.0 ps before the move; the other rows are on the tree of run 16:32.
+
+Hanging registers on a higher net, or putting a new buffer among them, adds a long wire to that net, and every other
+branch below it comes later. One buffer for all the late registers of a source net drove 83 registers. The last row is
+what the clock stage now does: the late registers of one leaf share a new buffer, driven from the lowest net up their
+branch at which they would arrive no more than 10 ps after the mean, and placed beside that net's driver so that the
+long wire loads only the new buffer.
+
+In run "link_checker 22:10" the clock stage printed::
+
+    Port skew: east (554 registers on clk): fast -10.5 to +46.5 ps, 0 over 50 ps; slow -11.4 to +50.0 ps, 0 over 50 ps
+    Port skew: 3 buffers for late registers on clk
+    Port skew: west (258 registers on clk): fast +4.9 to +26.6 ps, 0 over 50 ps; slow +6.1 to +28.3 ps, 0 over 50 ps
+    Port skew: east (554 registers on clk): fast -10.5 to +28.7 ps, 0 over 50 ps; slow -22.2 to +30.6 ps, 0 over 50 ps
+    Port skew: south (69 registers on clk): fast +0.0 to +4.8 ps, 0 over 50 ps; slow +1.3 to +5.8 ps, 0 over 50 ps
+
+SRAM clocks
+===========
+
+The failing hold paths of run "link_checker 16:32" end at bank 0, whose clock pin hung on a leaf with 11 loads and a
+long wire::
+
+    11   35.9524    0.0229    0.0839    0.2724 ^ clkbuf_leaf_74_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                    0.0571    0.0237    0.2961 ^ u_rx.u_buffer.g_bank[0].u_bank.u_macro/clk (fakeram7_64x256)
+
+The launching register sat at 0.218 ns, so the SRAM was clocked 78 ps after it at FF. Global routing had repaired
+these paths with the 15 ps margin, and they lost 20 ps in detailed routing. Each SRAM's clock pin now gets a BUFx12 of
+its own beside the pin, driven from the input net of the leaf it would have joined (``SRAM_CLOCK_BUFFER``).
+
+Hold margin
+===========
+
+A first attempt raised ``HOLD_SLACK_MARGIN`` from 15 to 20 ps. Hold repair after the tree then stopped::
+
+    final |       1 |    9259 |            0 |    +5.9% | -35.031 | -728.164 | result_raw[220]$_DFF_P_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+At 15 ps it inserts about 6,900 buffers (7,136 in run "link_checker 16:32", 6,907 in run 22:10), so the margin stays
+at 15 ps. The stuck endpoint was not read further.
+
+Scan ports and slew
+===================
+
+Stitching now puts a BUFx4 between every scan port and its chain (``buffer_scan_port`` in
+``flow/lib/scan_stitch.tcl``), where run 16:32 left ``scan_in[5]``, ``scan_out[0]`` and ``scan_out[3]`` bare. Slew and
+capacitance are repaired 15% below their limits (``SLEW_MARGIN``, ``CAP_MARGIN``), since routing had added up to 5% to
+the worst pins.
