@@ -275,7 +275,7 @@ ring read of history or bins in clear or BIST     the read waits and completes a
 ``CMD.start_bist`` while checking is enabled      ignored; ``STATUS.bist_busy`` stays 0
 ``CMD.start_bist`` while clearing or busy         ignored
 flit start during clear or BIST                   the flit is ignored and counted in ``flits_ignored``
-core reset during a ``tx_`` or ``log_`` transfer  the transfer is lost; valid is low from the first cycle of reset
+core reset during a ``tx_`` or ``log_`` transfer  the flit in progress is cut off; valid is low from the third ``clk`` edge after ``rst_n`` falls
 ring reset while a frame is in the ring           the frame is lost; the master must resend it
 ring word at a node that holds a frame            the word is dropped
 write of ``CTRL`` and a counter event together    both take effect; the write never masks an event

@@ -247,6 +247,70 @@ update reads the bin, adds one, and writes it two cycles after the read. The mer
 bank's port is free in both of those cycles, and holds it otherwise. Back-to-back updates of one bin are forwarded from the
 pending write. A ring read of a bin returns the count with every update issued before the read.
 
+Size
+====
+
+At ``RECORDS_PER_BEAT = 1`` the partition maps to about 43,000 cells and places as about 52,000, and the top adds
+about 10,000 of its own. The frozen netlists give 42,708 synthesised and 51,625 placed cells for the partition (run
+"link_checker 16:32") and 9,734 synthesised and 14,782 placed cells of the top's own (run "holme_lbc F6"). The
+placed counts include the clock trees and the buffers added by repair, and leave out fill, decap and taps. Both are
+far above the planned 24,000 and 11,000. The table below shows where the partition's cells go: the counters, the two
+flit generators, the CRC check and the error locator take more than half, and the correction and three-way compare
+6.6%.
+
+The split by module comes from a hierarchical synthesis of the frozen RTL with the flow's own script and settings,
+every module kept (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``), in runs "link_checker hierarchical
+synthesis 21:33" and "holme_lbc hierarchical synthesis 21:35" (run record *Cell breakdown*). Without optimisation
+across module boundaries it maps 46,239 cells for the partition, 8.3% more than the flat 42,708, and 10,245 of the
+top's own, 5.2% more than the flat 9,734. Flip-flops (7,037 against 7,016 in the partition) and clock gates (103 in
+both) hardly move, so the difference is combinational logic, and the shares below hold for the flat netlist too.
+SRAMs are not counted.
+
+=========================  =========  ======  ==========  =====  ===========================================
+partition module           instances  cells   flip-flops  share  function
+=========================  =========  ======  ==========  =====  ===========================================
+``error_counters``         1          8,184   1,278       17.7%  saturating counters by class, lane and
+                                                                 interleave
+``flit_generator``         2          6,744   180         14.6%  transmit and expected flits, 3,372 each
+``crc_check``              1          5,589   263         12.1%  CRC of the corrected beats
+``fec_locator``            1          4,410   199         9.5%   error index and value per interleave
+``correct_compare``        1          3,038   911         6.6%   correction and three-way compare
+``tx_path``                1          2,392   782         5.2%   transmit pipeline and skid buffer
+``record_selector``        1          2,028   976         4.4%   byte records
+``flit_recorder``          1          1,910   526         4.1%   flit records and log port
+``raw_beat_buffer``        1          1,820   14          3.9%   raw-beat delay line, banks aside
+``syndrome_accumulator``   1          1,697   117         3.7%   syndromes of the three interleaves
+``record_queue``           1          1,555   266         3.4%   byte-record queue
+``mask_decoder``           1          1,274   263         2.8%   correction masks per byte
+``expected_flits``         1          1,233   330         2.7%   lock and expected beats
+``mbist_controller``       1          1,106   42          2.4%   memory clear and BIST
+``error_log``              1          792     287         1.7%   error-log writes and reads
+``link_regs``              1          779     97          1.7%   registers
+``rx_framing``             1          748     343         1.6%   framing
+``ring_node``              1          417     71          0.9%   ring node
+``rx_datapath``            1          258     0           0.6%   receive path, its own logic
+``cdc_handshake`` with     1          251     92          0.5%   register crossing and reset synchronisers
+synchronisers
+``link_checker``           1          14      0           0.0%   the partition's own logic
+total                                 46,239  7,037       100%
+=========================  =========  ======  ==========  =====  ===========================================
+
+=========================  =========  ======  ==========  =====  ===========================================
+top module                 instances  cells   flip-flops  share  function
+=========================  =========  ======  ==========  =====  ===========================================
+``top_regs``               1          3,421   547         33.4%  registers and counters
+``log_receiver``           4          3,288   1,180       32.1%  log ports with arrival stamps, 822 each
+``histogram_banks``        1          1,732   152         16.9%  histogram updates
+``mbist_controller``       1          479     39          4.7%   memory clear and BIST
+``ring_node``              1          417     71          4.1%   ring node
+``record_merge``           1          349     69          3.4%   round-robin merge
+``event_history``          1          303     12          3.0%   event-history writes and reads
+``cdc_handshake`` with     1          251     92          2.5%   register crossing and reset synchronisers
+synchronisers
+``holme_lbc``              1          5       0           0.0%   the top's own logic, partitions aside
+total                                 10,245  2,162       100%
+=========================  =========  ======  ==========  =====  ===========================================
+
 Clocks and modes
 ================
 
@@ -271,14 +335,23 @@ pins and synchronised at each level by a two-flop reset synchroniser, which ``te
 synchronous reset or none, so every one can become a scan flop. No port accepts a transfer while the logic behind it is in
 reset.
 
-Each reset reaches the logic two cycles of its clock after the pin, through the synchroniser, so valid outputs are low
-from the third cycle after the pin falls. A core reset alone clears the data path, the lock, the counters, the record and log queues, the transmit generator and the
-control registers. ``tx_valid``, ``cor_valid`` and ``log_valid`` are low, and the top holds ``log_ready`` low. The SRAMs
-are not reset, so when the reset ends each level writes zeros to all its SRAM words (256 cycles) before it takes traffic.
-Meanwhile the partition ignores received flits and counts them, and the top keeps ``log_ready`` low. The clear ends
-259 cycles after ``rst_n`` rises at the pin, so the first flit that a partition takes starts 256 to 272 cycles after the
-reset, depending on the flit boundary. A ring access to a node
-whose core domain is in reset completes without effect, and a read returns 0.
+Each reset passes the synchroniser in two cycles of its clock, and the logic's registers take it at the next rising edge.
+The logic is therefore in reset from the third rising edge after the pin falls to the second rising edge after it rises,
+and the valid outputs of the domain (``tx_valid``, ``cor_valid``, ``log_valid``, ``ring_out_valid``) are held low
+throughout. For example, when ``rst_n`` falls between edges 0 and 1, the registers are cleared at edge 3, and when it
+rises between edges 700 and 701, edge 703 is the first that can make an output valid again. Before edge 3 the outputs still
+come from the registers' state before the reset. After power-up that state is undefined, so the transmit PHY and the
+analyzer must ignore ``tx_`` and ``cor_`` until three ``clk`` edges have passed with ``rst_n`` low, and the ring master
+ignores ``ring_out`` until three ``ring_clk`` edges have passed with ``ring_rst_n`` low.
+
+A core reset alone clears the data path, the lock, the counters, the record and log queues, the transmit generator and the
+control registers, and the top holds ``log_ready`` low. The partition and the top synchronise ``rst_n`` separately, so they
+can leave reset one cycle apart. The log port still moves nothing while either end is in reset, because the partition
+holds ``log_valid`` low in its reset and the top holds ``log_ready`` low in its own. The SRAMs are not reset, so when the
+reset ends each level writes zeros to all its SRAM words (256 cycles) before it takes traffic. Meanwhile the partition
+ignores received flits and counts them, and the top keeps ``log_ready`` low. The clear ends 259 cycles after ``rst_n``
+rises at the pin, so the first flit that a partition takes starts 256 to 272 cycles after the reset, depending on the flit
+boundary. A ring access to a node whose core domain is in reset completes without effect, and a read returns 0.
 
 A ring reset alone clears the ring nodes and their side of the crossings. Frames in flight are lost and ``ring_out_valid``
 is low. Traffic and the core registers are unaffected. The reset can leave one spurious read of the ``ID`` register in the

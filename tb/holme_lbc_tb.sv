@@ -15,6 +15,9 @@ module holme_lbc_tb;
   localparam int RING_TIMEOUT = 300;
   localparam int RECORDS = holme_pkg::RECORDS_PER_BEAT;
 
+  // A pin reset reaches the port registers on the third clk edge: two synchroniser stages, then the registers
+  localparam int RESET_DELAY = 3;
+
   localparam logic [31:0] PARTITION_ID = 32'h4C43_0100;
   localparam logic [31:0] TOP_ID = 32'h4C42_0100;
 
@@ -135,11 +138,12 @@ module holme_lbc_tb;
     .ring_out_valid(ring_out_valid)
   );
 
-  // Cycle count and reset window
+  // Cycle count and reset window. rst_n is low from time 0, so the power-up reset counts as asserted in cycle 0.
   int cycle = 0;
-  int reset_assert = 4;
+  int reset_assert = 0;
   int reset_release = 32'h3FFF_FFFF;
   bit core_in_reset = 1'b1;
+  int reset_samples = 0;
   bit ring_checks_on = 1'b0;
 
   // Results
@@ -746,8 +750,6 @@ module holme_lbc_tb;
     int b;
     int ring_slot;
 
-    if (core_in_reset && sample >= reset_assert + 4 && tx_valid[k] !== 1'b0)
-      fail($sformatf("link %0d: tx_valid high during core reset", k));
     if (tx_quiet[k] && tx_valid[k] !== 1'b0)
       fail($sformatf("link %0d: tx_valid high while tx_enable is 0", k));
 
@@ -876,7 +878,7 @@ module holme_lbc_tb;
     valid = cor_valid[k] === 1'b1;
     data = cor_data[k * 256 +: 256];
     flags = cor_flags[k * 32 +: 32];
-    if (sample >= 8 && $isunknown(cor_valid[k]))
+    if ($isunknown(cor_valid[k]))
       fail($sformatf("link %0d: cor_valid unknown", k));
 
     if (valid && cor_start[k])
@@ -884,11 +886,8 @@ module holme_lbc_tb;
     if (window_start >= 0 && sample >= window_start && sample < window_end && valid)
       window_beats[k]++;
 
-    if (sample >= reset_assert + 4 && sample <= reset_release) begin
-      if (valid)
-        fail($sformatf("link %0d: cor_valid during core reset", k));
+    if (logic_in_reset(sample))
       return;
-    end
 
     received = sample - LATENCY;
     if (received < 0 || rx_log_cycle[k][received % LOG_SLOTS] != received) begin
@@ -971,12 +970,33 @@ module holme_lbc_tb;
     fail($sformatf("link %0d: cor_start matches no flit sent in the last 40 cycles", k));
   endtask
 
-  // Outputs are sampled and rx_ and tx_ready are driven in the middle of each cycle, away from the clock edge
+  // The logic is in reset from the third clk edge after rst_n falls to the second edge after it rises
+  function automatic bit logic_in_reset(input int sample);
+    return sample >= reset_assert + RESET_DELAY && sample < reset_release + RESET_DELAY;
+  endfunction
+
+  // No transfer is presented while the logic behind a port is in reset
+  task automatic check_reset_quiet(input int k, input int sample);
+    if (!logic_in_reset(sample))
+      return;
+    if (tx_valid[k] !== 1'b0)
+      fail($sformatf("link %0d: tx_valid %b while the core logic is in reset", k, tx_valid[k]));
+    if (cor_valid[k] !== 1'b0)
+      fail($sformatf("link %0d: cor_valid %b while the core logic is in reset", k, cor_valid[k]));
+    reset_samples++;
+  endtask
+
+  // Outputs are sampled and rx_ and tx_ready are driven in the middle of each cycle, away from the clock edge.
+  // Before the power-up reset has reached the port registers, the outputs show the flops' power-up state, so
+  // they are neither judged nor followed.
   always @(posedge clk)
     cycle <= cycle + 1;
 
   always @(negedge clk) begin
     for (int k = 0; k < LINKS; k++) begin
+      if (cycle < RESET_DELAY)
+        continue;
+      check_reset_quiet(k, cycle);
       check_cor(k, cycle);
       if (stall[k])
         tx_ready[k] = next_random() % 3 != 0;
@@ -1393,7 +1413,7 @@ module holme_lbc_tb;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert = cycle;
-    reset_release = 32'h7FFF_FFFF;
+    reset_release = 32'h3FFF_FFFF;
     for (int k = 0; k < LINKS; k++)
       accept_rule[k] = EITHER;
     wait_cycles(20);
@@ -1852,9 +1872,11 @@ module holme_lbc_tb;
       fail($sformatf("only %0d cor_ beats checked", beats_checked));
     if (tx_flits_checked < 100)
       fail($sformatf("only %0d transmitted flits checked", tx_flits_checked));
-    $display("checked %0d tx_ flits, %0d cor_ beats, %0d flits, %0d ring accesses, %0d history entries, %0d histogram bins, %0d log words",
+    if (reset_samples < 4 * 90)
+      fail($sformatf("only %0d port samples checked in core reset", reset_samples));
+    $display("checked %0d tx_ flits, %0d cor_ beats, %0d flits, %0d ring accesses, %0d history entries, %0d histogram bins, %0d log words, %0d port samples in reset",
              tx_flits_checked, beats_checked, latency_count, ring_accesses, history_entries_checked,
-             histogram_bins_checked, log_words_checked);
+             histogram_bins_checked, log_words_checked, reset_samples);
     if (errors == 0)
       $display("BENCH PASS");
     else
