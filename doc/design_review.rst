@@ -4,11 +4,13 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it:
 line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases
-12 to 15. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
-that covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``, and each one
-named fails when its case goes wrong. The flow stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet
-given a verdict on this design, and the top has not been run past synthesis. Sizes in the fixes are those of the plan at
-the review, and the current ones are derived in :doc:`implementation`.
+12 to 15, and a review of the partition's clock structure added cases 16 to 20. Each row gives the failing case, its
+severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their
+plusargs, for example ``link_checker_tb +test=workload``, and each one named fails when its case goes wrong. The flow
+stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet given a verdict on this design, and the top has
+not been run past synthesis. Sizes in the fixes are those of the plan at the review, and the current ones are derived in
+:doc:`implementation`. The figures in rows 16 to 20 were measured on the routed database of run "link_checker 22:10"
+with the flow's own extraction, before its ECO, and sign-off has not been run on that database.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,57 @@ the review, and the current ones are derived in :doc:`implementation`.
        :doc:`interface` and in both levels' constraints.
      - Both levels' ``func.sdc`` and ``shift.sdc``, held to the budgets of the sign-off configurations by sign-off's
        ``sdc`` check, and ``link_checker_tb +test=stalls`` for the stall itself.
+   * - 16
+     - The SRAM clock buffers are driven from the input net of the leaf nearest the pin, chosen by distance alone. Bank
+       0's buffer hangs on ``clknet_5_29_0_clk_regs``, whose driver stands 96 um south and 32 um west of the pin and
+       whose leaves are already the tree's latest (their registers at +73 to +80 ps at SS). The bank's clock arrives 93.8
+       ps after the mean at SS and 78.6 ps at FF, 87 ps after the register that writes ``wd_in[24]``, and hold at FF into
+       bank 0 is -11.8 ps. At global routing, before repair, that hold was -29.8 ps against -16.9 ps in run "link_checker
+       16:32", so the buffer made the case it was meant to fix worse. Bank 1 is at +37.1 ps.
+     - high
+     - Choose each SRAM's source net by arrival. The pin, one buffer and its wire later, should arrive within 30 ps of
+       the mean at both corners, and the clock stage prints each SRAM's arrival against the mean and stops above that.
+       The same check catches a source that is the root or a clock gate's output.
+     - Sign-off's ``slack`` check (``hold/func/FF``) at the partition. The clock stage's SRAM arrival check is open.
+   * - 17
+     - The buffers for late port registers stand beside their source nets' drivers in the middle of the core and drive
+       one to three ``cor_`` registers on the east edge over 104 to 117 um of wire. At the typical corner these seven
+       clock pins see 69 to 76 ps of slew, over sign-off's 60 ps clock slew limit for ASAP7, while the other 7,012 clock
+       pins stay at or below 38 ps. The flow has no typical corner and repairs clock slew only to the Liberty limits, so
+       nothing in it sees this.
+     - high
+     - A second buffer beside the moved registers, so that the long wire runs between two buffers and each load stage is
+       short. The clock stage reports the worst clock pin slew at the slow corner against a margin below the limit.
+     - Sign-off's ``clocks`` check (``slew/func/TT``). The clock stage's slew report is open.
+   * - 18
+     - The ECO reads the constraints before the parasitics, so the budgets' reference pin is chosen from arrivals without
+       wire delay. On the routed database of run "link_checker 22:10" it picks ``flit_number[0]``, 8.8 ps before the mean
+       at both corners, where sign-off, which reads the parasitics first, picks a register 0.1 ps from the mean. Every
+       port budget in the ECO is then 8 to 9 ps off. Input setup and output hold look that much better than at sign-off
+       (``tx_data[17]`` output hold 45.3 against 37.2 ps at FF), while the ECO repairs to a 5 ps margin.
+     - medium
+     - Read the parasitics before the constraints in the ECO's loading script, as the views do, and print the chosen
+       reference pin.
+     - Open. Sign-off's ``slack`` check on the ECO's database would show a miss only after the fact.
+   * - 19
+     - The ECO judges its edits on the previous routing and then routes every net again, the clock tree included (51,886
+       nets in the ECO of run "link_checker 22:10"). It repaired hold into bank 0 from -11.8 to +6.0 ps with its 5 ps
+       margin on the old parasitics, and its closing port skew and slack lines describe wires that no longer exist. These
+       hold paths lost 20 ps between global and detailed routing before (record *Partition clock stage, run 22:10*). A
+       net made for moved registers is not annotated in the ECO, since nothing estimates parasitics after the edit, so
+       their arrival is read without the long wire.
+     - medium
+     - Keep the wires of clock nets that the ECO did not change, then extract after the route inside the ECO and repeat
+       the port skew and slack reports, stopping on a miss.
+     - Sign-off's ``slack`` and ``clocks`` checks on the ECO's database. A check inside the ECO is open.
+   * - 20
+     - The move and the port skew report cover only the west, east and south groups (881 registers), and registers are
+       moved on the slow corner's figure and only when late. Sign-off takes the registers of every port path. On the same
+       database 898 ``clk`` registers sit on port paths, and the other 17 (the ends of scan chains 0 to 7 and the core
+       reset synchroniser's first stage) are never reported by the flow. The end of chain 1 (``u_selector.raw_q[88]``) is
+       at -41.5 ps at SS, 8.5 ps inside the limit, and an early register is never moved. The moved registers themselves
+       came out at -27.8 ps.
+     - low
+     - Take the registers from every port with a ``clk`` budget, as sign-off does, and judge the size of the offset
+       rather than its sign.
+     - Sign-off's ``clocks`` check (``port_skew``). The flow's report of the missing registers is open.

@@ -4,13 +4,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "6_final.odb"}]
 read_db $::env(RESULTS_DIR)/$source
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# The SDC comes after the parasitics, as in sign-off, because the port
+# budgets take their reference register from the extracted tree. Read
+# before, it chose a register 8.8 ps from the mean.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
 
 # Where every cell stands now, to find what the edits touch
 set ::eco_before {}

@@ -26,16 +26,35 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Every signal net is routed again
+# Every signal net is routed again, but unchanged clock nets
 # On the kept wires, detailed routing stopped in three rounds on the SE pin
 # of one scan flop (DRT-1231). That pin has a single access point, and its
 # net was rebuffered in every round while the wires around it were kept.
 # With every signal wire removed and the guides kept, the router chooses all
 # access points afresh, as in the flow.
+# The clock nets keep their wires unless a pin on them changed.
+set changed_clocks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set changed_clocks [$net getName] 1
+    }
+  }
+}
+if {[info exists ::eco_nets]} {
+  foreach name [dict keys $::eco_nets] {
+    dict set changed_clocks $name 1
+  }
+}
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_clocks [$net getName]]} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }

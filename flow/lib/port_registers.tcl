@@ -59,6 +59,37 @@ proc buffer_input_arrival {clock inst corner} {
   return [dict get $arrival $clock $corner]
 }
 
+# A new branch of two tree buffers from a clock net to a set of clock pins
+# The first buffer stands beside the net's driver, so that the long wire
+# loads it alone, and the second at (x, y), beside the pins, so that their
+# slew stays that of a short wire. Returns the nets that changed.
+proc clock_branch {source clock_pins x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set changed [dict create [$source getName] $source]
+  set input $source
+  lassign [[[$source getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach location [list [list $driver_x $driver_y] [list $x $y]] {
+    set buffer [odb::dbInst_create $block $master clkbuf_branch_[incr ::clock_branch_buffers]]
+    set net [odb::dbNet_create $block [$buffer getName]_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    dict set changed [$net getName] $net
+    set input $net
+  }
+  foreach clock_pin $clock_pins {
+    if {[$clock_pin getNet] ne "NULL"} {
+      dict set changed [[$clock_pin getNet] getName] [$clock_pin getNet]
+      $clock_pin disconnect
+    }
+    $clock_pin connect $input
+  }
+  return $changed
+}
+
 # Earliest and latest register of each port group, at each corner
 proc report_port_skew {clock groups limit} {
   dict for {group patterns} $groups {
@@ -75,18 +106,18 @@ proc report_port_skew {clock groups limit} {
   }
 }
 
-# Late registers on a buffer of their own
-# A register more than the limit late moves to a new tree buffer, driven
-# from the lowest net up its branch at which the register, one leaf stage
-# later, would arrive no more than the target after the mean. The late
-# registers of one leaf share a buffer, which stands beside the driver of
-# that net, so that the long wire to the registers loads the new buffer
-# alone. Hanging them straight on the higher net, or the buffer among them,
-# loaded that net, and the other branches below it came up to 20 ps later.
+# Late registers on a branch of their own
+# A register more than the limit late moves to a new two-buffer branch
+# (clock_branch), driven from the lowest net up its branch at which the
+# register would arrive no more than the target after the mean. Its arrival
+# there is taken as the net's arrival plus its old leaf stage and 20 ps for
+# the second buffer. The late registers of one leaf share a branch. Hanging
+# them straight on the higher net, or one buffer among them, loaded that net,
+# and the other branches below it came up to 20 ps later, while one buffer
+# beside the driver left 70 ps of slew at the registers at the far end.
 # Returns the nets that changed.
 proc buffer_late_registers {clock registers limit target corner} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set mean [dict get [clock_means $clock] $corner]
   set sources {}
   dict for {name corners} [port_register_offsets $clock $registers] {
@@ -96,7 +127,7 @@ proc buffer_late_registers {clock registers limit target corner} {
     set net [$clock_pin getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set stage [expr {$offset + $mean - [buffer_input_arrival $clock [$driver getInst] $corner]}]
+    set stage [expr {$offset + $mean - [buffer_input_arrival $clock [$driver getInst] $corner] + 20e-12}]
     while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
       set arrival [buffer_input_arrival $clock [$driver getInst] $corner]
@@ -108,24 +139,113 @@ proc buffer_late_registers {clock registers limit target corner} {
 
   set changed {}
   dict for {nets clock_pins} $sources {
-    set source_name [lindex $nets 0]
-    set source [$block findNet $source_name]
-    set buffer [odb::dbInst_create $block $master clkbuf_port_[incr ::port_clock_buffers]]
-    set net [odb::dbNet_create $block [$buffer getName]_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    dict set changed $source_name $source
+    set sum_x 0
+    set sum_y 0
     foreach clock_pin $clock_pins {
-      dict set changed [[$clock_pin getNet] getName] [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $net
+      lassign [[$clock_pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    lassign [[[$source getFirstOutput] getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set changed [$net getName] $net
+    set count [llength $clock_pins]
+    set changed [dict merge $changed [clock_branch [$block findNet [lindex $nets 0]] $clock_pins \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
   }
-  puts "Port skew: [dict size $sources] buffers for late registers on $clock"
+  puts "Port skew: [dict size $sources] branches for late registers on $clock"
   return $changed
+}
+
+# SRAM clock pins on branches of their own
+# Each SRAM's clock pin gets a two-buffer branch (clock_branch) from the net
+# of the register tree whose arrival, plus the branch's delay, comes nearest
+# to the target offset from the mean; of the nets within 5 ps of that, the
+# one with the nearest driver. The branch's delay is first taken as
+# branch_delay for the two buffers and wire_delay for each micron between
+# the net's driver and the clock pin. The branch is then timed, and while
+# it misses the target by more than 10 ps, it is built again from another
+# net, with the estimate corrected by the miss, three times at most.
+# Returns the branches' last buffers, by SRAM.
+proc sram_clock_branches {clock detached target corner branch_delay wire_delay} {
+  set block [ord::get_db_block]
+  set mean [dict get [clock_means $clock] $corner]
+  set dbu [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach {iterm root} $detached {
+    lassign [$iterm getAvgXY] found x y
+    set candidates {}
+    set nets [list $root]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_branch_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend nets $output
+        set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+        if {![dict exists $times $clock $corner]} continue
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set delay [expr {$branch_delay + $wire_delay * $distance / $dbu}]
+        lappend candidates [list [expr {[dict get $times $clock $corner] + $delay - $mean}] $distance $output]
+      }
+    }
+    if {![llength $candidates]} {
+      error "no buffered net below [$root getName] for [[$iterm getInst] getName]"
+    }
+
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {2 * $dbu}]
+    set bx [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3 * $gap : [$box xMax] + $gap}]
+    set correction 0.0
+    for {set round 1} {$round <= 3} {incr round} {
+      set ranked [lsort -real -index 0 [lmap candidate $candidates {
+        lassign $candidate predicted distance net
+        list [expr {abs($predicted + $correction - $target)}] $distance $net $predicted
+      }]]
+      set best [lindex $ranked 0 0]
+      set near [lmap candidate $ranked {expr {[lindex $candidate 0] <= $best + 5e-12 ? $candidate : [continue]}}]
+      lassign [lindex [lsort -integer -index 1 $near] 0] miss distance source predicted
+      clock_branch $source [list $iterm] $bx $y
+      set last clkbuf_branch_$::clock_branch_buffers
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $last/Y] vertices] 0] rise]
+      set offset [expr {[dict get $times $clock $corner] - $mean}]
+      puts [format "Clock tree: %s on a branch from %s, %.1f um away, %+.1f ps from the mean (%+.1f ps estimated)" \
+        [[$iterm getInst] getName] [$source getName] [expr {$distance / double($dbu)}] [expr {$offset * 1e12}] \
+        [expr {($predicted + $correction) * 1e12}]]
+      if {abs($offset - $target) <= 10e-12 || $round == 3} break
+      set correction [expr {$correction + $offset - $predicted - $correction}]
+      set first [$block findInst clkbuf_branch_[expr {$::clock_branch_buffers - 1}]]
+      set second [$block findInst $last]
+      $iterm disconnect
+      foreach buffer [list $second $first] {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+    }
+    dict set branches [[$iterm getInst] getName] $last
+  }
+  return $branches
+}
+
+# Clock arrival of each SRAM against the mean, from its branch's last buffer
+proc report_sram_clocks {clock branches limit} {
+  set means [clock_means $clock]
+  sta::worst_slack_cmd max
+  dict for {sram buffer} $branches {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $buffer/Y] vertices] 0] rise]
+    set lines {}
+    dict for {corner time} [dict get $arrival $clock] {
+      set offset [expr {$time - [dict get $means $corner]}]
+      lappend lines [format "%s %+.1f ps" $corner [expr {$offset * 1e12}]]
+      if {abs($offset) > $limit} {
+        error "SRAM $sram clocked [format %+.1f [expr {$offset * 1e12}]] ps from the mean at $corner"
+      }
+    }
+    puts "Clock tree: $sram at [join $lines {, }] from the mean"
+  }
 }

@@ -3,6 +3,12 @@
 # A leaf is a tree buffer that drives register clock pins and sits below the
 # SRAM's own clock net through buffers alone, never behind a clock gate.
 
+# With SRAM_CLOCK_BRANCHES, the clock stage gives each SRAM a branch of its
+# own instead, once the tree can be timed (sram_clock_branches).
+if {[info exists ::env(SRAM_CLOCK_BRANCHES)]} {
+  return
+}
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach {iterm root} $::detached_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -39,35 +45,6 @@ foreach {iterm root} $::detached_clock_pins {
   if {$best eq ""} {
     error "no register leaf below [$root getName] for [[$iterm getInst] getName]"
   }
-  if {![info exists ::env(SRAM_CLOCK_BUFFER)]} {
-    $iterm connect $best
-    puts "Clock tree: [[$iterm getInst] getName] on [$best getName], [expr {$best_distance / double($dbu)}] um from its driver"
-    continue
-  }
-
-  # A buffer of its own beside the clock pin
-  # On a leaf, the SRAM's clock pin came at the end of a long wire and
-  # arrived 80 ps after the registers that write it, which left hold misses
-  # at its data pins. Its own buffer, driven from the leaf's input net, puts
-  # it at the leaves' arrival.
-  set leaf [[$best getFirstOutput] getInst]
-  set parent [[$leaf findITerm A] getNet]
-  set macro [$iterm getInst]
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] \
-    clkbuf_sram_[incr ::sram_clock_buffers]]
-  set net [odb::dbNet_create [ord::get_db_block] [$buffer getName]_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set box [$macro getBBox]
-  set gap [expr {2 * $dbu}]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $gap}]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Clock tree: [$macro getName] on [$buffer getName], driven from [$parent getName]"
+  $iterm connect $best
+  puts "Clock tree: [[$iterm getInst] getName] on [$best getName], [expr {$best_distance / double($dbu)}] um from its driver"
 }

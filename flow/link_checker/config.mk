@@ -70,13 +70,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
 export SRAM_MASTERS = $(MACROS)
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BRANCHES = 1
 
 # Repair
 # Hold repair after the tree inserts about 7,100 buffers at a margin of
 # 15 ps, and at 20 ps it ran out of buffers (RSZ-0060). The SRAM inputs,
-# whose hold moved most after routing, get their clock from a buffer of
-# their own instead (SRAM_CLOCK_BUFFER). Slew and capacitance are
+# whose hold moved most after routing, get their clock from a branch of
+# their own instead (SRAM_CLOCK_BRANCHES). Slew and capacitance are
 # repaired 15% below their limits, since routing added up to 5% to the worst
 # pins.
 export HOLD_SLACK_MARGIN = 15
