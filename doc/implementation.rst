@@ -36,8 +36,8 @@ snapped to the rows and sites, gives a die of 125.93 by 163.11 um. The netlist o
 records per beat, gave 127.0 by 164.5 um in the same way, so the outline has moved by little more than a micron since
 then.
 
-The cell count is well above the planned 24,000, mostly from the 768-bit three-way compare and the pipelining for 1.0
-GHz. The choice of one record per beat is in the run record *First synthesis*.
+The cell count is well above the planned 24,000. The counters, the two flit generators, the CRC check and the error
+locator take 54% of it, and the three-way compare 6.6% (the size table of :doc:`spec`). The choice of one record per beat is in the run record *First synthesis*.
 
 Macros
 ------
@@ -131,8 +131,11 @@ room for the clock tap, port buffers and north pins of ``u_link0``.
 Size
 ----
 
-The die follows from the partition's outline, read from its LEF, and the margins in ``flow/holme_lbc/config.mk``, which
-computes them as ``TOP_PLAN``. Every partition corner must lie on the top's rows and on the tracks of every layer that
+The die follows from the partition's outline and margins of about 10 um. The figures below were derived once, from the
+partition of run "link_checker 16:32", and are fixed as ``TOP_PLAN`` in ``flow/holme_lbc/config.mk``, so that no later
+change to the partition can move the outline. The floorplan stops with an error if a partition no longer fits the column
+with channels of at most 12 um. The die of 108,815 um\ :sup:`2` lies within the specification's 110,000. Every
+partition corner must lie on the top's rows and on the tracks of every layer that
 its pins use, or the partition's M6 pins sit half a track off the top's M6 tracks and every one of them needs a jog.
 That puts the corners on steps of 8.64 um in y (rows of 0.27 um, M4 tracks of 0.048 um and M6 tracks of 0.064 um) and
 1.728 um in x (sites, M3, M5 and M7). The column pitch is the largest multiple of 8.64 um that keeps the channel within
@@ -187,6 +190,33 @@ top         M2 to M7      M4 to M7    M7 straps onto the partitions' M6 pins, M8
 
 M1 carries only the cells' own pins and the rails. The grid of each level is described in :doc:`power`.
 
+At the top, the long north-south nets (``log_`` and ``log_ready``, the ring hops, scan, resets and ``test_mode``) must
+cross the partitions on M7, with their repeaters in the channels. OpenROAD's global router, given M7 as its top layer,
+takes the whole area of a hard macro as blocked on M7, although the partition's abstract obstructs only M1 to M6 and the
+M7 straps take about a third of the tracks. Every M7 gcell over the column read full before a net was routed, so these
+nets ran in the 10 um margins on M3 to M5. Given M8 and M9 as well, the router leaves M7 over the partitions free. The
+top's global routing therefore runs on M2 to M9 with no capacity on M8 and M9
+(``flow/holme_lbc/global_route_start.tcl``), and detailed routing is held to M7 again
+(``flow/holme_lbc/detail_route_start.tcl``). The run record *Top closure* has the figures.
+
+Free M7 alone does not bring the ``log_`` buses over the column. Timing-driven placement and repair buffer a net by
+its length, and legalisation pushes every buffer that lands on a partition into the nearest margin, where the wire then
+runs on M3 (40 slew misses on ``log_data`` in run "holme_lbc F8"). After global placement, each net between a
+partition's south edge and the strip therefore loses those buffers and gets one repeater in every channel that it
+crosses and one at the strip's top rows (``flow/holme_lbc/global_place_done.tcl``). A partition's ``log_`` pins lie
+within about 20 um of its south edge, and the same pins of the partitions above cross the same channels, so all
+repeaters of one net stand in a column of their own, spread evenly over the middle 76 um of the partition's width in
+the order of the pins. Each hop between two repeaters then crosses exactly one partition, straight, on M7, and the net
+turns only in the channel below its pin and in the strip. For ``u_link0`` that is three hops of 172.8 um. Hops whose
+ends stood at different x, or within 15 um of a partition's edge, went round by the margins on M3, because the router
+takes the gcells along a partition's edge, which the abstract only half covers, for the lower layers. The hops are
+kept from repair, and the short ends at the pin and in the strip are not. The 30 ``log_data`` bits that the top reads,
+``log_valid`` and ``log_ready`` of ``u_link0`` to ``u_link2`` take 288 repeaters. ``u_link3`` stands on the strip and
+needs none.
+
+Over the column M7 is the only routing layer, and its straps take about a third of it, so global routing gives M7 no
+further margin (the layer adjustment is 0 on M7 and 25% on M2 to M6).
+
 Clock trees
 ===========
 
@@ -197,15 +227,31 @@ The partition's ``clk`` and ``ring_clk`` trees are built by the flow's tree buil
 with clock wires on M4 and above. The tree's wires are estimated with M5's resistance, since the platform's default of
 51 ohm/um would make the tree deeper than it needs to be.
 
-The SRAM clock pins are taken off their nets before the tree is built (``flow/lib/sram_clock_detach.tcl``) and put back
-afterwards on the nearest leaf buffer of the register tree (``flow/lib/sram_clock_attach.tcl``). Left on the net, the
-builder would give the SRAMs a macro tree of their own, clocked well before or after the registers around them, and
-every path into and out of the raw-beat banks would lose that difference.
+The SRAM clock pins are taken off their nets before the tree is built (``flow/lib/sram_clock_detach.tcl``). Left on
+the net, the builder would give the SRAMs a macro tree of their own, clocked well before or after the registers around
+them, and every path into and out of the raw-beat banks would lose that difference. Once the tree exists, each SRAM
+gets a branch of two buffers of its own: the first beside the driver of a net of the register tree, so that the long
+wire loads only the new buffer, and the second beside the SRAM's clock pin. The net is chosen by its arrival, so that
+the SRAM is clocked 10 ps before the mean of the registers, which keeps the hold of its data pins. The branch is timed
+once built and built again from another net while it misses by more than 10 ps. On the nearest leaf, as in run
+"link_checker 16:32", bank 0 was clocked 78 ps after the registers that write it at FF, and five of its data pins
+missed hold by up to 4.9 ps after routing.
 
 The port budgets count from the mean clock arrival at the level's registers. Once the tree exists, the clock script
 (``flow/link_checker/clock.tcl``) reads the constraints again so that the budgets count from the built tree, prints the
-mean insertion of ``clk`` at the slow and fast corners, and repairs setup and hold at both corners with 15 ps of hold
-margin.
+mean insertion of ``clk`` at the slow and fast corners, and reports the earliest and latest register of each port group
+against the mean at both corners. Registers more than 30 ps late get a two-buffer branch of their own from a higher net
+of their branch, which leaves 20 ps of the 50 ps limit for routing. The script then repairs setup and hold at both
+corners with 15 ps of hold margin. The run record *Partition clock stage* compares the ways of moving the late
+registers that we tried. In run "link_checker 23:37" the clock stage printed:
+
+=============  =====================  =====================
+port group     before the branches    after (SS, ps)
+=============  =====================  =====================
+west (258)     +6.1 to +28.3          +6.0 to +28.2
+east (554)     -10.6 to +49.9         -10.6 to +30.5
+south (69)     +2.2 to +6.7           +2.1 to +6.7
+=============  =====================  =====================
 
 The top planned for about 300 ps of insertion at SS inside the partition. The tree builder has no insertion target, and
 the built trees came out at 348 ps at SS and 209 ps at FF on placement parasitics (clock stage of run "link_checker
@@ -217,23 +263,45 @@ a tree carry 300 ps (``EARLY_INSERTION``).
 Top
 ---
 
-``clk`` and ``ring_clk`` enter on the south edge. The partitions' ``clk`` pins are held off the tree builder
-(``flow/holme_lbc/clock_start.tcl``), and the clock script (``flow/holme_lbc/clock.tcl``) builds the spine by hand: a
-trunk runs north in the east margin with a buffer at least every 60 um and ends in a tree of equal branches, with one
-tap beside each partition's ``clk`` pin in the channel above it. The top's own register tree starts at the spine's root
-and returns down the same margin, with delay cells, so that the top's registers are clocked at the partitions' leaf
-arrival, that is the arrival at a partition's ``clk`` pin plus its insertion from the views. The port budgets then hold
-at both levels, because the partition's budgets are the top's, tightened by the top's port buffers and wires (50 ps on
-the west and east edges).
+``clk`` and ``ring_clk`` enter on the south edge. The partitions' ``clk`` and ``ring_clk`` pins are held off the tree
+builder (``flow/holme_lbc/clock_start.tcl``), which builds only the top's own register trees. The clock script
+(``flow/holme_lbc/clock.tcl``) then builds one spine for each clock by hand, ``clk`` in the east margin and ``ring_clk``
+in the west. A trunk runs from the port along the strip's top rows and north in the margin, with a buffer at least every
+60 um, to a root at the column's mid-height. From the root a tree of equal branches reaches one tap beside each
+partition's clock pin, in the channel above the partition. All four pins of one clock thus see the same cells and wire
+lengths at every corner. In each margin the trunk, the halves, the branches and the top registers' return path keep
+to lanes of their own, 2.1 um apart. With every spine buffer on the margin's centre line, the router put these nets on
+neighbouring M5 tracks, and the coupling slowed the south half, which runs beside the trunk and the return path: in run
+"holme_lbc F8" the south pair of ``clk`` pins arrived 43 ps after the north pair once routed (613 against 570 ps at SS),
+with equal wire lengths and buffers on both sides.
 
-The four registers that drive the partitions' ``log_ready`` take their clock from a tree net about 90 ps ahead of the
-mean, because that wire runs the height of the column. Their scan neighbours get buffers of their own, so that hold
-repair on the chain does not slow the ``log_ready`` path.
+The top's registers are clocked at the partitions' leaf arrival, that is the arrival at a partition's clock pin plus
+its insertion from the views. The port budgets then hold at both levels, because the partition's budgets are the top's,
+tightened by the top's port buffers and wires (50 ps on the west and east edges). The register tree of ``clk`` hangs on
+the spine's root and returns down the east margin, so that the trunk is common to the top's and the partitions'
+registers, and delay cells would make up any shortfall (none were needed). ``ring_clk``'s insertion in the partition is
+only 139 ps at SS against 312 ps for ``clk``, so from the root its top registers came out 53 ps late. They join the
+trunk one buffer short of the root instead, which takes that buffer and one segment of the return path off their tree.
 
-In run "holme_lbc F6" the four ``clk`` pins were within 0.1 ps of each other at placement. Once routed, the south pair
-arrived 44 ps after the north pair at SS (611 against 567 ps), since the trunk, the return path and the south branch
-share the east margin, and the top's registers about 30 ps after the partitions' leaves. ``ring_clk`` has no spine of
-its own yet and is built by the tree builder. The top's SRAM clock pins are handled as in the partition.
+=============================  ===============  ===============  ================================================
+figure at SS, run "F14"        ``clk``          ``ring_clk``     source
+=============================  ===============  ===============  ================================================
+partition pins, placement      652.4 to 654.5   651.5 to 651.6   clock stage, placement parasitics
+partition pins, global route   660.9 to 663.2   667.1 to 667.6   global route parasitics
+partition pins, routed         539.6 to 544.0   552.6 to 556.1   the flow's extracted parasitics
+partition insertion            312.3            139.1            the views' ``link_checker_slow.clock``
+top registers, routed          853.9 (mean)     698.4 (mean)     sign-off
+=============================  ===============  ===============  ================================================
+
+So the partitions' leaves arrive at about 854 ps for ``clk`` and 694 ps for ``ring_clk``, against the top registers'
+853.9 and 698.4 ps.
+
+Up to run "holme_lbc F6", ``ring_clk``'s partition pins hung on the tree builder's macro tree through the margins, and
+the four registers that drive ``log_ready`` took their clock about 90 ps ahead of the mean, because that wire ran the
+height of the column in the west margin. With the wire on M7 over the column and its repeaters in the channels, the
+path to ``u_link0`` has 159 ps of setup slack at global route without the early clock (run "holme_lbc F10"), so the
+registers are back on their own tree. The top's SRAM clock
+pins are handled as in the partition.
 
 Scan
 ====
@@ -285,11 +353,12 @@ synthesis    a flat Yosys run (``synth.tcl``), with the clock gate wrapper mappe
 floorplan    outline from the utilisation (partition) or ``TOP_PLAN`` (top), macros and pin strips (``floorplan.tcl``),
              grid (``pdn.tcl``), scan swap
 placement    pin sides (``pins.tcl``), global placement at density 0.62 in the partition and 0.55 at the top, then the
-             strips removed (at the top also the fence and SRAM blockages), the chains stitched and new buffers
-             joined to the supplies (``global_place_done.tcl``)
-clock        SRAM clock pins held off, tree built, pins attached, constraints read again, repair at both corners
-             (``clock.tcl``)
-route        global and detailed routing as in the stock flow, on the layers given above
+             strips removed (at the top also the fence and SRAM blockages), the chains stitched, at the top the
+             channel repeaters, and new buffers joined to the supplies (``global_place_done.tcl``)
+clock        SRAM clock pins held off, tree built, pins attached (at the top also the spines), constraints read again,
+             repair at both corners (``clock.tcl``)
+route        global and detailed routing as in the stock flow, on the layers given above (at the top, global
+             routing up to M9 with no capacity on M8 and M9)
 final        fill, parasitic extraction and the final database
 ECO          a timing round at both corners on the routed database with extracted parasitics, written as
              ``7_eco.odb`` beside the frozen ``6_final.odb`` (``eco.tcl``)

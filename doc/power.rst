@@ -41,18 +41,26 @@ Top
 layer  direction    width (um)    pitch of each rail (um)    use
 =====  ===========  ============  =========================  ===============================================
 M7     vertical     0.544         5.4                        lands on the partitions' M6 pins and the top's own M6
-M8     horizontal   2.0           two straps each 50         under every bump row
-M9     vertical     2.0           two straps each 50         under every bump column, the package's landing layer
+M8     horizontal   2.0           four straps each 50,       two under every bump row, two midway between rows,
+                                  ``VSS`` six                and for ``VSS`` two in the bands beside the pads
+M9     vertical     2.0           four straps each 50,       as M8, by column; M9 is the package's landing layer
+                                  ``VSS`` six
 =====  ===========  ============  =========================  ===============================================
 
 The M7 straps have ``VSS`` at x = 2.08 + 5.4k um and ``VDD`` 1.024 um east of it, over the whole core. Under a bump
 column at x = 25 + 50i um, the M9 straps span 17.08 to 19.08 and 21.58 to 23.58 um (``VDD``) and 26.48 to 28.48 and
 30.98 to 32.98 um (``VSS``), offset by 50i, so both rails pass under every 16 um pad. The east ``VSS`` strap ends 0.02 um
-inside the pad's edge. The M8 straps repeat the same offsets in y. M1, M2, M5 and M6 copy the partition's grid for the
-top's own cells.
+inside the pad's edge. Midway between two bump columns the same four straps repeat, moved by 25 um: ``VDD`` at 42.08
+to 44.08 and 46.58 to 48.58 um, ``VSS`` at 51.48 to 53.48 and 55.98 to 57.98 um, offset by 50i. ``VSS`` so also has a
+pair of straps 1.4 um inside the west die edge. ``VSS`` has a third pair, at 10.58 to 12.58 and 36.08 to 38.08 um,
+offset by 50i, in the free bands beside the pads. The M8 straps repeat the same offsets in y, which puts a ``VSS`` pair
+along the south edge, under the strip's SRAMs. M1, M2, M5 and M6 copy the partition's grid for the top's own cells, and
+over the strip's SRAMs M5 runs at half the pitch (2.7 um), with vias down to the SRAMs' M4 supply bars and up to M6,
+as in the partition.
 
 An M9 strap ends with the last M8 strap of its net. The top row of ``VDD`` pads (y = 725 um) therefore has only 6.6 um of
-strap under it, and the bottom ``VSS`` pad at (75, 25) only 6.5 um.
+strap under it. The ``VSS`` straps reach down to the pair along the south edge, so the bottom ``VSS`` pad at (75, 25)
+has strap under the whole pad.
 
 Sizing from the peak power
 ==========================
@@ -119,8 +127,10 @@ parallel on the north-south axis. Each bump of a rail serves 5,000 um2 (the rail
 sheet of 3.3 ohm/sq fed at a pad of 5 to 8 um radius drops 9 to 12 mV to the edge of that area at the partitions'
 density. With the M7 spans this is 12 to 15 mV, or 1.7 to 2.2%, against a share of 1.6%. The top's mesh is the tight
 part of the grid. Its drop follows the bump array and the M8 and M9 straps, whose pitch the package fixes and whose width
-the layer limits. The one free choice is more M8 and M9 straps between the bump rows and columns, which halves the mesh's
-resistance.
+the layer limits. The one free choice is more M8 and M9 straps between the bump rows and columns. The grid has a second
+set midway between them, which halves the mesh's resistance to 2.5 ohm/sq for each rail and direction. The array starts
+with ``VDD`` in the south-west corner, so the east end of the strip, with two of the three SRAMs, lies 50 um from the
+nearest ``VSS`` bump, and ``VSS`` gets a third set of straps (1.7 ohm/sq).
 
 IR budget
 =========
@@ -160,9 +170,9 @@ Top
 ---
 
 The bumps form an array of 3 by 15 on the die of 146.34 by 743.58 um (23 ``VDD`` and 22 ``VSS``). Each bump's pad holds
-points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 348 points for ``VDD`` and 342 for
-``VSS``, fewer than 16 a pad where a strap ends inside a pad. A single point at each bump centre would load the thin M9
-far more than the pad does.
+points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 348 points for ``VDD`` and 352 for
+``VSS``, fewer than 16 a pad where a strap ends inside a pad (the top row of ``VDD`` pads). A single point at each bump
+centre would load the thin M9 far more than the pad does.
 
 Drop at the four instances
 ==========================
@@ -194,48 +204,48 @@ small case in ``tests/cases/ir_instances``: it passes with the column as placed,
 Results
 =======
 
-Sign-off's ``grid``, ``power`` and ``ir`` checks ran on the partition's final database, in a copy of its configuration
-with this page's feed points (``signoff run signoff/link_checker.toml --only grid,power,ir -j 2``). The top has no
-routed database yet. Its drops come from our own run of OpenROAD's ``analyze_power_grid`` on the placed top, with the
-top's feed points of this page, the kit's layer and via resistances, 0.4 ohm/sq on M8 and M9, each partition at its
-sign-off power of 42.63 mW and each strip SRAM at 5.8 mW. All figures are estimates.
+The partition's figures come from sign-off's ``ir`` check on its final database, run "link_checker 16:32". The top's
+come from sign-off's ``grid``, ``power`` and ``ir`` checks on the routed top, with this page's feed points. All are
+estimates, since the SRAMs have typical-only views.
 
-======================================  ========  ========  ================================================================
-figure                                  VDD       VSS       run
-======================================  ========  ========  ================================================================
-partition, worst cell                   2.80 mV   3.31 mV   sign-off on the partition's final database: ``ir`` passes
-                                        0.40%     0.47%     (limit 0.8%), worst at clock buffers
-top, worst cell or macro pin            16.9 mV   28.5 mV   own analysis of the placed top, 189 mW: over the 1.6% share,
-                                        2.41%     4.08%     worst at the strip SRAMs' nodes
-top, worst standard cell north of the   7.9 mV    16.2 mV   same run
-strip                                   1.13%     2.31%
-total at u_link0, scaled by 1.25        2.37%     2.90%     ``scripts/ir_instances.py`` on the two runs above
-total at u_link1, scaled by 1.25        1.99%     3.01%     same, fails
-total at u_link2, scaled by 1.25        1.66%     3.00%     same, fails
-total at u_link3, scaled by 1.25        1.67%     3.57%     same, fails
-======================================  ========  ========  ================================================================
+Sign-off's top configuration draws no current for the partitions: their Liberty views carry no power, and
+``power.macro_mw`` names only the strip's SRAMs. The top's own check therefore sees 21.9 mW, the strip and the top's
+own cells, and the partitions' 169 mW never crosses the top's mesh. We ran the same checks again in a scratch copy of
+the configuration with ``link_checker = 42.18`` mW (its sign-off power) under ``power.macro_mw``, which draws each
+partition's current at one node near its centre, so the drop there reads high.
 
-The partition is inside its share, with 0.33 points to spare on ``VSS``. The top is over its share in both rails, and
-the sum at three instances is over 3% on ``VSS``, so the grid does not meet the specification yet. The top's worst
-points are the strip's SRAM pins, whose whole current this analysis draws at one node each, and the strip's south-east
-corner beside the event history SRAM.
+==============================================  ========  ========  ==================================================
+figure                                          VDD       VSS       run
+==============================================  ========  ========  ==================================================
+partition, worst cell                           3.19 mV   3.21 mV   sign-off, "link_checker 16:32" (limit 0.8%)
+                                                0.46%     0.46%
+top, worst node, partitions unloaded            11.9 mV   18.7 mV   sign-off, "holme_lbc F6"
+                                                1.70%     2.68%
+top, worst node, partitions unloaded            10.3 mV   10.5 mV   sign-off, "holme_lbc F14": passes (limit 1.6%)
+                                                1.47%     1.50%
+top, worst node, partitions at 42.18 mW         11.1 mV   11.6 mV   scratch copy of the configuration, F14
+                                                1.58%     1.66%
+top, at the partitions' nodes, partitions       5.0 to    8.3 to    same run
+at 42.18 mW                                     7.3 mV    9.8 mV
+total at the instances, scaled by 1.25,         1.46 to   2.06 to   ``scripts/ir_instances.py`` on that run and the
+partitions at 42.18 mW                          1.88%     2.32%     partition's: passes (limit 3%)
+==============================================  ========  ========  ==================================================
 
-The analysis also draws each partition's current at one node near the partition's centre, not over its crossings. The
-``VDD`` node lies on a ``VDD`` M7 strap, so the current spreads along that strap. The ``VSS`` node lies about 1 um along
-M6 from the nearest ``VSS`` M7 strap, so its current crosses that M6 first. With the partitions at 34 mW, the vias of
-that ``VDD`` strap carried up to 13.6 mA each and the largest ``VSS`` via beside the node 3.5 mA, while the median
-crossing carried 8 to 22 uA. This is most of the difference between the rails at the partitions, and it makes the top's
-figure there pessimistic.
+The second set of M8 and M9 straps took the worst ``VSS`` node from 18.7 to 13.8 mV (run "holme_lbc F8"), and the
+third ``VSS`` pair to 10.5 mV. The worst nodes of both rails lie in the strip: ``VSS`` at ``u_history``, whose current
+this analysis draws at one node, and ``VDD`` at the root buffers of the top's clock trees near (73.4, 27 to 32) um. That
+point lies about 50 um from each of the three nearest ``VDD`` bumps, at (25, 25), (125, 25) and (75, 75), right beside
+the ``VSS`` bump at (75, 25), and the ``VDD`` figure moves with the buffers' places: 10.6 mV in F8, 11.5 mV in F10 and
+10.3 mV in F14, on the same ``VDD`` straps. A further ``VDD`` strap on M8 and M9 (offset 33.5 um), whose M8 runs 1.4 um from the
+buffers, tried on F10's database, left the drop at 11.5 mV, so it lies in the lower grid under the buffers rather than
+in the mesh.
 
 Open
 ====
 
-* The top's grid: more M8 and M9 straps between the bump rows and columns, and M9 straps that reach the whole of the
-  outermost pads, are the ways left to bring the top within its share and the instances within 3%.
-* Sign-off's ``power`` and ``ir`` at the top, and the instance check on both sign-off runs, once the top is routed.
-* The top's ``power`` check needs a typical Liberty view of the partition (``lib`` with a ``typical`` entry in the
-  top's ``[[macro]]``), which the views step does not write yet. Without it the check stops before it runs.
-* The grid check's ``pins`` item failed on both placed databases: buffers added by repair after global placement
-  (``wire*`` and ``load_slew*``) were on no supply net. On the partition's final database it passes.
-* How sign-off spreads a partition's current in the top's analysis is not yet seen. If it draws it at one node, as
-  OpenROAD's own analysis does, the top's figure at the partitions includes the spreading from that node.
+* Once the partitions draw their current, ``VSS`` misses the top's share at ``u_history`` (1.66%), and ``VDD`` keeps
+  within it by 0.02 points. The sum at the four instances is within 3%.
+* The top's configuration should give the partitions their power under ``power.macro_mw``, so that sign-off's own
+  ``ir`` at the top carries their current.
+* How sign-off spreads a partition's current is seen now: at one node near its centre, as OpenROAD's own analysis
+  does, so the top's figure at the partitions includes the spreading from that node.

@@ -1,6 +1,6 @@
-================================
-Partition clock stage, run 22:10
-================================
+=====================
+Partition clock stage
+=====================
 
 Sign-off of run "link_checker 16:32" found the port registers 56.4 ps after the mean clock arrival (limit 50 ps), a
 -4.3 ps output setup at ``cor_data[214]`` behind one of them, and -4.9 ps of hold at FF into the raw-beat bank
@@ -71,3 +71,29 @@ Stitching now puts a BUFx4 between every scan port and its chain (``buffer_scan_
 ``flow/lib/scan_stitch.tcl``), where run 16:32 left ``scan_in[5]``, ``scan_out[0]`` and ``scan_out[3]`` bare. Slew and
 capacitance are repaired 15% below their limits (``SLEW_MARGIN``, ``CAP_MARGIN``), since routing had added up to 5% to
 the worst pins.
+
+Branches of two buffers, run 23:37
+==================================
+
+Sign-off of the ECO database of run 22:10, with only the timing checks (``--only slack,clocks,electrical``), passed
+slack (setup +26.6 ps, hold +6.3 ps) and electrical, and failed on the clock slew of the moved registers::
+
+    fail slew/func/TT: 78.891 ps (at most 60), cor_data[217]$_DFF_P_/CLK; 7 of 7016 pins over
+
+Their buffer stood beside the driver of the higher net, 104 to 117 um from them. A review of the clock stage also found
+that bank 0's buffer, driven from the input net of the nearest leaf, hung on the tree's latest branch and clocked the
+bank 94 ps after the mean at SS, so that its hold got worse instead of better (-11.8 ps at FF before the ECO).
+
+Both now get a branch of two buffers (``clock_branch``): one beside the higher net's driver and one beside the clock
+pins. The net for each SRAM is chosen by arrival, and the branch is timed and built again while it misses its target
+(10 ps before the mean) by more than 10 ps. The clock stage of run 23:37 printed::
+
+    Clock tree: u_rx.u_buffer.g_bank\[0\].u_bank.u_macro on a branch from clknet_leaf_10_clk, 153.1 um away, -28.9 ps from the mean (-9.3 ps estimated)
+    Clock tree: u_rx.u_buffer.g_bank\[0\].u_bank.u_macro on a branch from clknet_1_0_0_clk_regs, 112.4 um away, -12.4 ps from the mean (-9.3 ps estimated)
+    Port skew: east (554 registers on clk): fast -9.9 to +28.6 ps, 0 over 50 ps; slow -10.6 to +30.5 ps, 0 over 50 ps
+    Clock tree: u_log.u_sram.u_macro at slow -12.4 ps, fast -7.9 ps from the mean
+    Clock tree: u_rx.u_buffer.g_bank\[0\].u_bank.u_macro at slow -12.6 ps, fast -7.9 ps from the mean
+    Clock tree: u_rx.u_buffer.g_bank\[1\].u_bank.u_macro at slow -9.1 ps, fast +0.0 ps from the mean
+
+The first estimate of a branch's delay (75 ps for the two buffers and 0.45 ps a micron at SS) came from three trial
+branches on the tree of run 16:32 and is off by up to 22 ps, which the timed second build corrects.

@@ -69,9 +69,32 @@ Since the same SE pin fails in every round, whatever cells stand beside it, the 
 The pin lies on one of the ``scan_en`` nets that ``repair_design`` rebuffers in each round, so the next step is to look
 at that flop's access points in the routed database before and after the ECO, rather than to try more settings.
 
+The pin's access
+================
+
+We read the flop in the routed database of run 16:32 (``5_route.odb``). It is an ``SDFHx1_ASAP7_75t_L`` with a
+``BUFx12`` clock buffer abutting on its west, and its SE pin has a single preferred access point, on M1 at (1.215,
+0.045) um in the cell, where its net ``net6072`` (a branch of the ``scan_en`` tree) came up on M3 through the pin's M2
+bar. Pin access at the start of each ECO route found an access point for every pin (``#stdCellPinNoAp = 0``), so the
+pin itself is reachable. We take it that the router could not reach that one point once the rebuffered net had to be
+routed between wires that the ECO kept, but we did not trace which wire blocked it.
+
+Routing every signal net again
+==============================
+
+The ECO now removes the wires of every signal net after legalisation and keeps the guides of global routing, so that
+the router chooses all access points afresh, as the flow's own routing does; clock nets keep their wires unless a pin
+on them changed. On the routed database of run 22:10 the round routed clean::
+
+    ECO: 51886 nets routed again
+    [INFO DRT-0199]   Number of violations = 0.
+
+The whole stage (final report of the routed database, ECO, final report and GDS again) took 50 minutes at 8 threads.
+Sign-off's timing checks on the result passed setup (+26.6 ps at SS) and hold (+6.3 ps at FF) and the electrical
+limits, and failed only the clock slew of seven port registers, which the record *Partition clock stage* follows up.
+That round still routed the clock nets again; keeping the unchanged ones came after it.
+
 Status
 ======
 
-The ECO does not route yet, so the partition's views and sign-off come from the flow's own final database of run
-"link_checker 16:32", and its misses stay open in ``signoff/pending``. ``make link_checker-eco`` is kept as a stage of its
-own, and ``make views`` and ``make signoff`` do not run it until it routes.
+``make link_checker-eco`` runs the round on the routed database, and ``make views`` and ``make signoff`` run it.

@@ -10,3 +10,11 @@ holme_lbc E1,early partition views,holme_lbc,detailed route (stopped),-73.6 (glo
 holme_lbc F1,views of 16:31,holme_lbc,detailed route (stopped),-104.6 (global route),-104.6,15.0 (global route),0,~10100 (stopped),1728 (placed),12900,u_link0/log_ready through the margins
 holme_lbc F4,views of 17:41,holme_lbc,GDS,-12.45 (routed),-23.5,-76.95 (routed ring_clk),0,0,1944,14836,corners on 8.64 um by 1.728 um; ring clock gates on the partitions' tree
 holme_lbc F6,views of 17:41,holme_lbc,sign-off,-16.0 (sign-off SS),-16.0,-25.2 (sign-off FF),0,0 (router) / 0 (deck),1940.3,14782,sign-off FAIL: slack; clocks; electrical; ir; gatesim; levels; 23 checks pass
+holme_lbc F7,views of 17:41,holme_lbc,global route,-0.5 (global route SS),-0.9,+29.5 (global route SS),0,,,,outline fixed; M2 to M9 global routing with no capacity on M8 and M9; grid straps between bumps; runs/top_closure.rst
+holme_lbc F8,views of 17:41,holme_lbc,sign-off,-4.2 (sign-off SS output),-6.6,+7.3 (sign-off),0,0 (router; deck not run),1909.8,14493,ring_clk spine; log_ready registers on their own tree; FAIL: slack (cor_data output); electrical (40 log_data slew pins); ir VSS 1.98%
+holme_lbc F9,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,channel repeaters at the pins' x and spine lanes; clock slew 84 ps at SS at global route on a receiver's gated registers
+holme_lbc F10,views of 17:41,holme_lbc,sign-off,-6.7 (sign-off SS output),-22.3,+10.1 (sign-off),0,0 (router; deck not run),1921.7,14591,strip repeater among its loads; third VSS strap pair; FAIL: slack (cor_data output); electrical (12 slew pins on 9 hops through the margin); ir VDD 1.64%
+holme_lbc F11,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,no layer adjustment on M7; 9 hops still through the margin at global route
+holme_lbc F12,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,hop columns spread below the first channel; 23 hops through the margins at global route
+holme_lbc F13,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,every repeater of a net in one column; 10 hops near the edges through the margins
+holme_lbc F14,views of 17:41,holme_lbc,sign-off,-7.5 (sign-off SS output),-22.4,+10.2 (sign-off),0,0 (router; deck not run),1915.8,14491,all repeaters of a net in one column over the middle 76 um; all 192 hops on M7; FAIL: slack (cor_data output); clocks (62.2 ps at 6 pins); electrical (28 SI slew pins at SS; scan_out port buffers); ir passes

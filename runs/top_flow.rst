@@ -58,4 +58,4 @@ clock about 90 ps early. Hold misses by 25 ps on two ``ring_clk`` scan inputs in
 has no spine. The grid misses the top's IR share (VSS 2.68%, VDD 1.70% against 1.6%, estimates). Once routed, the south
 half of the spine arrives 44 ps after the north half. These, the clock slew at 19 pins and the slew at 39 pins are in
 ``signoff/pending``. The top bench fails on the gate-level netlists in its first two cycles from every start, and that
-has not been diagnosed.
+has not been diagnosed. Runs F7 to F10 take up the timing, clock, slew and grid items (run record *Top closure*).

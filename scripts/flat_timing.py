@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--work", default=str(ROOT / "build/checks/flat_timing"))
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
@@ -97,7 +98,7 @@ def main():
             })
             log = work / f"{mode}_{corner}.log"
             try:
-                result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
+                result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(script)],
                                         capture_output=True, text=True, timeout=args.timeout, env=environment)
             except FileNotFoundError:
                 fail("sta is not on PATH")

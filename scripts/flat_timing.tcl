@@ -46,8 +46,9 @@ foreach macro $::env(FLAT_TYPICAL_MACROS) {
 }
 
 # Annotation
-# An output left open, such as a dummy load of the clock tree, has no net and
-# is not counted.
+# As in sign-off, only loaded nets count. An output left open, such as a
+# dummy load of the clock tree, has no net, and a net with a driver alone
+# (a tree buffer whose clock gates were moved) has nothing to annotate.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -60,6 +61,12 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set pin [sta::find_pin $name]
   if {$pin ne "NULL" && ![$pin is_top_level_port] && [$pin net] eq "NULL"} continue
+  if {$pin ne "NULL" && ![$pin is_top_level_port]} {
+    set net [$pin net]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {![llength $loads]} continue
+  }
   puts "unannotated: $name"
   incr unannotated
 }
@@ -69,6 +76,11 @@ set report $::env(FLAT_REPORT)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_tns -digits 1 >> $report
+
+# Every failing endpoint, with its start, for grouping by cause
+set summary [file rootname $report].summary
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format summary > $summary
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format summary >> $summary
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts "FLAT unannotated $unannotated"

@@ -144,12 +144,10 @@ def top_from_definitions(partition):
     first = re.search(r"-starts_with (POWER|GROUND)", grid[0]) if grid else None
     power_first = bool(first) and first[1] == "POWER"
 
-    # The plan is computed from the partition's size, written here as a LEF SIZE line
+    # The column is fixed in the top's settings; the partition gives only its size
     width = partition["die"][2] - partition["die"][0]
     height = partition["die"][3] - partition["die"][1]
-    with tempfile.TemporaryDirectory() as folder:
-        pathlib.Path(folder, f"{PARTITION}.lef").write_text(f"MACRO {PARTITION}\n  SIZE {width} BY {height} ;\nEND {PARTITION}\n")
-        values = make_values(["TOP_PLAN", "CORE_AREA", "DIE_AREA"], LINK_VIEWS=folder)
+    values = make_values(["TOP_PLAN", "CORE_AREA", "DIE_AREA"])
     column_x, south, pitch = values["TOP_PLAN"][:3]
     core = values["CORE_AREA"]
     straps = []
@@ -163,11 +161,11 @@ def top_from_definitions(partition):
         for x in strap_centres(start, float(options["pitch"]), core[0] + strap_width / 2, core[2] - strap_width / 2):
             straps.append([net, "M7", [x - strap_width / 2, core[1], x + strap_width / 2, core[3]]])
 
-    # M8 and M9 under the bumps; an M9 strap ends with the last M8 strap of its net
+    # M8 and M9 under the bumps and midway between them; an M9 strap ends with the last M8 strap of its net
     listed = re.search(r"set bump_straps \{([^}]*)\}", text)
     if not listed:
         fail("the top's grid lists no bump_straps")
-    pairs = listed[1].split()
+    pairs = " ".join(re.findall(r"set \w+_straps \{([^}]*)\}", text)).split()
     offsets = [(pairs[k], float(pairs[k + 1])) for k in range(0, len(pairs), 2)]
     m8 = stripe_options(text, "M8")[0]
     m9 = stripe_options(text, "M9")[0]

@@ -41,28 +41,21 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # Floorplan
 # One column of partitions over a strip for the shared logic and SRAMs, with
 # margins of about 10 um on the north, west and east and channels of at most
-# 12 um. A partition's pins lie on its own tracks, so its corner must lie on
-# the top's tracks too: in y on the rows, M4 and M6 (every 8.64 um), in x on
-# the sites, M3, M5 and M7 (every 1.728 um). Off those, the M6 pins of
-# u_link0, u_link1 and u_link2 sat half a track off the top's grid and
-# detailed routing stalled at 10,000 violations on their edges. The pitch of
-# the column is therefore the largest multiple of 8.64 um that keeps the
-# channels within TOP_CHANNEL.
+# 12 um. The outline is fixed here, from the partition of 125.93 x 163.11 um
+# (Holme-LBC implementation, "Top floorplan"), so that no later change to the
+# partition can move it. A partition's pins lie on its own tracks, so its
+# corner must lie on the top's tracks too: in y on the rows, M4 and M6 (every
+# 8.64 um), in x on the sites, M3, M5 and M7 (every 1.728 um). Off those, the
+# M6 pins of u_link0, u_link1 and u_link2 sat half a track off the top's grid
+# and detailed routing stalled at 10,000 violations on their edges.
 # TOP_PLAN holds the partition column's x, the south edge of u_link3, the
-# pitch of the column, and the die's width and height (um).
-export TOP_MARGIN = 10
+# pitch of the column, and the die's width and height (um). The floorplan
+# stops if the partition no longer fits the column with channels of at most
+# TOP_CHANNEL.
+export TOP_PLAN = 10.368 51.84 172.8 146.34 743.58
 export TOP_CHANNEL = 12
-export TOP_STRIP = 50
-LINK_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LINK_VIEWS)/link_checker.lef)
-export TOP_PLAN := $(shell python3 -c "import math; \
-  up = lambda v, g: math.ceil(round(v * 1000) / g) * g; \
-  w, h = (round(float(v) * 1000) for v in '$(LINK_SIZE)'.split()); \
-  x = up($(TOP_MARGIN), 1728); y = up($(TOP_STRIP), 8640); step = (h + $(TOP_CHANNEL) * 1000) // 8640 * 8640; \
-  width = 2160 + up((x + w - 2160) / 1000 + $(TOP_MARGIN), 54); \
-  height = 2160 + up((y + 3 * step + h - 2160) / 1000 + $(TOP_MARGIN), 270); \
-  print(*(v / 1000 for v in (x, y, step, width, height)))")
-export DIE_AREA := 0 0 $(word 4,$(TOP_PLAN)) $(word 5,$(TOP_PLAN))
-export CORE_AREA := 1.08 1.08 $(shell python3 -c "print(round($(word 4,$(TOP_PLAN)) - 1.08, 3), round($(word 5,$(TOP_PLAN)) - 1.08, 3))")
+export DIE_AREA = 0 0 $(word 4,$(TOP_PLAN)) $(word 5,$(TOP_PLAN))
+export CORE_AREA = 1.08 1.08 145.26 742.5
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 # Every macro is placed by script, and the macro placer, which runs anyway,
 # only has to accept them.
@@ -99,6 +92,8 @@ export LINK_INSERTION = 360
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_start.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route_start.tcl
 
 # Final
 export SKIP_REPORT_METRICS = 1

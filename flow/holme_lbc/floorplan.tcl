@@ -27,6 +27,16 @@ foreach link $links {
 set height [expr {[[[lindex $links 0] getMaster] getHeight] / double($dbu)}]
 puts "Channels [format %.3f [expr {$pitch - $height}]] um, strip [format %.3f [expr {$south - [$core yMin] / double($dbu)}]] um of rows"
 
+# The outline is fixed in config.mk. A partition that has grown or shrunk
+# stops the run here rather than move the column.
+set top_box [[lindex $links end] getBBox]
+if {$pitch - $height < 0 || $pitch - $height > $::env(TOP_CHANNEL)} {
+  error "partition of [format %.3f $height] um leaves channels of [format %.3f [expr {$pitch - $height}]] um in the fixed column"
+}
+if {[$top_box yMax] > [$core yMax] || [$top_box xMax] > [$core xMax]} {
+  error "partition column reaches beyond the fixed core"
+}
+
 # Strip SRAMs
 # Flush with the south edge in the east part of the strip, each with its pins
 # facing west across a gap of logic (its read-modify-write or write path).

@@ -20,6 +20,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The offsets of this grid count from the die's corner.
 set bump_straps {VDD 17.0 VDD 21.5 VSS 26.4 VSS 30.9}
 
+# Straps midway between bump rows and columns
+# The same four straps moved by half the bump pitch. They halve the mesh's
+# resistance, and put VSS 1.4 um inside the south and west die edges, where
+# the strip's SRAMs sit furthest from a bump of their rail.
+set between_straps {VDD 42.0 VDD 46.5 VSS 1.4 VSS 5.9}
+
+# A third VSS pair in the free bands beside the pads
+# The bump array starts with VDD in the south-west, so the strip's east end
+# lies 50 um from any VSS bump and carries two SRAMs. With two sets it still
+# dropped 13.8 mV on VSS at u_history (run "holme_lbc F8"), while VDD kept
+# within its share; this pair took the worst node to 10.5 mV.
+set ground_straps {VSS 10.5 VSS 36.0}
+
 # Top's own cells and the bump mesh
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,7 +40,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
-foreach {net edge} $bump_straps {
+foreach {net edge} [concat $bump_straps $between_straps $ground_straps] {
   add_pdn_stripe -grid core -layer M8 -nets $net -width 2.0 -pitch 50.0 -offset $edge
   add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset $edge
 }
@@ -50,6 +63,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells link_checke
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Strip SRAMs
+# M5 at half the core pitch over the SRAMs' M4 supply bars, as in the
+# partition, since each SRAM draws its whole current through those vias.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0} \
   -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}

@@ -1,0 +1,182 @@
+===========
+Top closure
+===========
+
+Runs F7 to F14 of the top took on the misses of the sign-off of run "holme_lbc F6": setup on ``u_link0/log_ready``,
+hold on the ring scan inputs, clock slew, slew on long nets, the top's IR share, and the flat timing across both
+levels. All ran on the views of run "link_checker 16:32" (written at 17:41), in a build tree of their own, with the
+flow library of commit 3609bcd, and all have the outline fixed in the settings. F7 stopped at global route, F9 and F11
+to F13 were stopped in detailed routing once their global route was read, and F8, F10 and F14 ran to sign-off.
+
+What the paths showed
+=====================
+
+We read the paths of the flat timing of F6 (``scripts/flat_timing.py`` on the sign-off runs of "link_checker 16:32"
+and "holme_lbc F6") before changing anything, grouped by start, end and partition:
+
+================================  =====  ===================  ===================================================
+group                             ends   worst                cause
+================================  =====  ===================  ===================================================
+``log_ready`` into ``u_link0``    109    -112.0 ps, setup SS  207 ps on one M3 wire in the west margin, and the
+and ``u_link1``                                               launching register 64 ps after the capturing one
+                                                              once derated
+``rst_n`` into the partitions'    3      -104.2 ps, setup SS  one buffer drives the ``rst_n`` pins of all four
+reset synchronisers                                           partitions over 600 um of margin wire (96.6 fF,
+                                                              795 ps)
+``rst_n`` into ``u_link0``,       600    -681.1 ps, setup SS  the same wire, where the reset reaches every
+shift mode                                                    register of the partition
+inputs into ``u_link2`` and       470    -27.1 ps, hold FF    the south half of the spine 44 ps late once
+``u_link3`` (``rx_``,                                         routed, and no common clock path between an
+``scan_in``, ``tx_ready``)                                    input's reference register and the partition's
+                                                              leaves
+================================  =====  ===================  ===================================================
+
+The worst ``log_ready`` path has a common clock path of about 440 ps (44 ps of reconvergence credit), that is the trunk
+up to the spine's root. The unshared part is the top's return path and register tree on one side and the spine's
+branches plus the partition's own insertion on the other, about 460 and 400 ps, and 5% on each costs about 43 ps. The
+trunk is already common, so moving the top's tree off the root would add unshared clock rather than remove it, and no
+delay cells were in it (F6 placed none). The larger share of the miss was the wire: the router had put ``log_ready``
+and ``rst_n`` in the margins.
+
+M7 over the partitions
+======================
+
+In a session on F6's clock database, the global router's own grid showed every M7 gcell over the partitions full
+before a net was routed (usage 9 of 9 tracks), against 3 of 9 in the margins, where the layer adjustment takes 25%.
+Removing the M7 straps or the abstract's obstructions changed nothing. Marking the partition as a core cell instead of
+a block freed M7, and so did routing up to M9: with M2 to M9, M7 over the column read 6 of 9, the adjustment plus real
+wires. So the router blocks its top routing layer over a hard macro, whatever the abstract says.
+
+From F7 on, the top routes globally on M2 to M9 with M8 and M9 derated to zero capacity, and detailed routing stays on
+M2 to M7. The M7 resources grew from 377,164 to 879,819 with no overflow on any layer (F7)::
+
+    M7              879819          7364            0.84%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
+
+In F8 the ``log_ready`` paths passed, but 40 pins of the ``log_data`` buses still broke the slew limit (worst
+``place4885/A`` 0.407 ns). Their buffers came from timing-driven placement, and legalisation had moved every one that
+landed on a partition into the west margin, so the wire followed them there on M3 (``net4885``: 122 um on M3, 44 on
+M2). From F9 on, each net between a partition and the strip loses those buffers after global placement and gets one
+repeater in each channel that it crosses and one in the strip (96 nets, 255 buffers removed, 288 repeaters). The M7
+demand at global route went from 6,924 to 58,186. Where the repeaters stood decided whether each hop really ran on M7:
+
+====  ==================================================  ==========================================================
+run   repeaters                                           result at global route
+====  ==================================================  ==========================================================
+F9    all at the x of the partition's pin                 the 96 strip repeaters stood within 20 um, and one leaf
+                                                          of the receivers' gated tree reached 41 um (84 ps of
+                                                          clock slew at SS); stopped in detailed routing
+F10   the strip's among the net's own cells               9 hops through the west margin on M3, 12 slew misses at
+                                                          sign-off (worst 0.643 ns)
+F11   as F10, no layer adjustment on M7                   still 9 hops through the margin; stopped
+F12   spread over the partition's width below the first   23 hops through the margins: a hop whose ends stand at
+      channel, the strip's among its cells                different x takes the half-covered gcells along a
+                                                          partition's edge on M2 to M4; stopped
+F13   every repeater of a net in one column, spread       10 straight hops within 15 um of an edge went round by
+      over the width less 8 um on each side               the margin; stopped
+F14   as F13, over the middle 76 um                       all 192 hops on M7
+====  ==================================================  ==========================================================
+
+Clocks
+======
+
+F8 gives ``ring_clk`` a spine of its own in the west margin, built like ``clk``'s, and takes the ``log_ready``
+registers back onto their own tree, since the M7 wire no longer needs an early clock (152 ps of slack at F7's global
+route with the early clock, 159 ps at F10's without). The top's ``ring_clk`` registers came out 53 ps late from the
+root (855 against 802 ps at placement), because the partition's ``ring_clk`` insertion is only 139 ps, so they join the
+trunk one buffer short of the root. F8's sign-off passed every hold check and the clock slew limit (38 ps).
+
+Once routed, F8's south pair of ``clk`` pins still arrived 43 ps after the north pair (570 and 572 against 614 and 613
+ps at SS), as in F6, though the routed spine nets on both sides have the same lengths to 0.3 um, all on M5, and the
+same buffers. The delay sat in the south half's three wires (8.4 to 9.1 ps each against 4.4 to 4.8 in the north, with
+input slews of 31 to 43 against 16 to 27 ps). Every spine buffer stood on the margin's centre line, so the router put
+the trunk, the south half and the return path on neighbouring tracks over the same 170 um, while the north half has no
+such neighbour. From F9 on, each of these keeps to a lane of its own, 2.1 um apart, and the four pins arrive within
+1.9 ps (F10) and 4.4 ps (F14) once routed. The spines, the lanes and the ``ring_clk`` join point are changes to the clock
+structure (Holme-LBC implementation, section "Clock trees").
+
+Grid
+====
+
+F7 and later add M8 and M9 straps midway between the bump rows and columns, and M5 straps at 2.7 um over the strip's
+SRAMs with vias up to M6. That took the top's worst ``VSS`` node from 18.7 to 13.8 mV in F8, still at ``u_history``,
+with ``VDD`` within its share. The strip's east end lies 50 um from the nearest ``VSS`` bump. We tried three more
+``VSS`` straps on F8's database, in our own sessions with sign-off's script and sources:
+
+======================================================  ===========
+``VSS`` straps added to F8's grid                       worst node
+======================================================  ===========
+none (sign-off of F8)                                   13.8 mV
+one M9 strap over ``u_history`` (x = 137 um)            12.8 mV
+and one in the gap west of it (x = 110.4 um)            12.5 mV
+a third pair across the die, M8 and M9, at 10.5 and     10.5 mV
+36.0 um offset by 50 um (rebuilt by the grid script)
+======================================================  ===========
+
+F10 and later have the third pair. Sign-off draws no current for the partitions at the top, since their views carry
+no power. In a scratch copy of the configuration with each partition at 42.18 mW, F14's worst nodes rise to 11.1 mV on
+``VDD`` and 11.6 mV on ``VSS`` (1.66%), and the sums at the four instances, scaled by 1.25, are 1.46 to 2.32%
+(Holme-LBC power grid, section "Results").
+
+Flat timing
+===========
+
+==================  ===========  ===========  ===========  ==============================================
+figure              F6           F10          F14          worst path in F14
+==================  ===========  ===========  ===========  ==============================================
+setup, func, SS     -112.0 ps    +20.3 ps     +4.7 ps
+setup, shift, SS    -681.1 ps    -107.6 ps    +7.6 ps      ``rst_n`` into ``u_link0``
+hold, SS            -20.6 ps     -0.7 ps      -1.9 ps      ``scan_in`` into ``u_link3``'s ``ring_clk``
+                                                           chain
+hold, FF            -72.2 ps     -4.9 ps      -7.6 ps      ``rx_data`` into ``u_link1`` to ``u_link3``
+                                                           (150 ends), the partition's own five paths into
+                                                           a raw-beat bank (-4.9 ps)
+==================  ===========  ===========  ===========  ==============================================
+
+The partition's own five hold paths into a raw-beat bank miss by 4.9 ps at its level too. The rest are the top's: the
+balance of the top's registers against the partitions' leaves is set at SS (853.9 against about 854 ps in F14), and at
+FF the top's registers come out about 10 ps early, which the ``rx_data`` inputs lose as hold. ``rst_n`` still reaches
+the four partitions from one buffer in the strip (59 fF, 264 ps from it to ``u_link0``'s input buffer in F14, 364 ps
+in F10), because
+the channel repeaters serve nets with one partition pin only. In F14 the shift-mode path through it passes by 7.6 ps.
+
+Figures
+=======
+
+Global route figures are our own sessions on the flow's databases (global route parasitics, one corner each). Sign-off
+figures are sign-off's (``signoff run`` with ``--only`` on a scratch copy of the top's configuration that names the run's
+database; DRC, LVS and the logic and bench checks were not run).
+
+=====================================  =================  ============  ============  ============
+figure                                 F6                 F8            F10           F14
+=====================================  =================  ============  ============  ============
+setup WNS, sign-off SS                 -16.0 ps           -4.2 ps       -6.7 ps       -7.5 ps
+worst setup end                        ``u_link0``        ``cor_data``  ``cor_data``  ``cor_data``
+                                       ``/log_ready``     output        output        output
+hold WNS, sign-off                     -25.2 ps           +7.3 ps       +10.1 ps      +10.2 ps
+clock slew at TT (limit 60 ps)         78.2 ps, 19 pins   38.4 ps       49.6 ps       62.2 ps,
+                                                                                      6 pins
+pins over the slew limit at SS         39                 40            12            28
+worst slew at SS                       0.400 ns           0.407 ns      0.643 ns      0.365 ns
+M7 wire                                787 um             3,952 um      33,148 um     34,801 um
+top IR, VDD / VSS (limit 1.6%)         1.70 / 2.68%       1.51 / 1.98%  1.64 / 1.50%  1.47 / 1.50%
+cells                                  14,782             14,493        14,591        14,491
+cell area                              1,940 um2          1,910 um2     1,922 um2     1,916 um2
+=====================================  =================  ============  ============  ============
+
+Open
+====
+
+* The output setup miss at ``cor_data`` (-7.5 ps) is the partition's own path (-4.3 ps at its level), which its ECO
+  takes up.
+* Clock slew: one gated leaf of ``g_receiver[3]``'s entry registers has its buffer at x = 73 um, 39 um from its
+  farthest register (49.6 ps at TT in F10, 62.2 ps on 6 pins in F14). The tree's leaves should be held to a smaller
+  diameter, or that leaf split.
+* Slew at SS: the scan connections between the entry registers of ``g_receiver[2]`` (28 pins, worst 0.365 ns at
+  SS, within the limit at TT and FF). Their cause has not been read yet.
+* ``rst_n``, ``ring_rst_n``, ``test_mode`` and ``scan_en`` to the four partitions need a chain of repeaters up the
+  column with a branch in each channel; the shift-mode flat path through ``rst_n`` passes by only 7.6 ps.
+* Flat hold at FF: the top's registers should be balanced at both corners, not at SS alone.
+* The top's own chain outputs (``scan_out[36]`` to ``scan_out[38]``) have no port buffer.
+* Two tree buffers of ``ring_clk`` drive nothing once its clock gates move to the register tree; they should be
+  removed.
