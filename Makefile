@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all test test-model test-lock $(foreach b,$(BLOCKS),test-function-$(b)) ci-early ci-flow views clean-flow \
+.PHONY: holme_lbc-names all test test-model test-lock $(foreach b,$(BLOCKS),test-function-$(b)) ci-early ci-flow views clean-flow \
   $(foreach b,$(BLOCKS),$(foreach s,$(STAGES) eco views clean,$(b)-$(s))) link_checker-check
 
 all: holme_lbc-final
@@ -78,6 +78,24 @@ $(1)-clean:
 endef
 $(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
 
+# Input port nets under their ports' names
+# Scan stitching leaves an input scan port on a net of another name, which
+# the netlist writer does not join to the port. The renaming changes no
+# layout; the final report and GDS are then made again.
+port_net_names = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/port_net_names.tcl \
+  RUN_LOG_NAME_STEM=7_port_net_names && $(call orfs,$(1)) do-6_report do-gds
+
+names_stamp = $(call results,holme_lbc)/port_net_names.done
+
+holme_lbc-names: $(names_stamp)
+
+$(names_stamp): $(call results,holme_lbc)/6_final.odb
+	$(call port_net_names,holme_lbc)
+	touch $@
+
+$(call results,holme_lbc)/6_final.odb:
+	$(call orfs,holme_lbc) finish
+
 # ECO on the routed partition
 # The ECO script reads 5_route.odb with the parasitics of its first final
 # report and writes 6_1_fill.odb, and the final report and GDS are then made
@@ -92,6 +110,7 @@ $(eco_stamp): $(call results,link_checker)/5_route.odb
 	$(call orfs,link_checker) run RUN_SCRIPT=$(CURDIR)/flow/link_checker/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=5_route.odb ECO_OUT=6_1_fill
 	$(call orfs,link_checker) do-6_report do-gds
+	$(call port_net_names,link_checker)
 	touch $@
 
 $(call results,link_checker)/5_route.odb:
@@ -122,7 +141,7 @@ link_checker-check:
 # Each Liberty corner is written in a session of its own, from an SDC without
 # a clock driver.
 views_from_link_checker := link_checker-eco
-views_from_holme_lbc := holme_lbc-final
+views_from_holme_lbc := holme_lbc-names
 
 define view_rules
 $(1)-views: $$(views_from_$(1))

@@ -18,3 +18,6 @@ holme_lbc F11,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,no layer
 holme_lbc F12,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,hop columns spread below the first channel; 23 hops through the margins at global route
 holme_lbc F13,views of 17:41,holme_lbc,detailed route (stopped),,,,0,,,,every repeater of a net in one column; 10 hops near the edges through the margins
 holme_lbc F14,views of 17:41,holme_lbc,sign-off,-7.5 (sign-off SS output),-22.4,+10.2 (sign-off),0,0 (router; deck not run),1915.8,14491,all repeaters of a net in one column over the middle 76 um; all 192 hops on M7; FAIL: slack (cor_data output); clocks (62.2 ps at 6 pins); electrical (28 SI slew pins at SS; scan_out port buffers); ir passes
+link_checker 21:44,e543db7 (before),link_checker,clock tree (stopped),,,,,,,,moved late port registers straight onto the leaf's input net: east group rose to +59.9 ps; runs/partition_clock.rst
+link_checker 22:00,e543db7 (before),link_checker,clock tree (failed),,,-35.0 (repair at the tree),,,,,hold margin 20 ps: RSZ-0060 after 9259 hold buffers; runs/partition_clock.rst
+link_checker 22:10,e543db7,link_checker,ECO and timing sign-off,+26.6 (sign-off SS),0,+6.3 (sign-off FF),0,0 (router),,,pinned outline; one-buffer branches; ECO routed every net again clean; --only slack clocks electrical: clocks FAIL (78.9 ps slew at 7 moved port registers)

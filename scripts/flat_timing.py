@@ -21,8 +21,8 @@ def fail(message):
     sys.exit(1)
 
 
-def libraries(corner, work):
-    """The corner's cell libraries of every flavour, and the SRAMs' typical views.
+def cell_libraries(kit_corner, macros, work):
+    """The kit corner's cell libraries of every flavour, and the named SRAMs' typical views.
 
     A clock gate held open by test_mode passes no rising edge in OpenSTA
     through the kit's conditional arc, so the SEQ files are read from copies
@@ -31,7 +31,7 @@ def libraries(corner, work):
     paths = []
     for flavour in ("LVT", "RVT", "SLVT"):
         for group, ending in CELL_FILES:
-            path = LIBRARY / f"asap7sc7p5t_{group}_{flavour}_{CORNERS[corner]}_nldm_{ending}"
+            path = LIBRARY / f"asap7sc7p5t_{group}_{flavour}_{kit_corner}_nldm_{ending}"
             if not path.is_file():
                 fail(f"{path} does not exist")
             if group == "SEQ":
@@ -42,12 +42,16 @@ def libraries(corner, work):
                 path = work / path.name
                 path.write_text(text)
             paths.append(path)
-    for macro in MACROS:
+    for macro in macros:
         path = LIBRARY / f"{macro}.lib"
         if not path.is_file():
             fail(f"{path} does not exist")
         paths.append(path)
     return paths
+
+
+def libraries(corner, work):
+    return cell_libraries(CORNERS[corner], MACROS, work)
 
 
 def main():

@@ -16,11 +16,9 @@ import sys
 import tomllib
 import zlib
 
+from flat_timing import cell_libraries
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-LIBRARY = FLOW_HOME / "platforms/asap7/lib/NLDM"
-CELL_FILES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
-              ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 LEVELS = ["link_checker", "holme_lbc"]
 MACROS = {"link_checker": ["fakeram7_64x256", "fakeram_256x128"], "holme_lbc": ["fakeram_256x64"]}
@@ -180,31 +178,8 @@ def clocks_of(path):
 
 
 def corner_libraries(corner, level, views, work):
-    """The corner's cell libraries of every flavour, the SRAMs' typical views and the blocks' views.
-
-    A clock gate held open by test_mode passes no rising edge in OpenSTA
-    through the kit's conditional arc, so the SEQ files are read from copies
-    without that condition, as the flat timing check does.
-    """
-    paths = []
-    for flavour in ("LVT", "RVT", "SLVT"):
-        for group, ending in CELL_FILES:
-            path = LIBRARY / f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{ending}"
-            if not path.is_file():
-                fail(f"{path} does not exist")
-            if group == "SEQ":
-                text, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1",
-                                      path.read_text())
-                if count == 0:
-                    fail(f"no clock gate arc to mend in {path}")
-                path = work / path.name
-                path.write_text(text)
-            paths.append(path)
-    for macro in MACROS[level]:
-        path = LIBRARY / f"{macro}.lib"
-        if not path.is_file():
-            fail(f"{path} does not exist")
-        paths.append(path)
+    """The corner's cell libraries, the SRAMs' typical views and the blocks' views, as the flat timing check reads them."""
+    paths = cell_libraries(corner, MACROS[level], work)
     for block in BLOCKS.get(level, []):
         paths.append(views[block] / f"{block}_{ROLES[corner]}.lib")
     return paths
