@@ -143,16 +143,25 @@ link_checker-check:
 views_from_link_checker := link_checker-eco
 views_from_holme_lbc := holme_lbc-names
 
+# The views are written to a scratch folder, and a file replaces its copy in
+# views/ only when its content differs, because ORFS follows dates: a view
+# rewritten with the same content made the top's next stage start again
+# from synthesis.
 define view_rules
 $(1)-views: $$(views_from_$(1))
 	$$(call orfs,$(1)) gds
+	rm -rf $(BUILD)/$(1)/views.new
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
-	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
+	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views.new
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
-	  CORNERS=fast IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
+	  CORNERS=fast IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views.new
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_typical \
-	  CORNERS=typical IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views
-	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/views/$(1).gds
+	  CORNERS=typical IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views.new
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/views.new/$(1).gds
+	mkdir -p $(BUILD)/$(1)/views
+	for file in $(BUILD)/$(1)/views.new/*; do \
+	  cmp -s $$$$file $(BUILD)/$(1)/views/$$$$(basename $$$$file) || cp $$$$file $(BUILD)/$(1)/views/; \
+	done
 endef
 $(foreach b,$(BLOCKS),$(eval $(call view_rules,$(b))))
 
