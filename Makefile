@@ -143,13 +143,14 @@ link_checker-check:
 views_from_link_checker := link_checker-eco
 views_from_holme_lbc := holme_lbc-names
 
+# The GDS comes from the last step before the views (the ECO or the net
+# renaming), since ORFS's own gds target merged it again with a new date.
 # The views are written to a scratch folder, and a file replaces its copy in
 # views/ only when its content differs, because ORFS follows dates: a view
 # rewritten with the same content made the top's next stage start again
 # from synthesis.
 define view_rules
 $(1)-views: $$(views_from_$(1))
-	$$(call orfs,$(1)) gds
 	rm -rf $(BUILD)/$(1)/views.new
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
 	  CORNERS=slow IDEAL_CLOCK_DRIVE=1 VIEWS_DIR=$(BUILD)/$(1)/views.new
@@ -162,6 +163,7 @@ $(1)-views: $$(views_from_$(1))
 	for file in $(BUILD)/$(1)/views.new/*; do \
 	  cmp -s $$$$file $(BUILD)/$(1)/views/$$$$(basename $$$$file) || cp $$$$file $(BUILD)/$(1)/views/; \
 	done
+	touch $(BUILD)/$(1)/views.done
 endef
 $(foreach b,$(BLOCKS),$(eval $(call view_rules,$(b))))
 
@@ -322,7 +324,7 @@ check-ir-instances-case:
 # records it, with its commit. The package stops on any missing input before
 # it runs anything. handoff-case must fail on a partition run without its
 # fast-corner parasitics.
-HANDOFF_RUNS := --run "link_checker=link_checker 16:32@622cb69" --run "holme_lbc=holme_lbc F6@ead4819"
+HANDOFF_RUNS := --run "link_checker=link_checker 23:37@52c4a91" --run "holme_lbc=holme_lbc 02:19@52c4a91"
 HANDOFF_JOBS := 2
 HANDOFF_CASE := $(BUILD)/handoff_case
 

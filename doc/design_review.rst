@@ -9,8 +9,8 @@ severity, the fix or the reason for none, and the bench run or flow run that cov
 plusargs, for example ``link_checker_tb +test=workload``, and each one named fails when its case goes wrong. The flow
 stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet given a verdict on this design, and the top has
 not been run past synthesis. Sizes in the fixes are those of the plan at the review, and the current ones are derived in
-:doc:`implementation`. The figures in rows 16 to 20 were measured on the routed database of run "link_checker 22:10"
-with the flow's own extraction, before its ECO, and sign-off has not been run on that database.
+:doc:`implementation`. The figures in the failing cases of rows 16 to 20 were measured on the routed database of run
+"link_checker 22:10" with the flow's own extraction, before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +154,10 @@ with the flow's own extraction, before its ECO, and sign-off has not been run on
        bank 0 is -11.8 ps. At global routing, before repair, that hold was -29.8 ps against -16.9 ps in run "link_checker
        16:32", so the buffer made the case it was meant to fix worse. Bank 1 is at +37.1 ps.
      - high
-     - Choose each SRAM's source net by arrival. The pin, one buffer and its wire later, should arrive within 30 ps of
-       the mean at both corners, and the clock stage prints each SRAM's arrival against the mean and stops above that.
-       The same check catches a source that is the root or a clock gate's output.
-     - Sign-off's ``slack`` check (``hold/func/FF``) at the partition. The clock stage's SRAM arrival check is open.
+     - Fixed: each SRAM gets a branch of two buffers from a net chosen by arrival, timed and built again until it lands
+       within 10 ps of its target (10 ps before the mean), and the clock stage stops if an SRAM ends more than 40 ps from
+       the mean at either corner. In run "link_checker 23:37" the three SRAMs came at -12.6, -9.1 and -12.4 ps at SS.
+     - Sign-off of run "link_checker 23:37": hold +5.1 ps at FF, PASS.
    * - 17
      - The buffers for late port registers stand beside their source nets' drivers in the middle of the core and drive
        one to three ``cor_`` registers on the east edge over 104 to 117 um of wire. At the typical corner these seven
@@ -165,9 +165,9 @@ with the flow's own extraction, before its ECO, and sign-off has not been run on
        pins stay at or below 38 ps. The flow has no typical corner and repairs clock slew only to the Liberty limits, so
        nothing in it sees this.
      - high
-     - A second buffer beside the moved registers, so that the long wire runs between two buffers and each load stage is
-       short. The clock stage reports the worst clock pin slew at the slow corner against a margin below the limit.
-     - Sign-off's ``clocks`` check (``slew/func/TT``). The clock stage's slew report is open.
+     - Fixed: the late registers' branch has a second buffer beside them. A clock slew report in the clock stage is
+       open.
+     - Sign-off of run "link_checker 23:37": clock slew 37.3 ps, PASS.
    * - 18
      - The ECO reads the constraints before the parasitics, so the budgets' reference pin is chosen from arrivals without
        wire delay. On the routed database of run "link_checker 22:10" it picks ``flit_number[0]``, 8.8 ps before the mean
@@ -175,9 +175,8 @@ with the flow's own extraction, before its ECO, and sign-off has not been run on
        port budget in the ECO is then 8 to 9 ps off. Input setup and output hold look that much better than at sign-off
        (``tx_data[17]`` output hold 45.3 against 37.2 ps at FF), while the ECO repairs to a 5 ps margin.
      - medium
-     - Read the parasitics before the constraints in the ECO's loading script, as the views do, and print the chosen
-       reference pin.
-     - Open. Sign-off's ``slack`` check on the ECO's database would show a miss only after the fact.
+     - Fixed: the ECO reads the parasitics first. Printing the chosen reference pin is open.
+     - Sign-off of run "link_checker 23:37": slack PASS on the ECO's database.
    * - 19
      - The ECO judges its edits on the previous routing and then routes every net again, the clock tree included (51,886
        nets in the ECO of run "link_checker 22:10"). It repaired hold into bank 0 from -11.8 to +6.0 ps with its 5 ps
@@ -186,9 +185,9 @@ with the flow's own extraction, before its ECO, and sign-off has not been run on
        net made for moved registers is not annotated in the ECO, since nothing estimates parasitics after the edit, so
        their arrival is read without the long wire.
      - medium
-     - Keep the wires of clock nets that the ECO did not change, then extract after the route inside the ECO and repeat
-       the port skew and slack reports, stopping on a miss.
-     - Sign-off's ``slack`` and ``clocks`` checks on the ECO's database. A check inside the ECO is open.
+     - Partly fixed: unchanged clock nets keep their wires. The flow's final report extracts after the ECO, but a check
+       of port skew and slack inside the ECO on the new wires is open.
+     - Sign-off of run "link_checker 23:37": slack and clocks PASS on the ECO's database.
    * - 20
      - The move and the port skew report cover only the west, east and south groups (881 registers), and registers are
        moved on the slow corner's figure and only when late. Sign-off takes the registers of every port path. On the same

@@ -350,18 +350,24 @@ stage        what the project adds to the stock stage
 ===========  ==========================================================================================================
 synthesis    a flat Yosys run (``synth.tcl``), with the clock gate wrapper mapped to one ICG each, registers that share
              an enable behind inferred ICGs (8 registers at least), and every register on ``DFFHQN``
-floorplan    outline from the utilisation (partition) or ``TOP_PLAN`` (top), macros and pin strips (``floorplan.tcl``),
+floorplan    fixed outline (``DIE_AREA`` and ``CORE_AREA`` in the partition, ``TOP_PLAN`` at the top), macros and pin
+             strips (``floorplan.tcl``),
              grid (``pdn.tcl``), scan swap
 placement    pin sides (``pins.tcl``), global placement at density 0.62 in the partition and 0.55 at the top, then the
-             strips removed (at the top also the fence and SRAM blockages), the chains stitched, at the top the
+             strips removed (at the top also the fence and SRAM blockages), the chains stitched with a buffer at
+             every scan port, at the top the
              channel repeaters, and new buffers joined to the supplies (``global_place_done.tcl``)
-clock        SRAM clock pins held off, tree built, pins attached (at the top also the spines), constraints read again,
-             repair at both corners (``clock.tcl``)
+clock        SRAM clock pins held off, tree built, constraints read again, SRAM clocks and late port registers on
+             branches of their own (partition) or pins attached and spines (top), repair at both corners
+             (``clock.tcl``)
 route        global and detailed routing as in the stock flow, on the layers given above (at the top, global
              routing up to M9 with no capacity on M8 and M9)
-final        fill, parasitic extraction and the final database
-ECO          a timing round at both corners on the routed database with extracted parasitics, written as
-             ``7_eco.odb`` beside the frozen ``6_final.odb`` (``eco.tcl``)
+final        fill, parasitic extraction and the final database, then the input scan ports' nets renamed after
+             their ports (``port_net_names.tcl``), since the netlist writer joins an input port only to a net of its
+             own name
+ECO          partition only: late port registers, slew and timing repaired at both corners on the routed database
+             with its extracted parasitics, every signal net and each changed clock net routed again, then the final
+             report and GDS made again from ``6_1_fill.odb`` (``eco.tcl``)
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,
@@ -379,7 +385,7 @@ target                                 does
 =====================================  ===============================================================================
 ``<block>-<stage>``                    one stage of ``link_checker`` or ``holme_lbc`` (``synth``, ``floorplan``,
                                        ``place``, ``cts``, ``route``, ``final``), with the stages before it
-``<block>-eco``                        the ECO round on the block's final database
+``link_checker-eco``                   the ECO round on the partition's routed database
 ``<block>-views``, ``views``           the hand-off views of :doc:`integration`
 ``<block>-clean``, ``clean-flow``      removes one block's or both blocks' build
 ``test``                               what CI runs: the model's tests, the lock, the benches with coverage and
@@ -399,4 +405,4 @@ target                                 does
 =====================================  ===============================================================================
 
 A stage follows files, not scripts, so after a change to a flow script the block must be cleaned before it is built
-again.
+again. It follows dates too, so the views replace their copies only where the content differs.

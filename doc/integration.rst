@@ -7,9 +7,9 @@ inside. The chip needs only the top's views. The partition's views come along fo
 power landing inside the macro. Ports and registers are in :doc:`interface`, the floorplan in :doc:`implementation` and
 the grid in :doc:`power`.
 
-Every figure on this page comes from the final databases of run "link_checker 16:32" (partition) and run "holme_lbc F6"
-(top), from their sign-off runs, or from the hand-off reports written from those runs. The design is not signed off.
-The misses that an integrator sees are listed at the end.
+Every figure on this page comes from the final databases of run "link_checker 23:37" (partition) and run
+"holme_lbc 02:19" (top), both at commit 52c4a91, or from their sign-off runs. The partition is signed off and the top is
+not. The misses that an integrator sees are listed at the end.
 
 Views
 =====
@@ -47,10 +47,10 @@ The ASAP7 kit has one set of RC rules, so the three SPEF files of a level carry 
 in their cell libraries only.
 
 The port-budget and port-clock reports come from our own ``sta`` sessions on sign-off's netlist, parasitics and
-constraints (``scripts/handoff_timing.tcl``). They agree with sign-off on the partition's worst output, -4.3 ps at
-``cor_data[214]`` at SS, but read the top's worst hold at FF, from ``scan_in[26]`` into ``u_link2``, as -18.1 ps where
-sign-off reads -25.2 ps. Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and corner, are the ones
-that count.
+constraints (``scripts/handoff_timing.tcl``). Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and
+corner, are the ones that count. No package has been written from the runs named above yet, so the two have not been
+compared on them. Sign-off reads the partition's worst output at SS as +91.4 ps at ``cor_data[243]``, and the top's
+worst hold at FF as +13.5 ps, into a histogram bank (estimate).
 
 Placement
 =========
@@ -96,16 +96,16 @@ derates. The chip's registers on the macro's ports must be balanced to the macro
 =========  ============  ==========================  ==========================  ==========================
 level      clock         SS (ps)                     TT (ps)                     FF (ps)
 =========  ============  ==========================  ==========================  ==========================
-top        ``clk``       919.1 / 934.5               712.0 / 721.4               591.9 / 598.0
-top        ``ring_clk``  780.5 / 795.0               583.2 / 592.0               472.3 / 478.1
-partition  ``clk``       312.3 / 334.0               237.9 / 249.6               195.2 / 202.5
-partition  ``ring_clk``  139.1 / 156.1               109.0 / 118.1               91.4 / 97.0
+top        ``clk``       864.1 / 877.4               658.4 / 666.0               540.1 / 544.9
+top        ``ring_clk``  685.3 / 698.2               527.6 / 535.1               436.2 / 441.0
+partition  ``clk``       333.9 / 356.6               253.1 / 265.8               206.8 / 214.8
+partition  ``ring_clk``  140.8 / 158.3               110.5 / 119.9               92.8 / 98.7
 =========  ============  ==========================  ==========================  ==========================
 
 The first figure of each pair is the mean insertion written into the view's ``.clock`` file on the flow's own
 extraction, the second sign-off's mean arrival on its extraction (``clock_arrival`` figures of the runs named above).
 The top's insertion includes a partition's: its own registers are clocked at the partitions' leaf arrival, which is
-the arrival at a partition's ``clk`` pin (600 to 647 ps at SS, late arrival in the hand-off report) plus the
+the arrival at a partition's ``clk`` pin (about 521 ps at SS, the difference between the two sign-off means) plus the
 partition's own insertion. That is why the top's
 insertion is close to one core cycle at SS.
 
@@ -120,7 +120,7 @@ The chip's package puts bumps at a 50 um pitch over the whole macro, with centre
 That is an array of 3 by 15 bumps with 23 ``VDD`` and 22 ``VSS`` pads of 16 um. Under each bump column the top's M9
 straps of both rails pass (``VDD`` at 17.08 to 19.08 and 21.58 to 23.58 um east of the column's left, ``VSS`` at 26.48
 to 28.48 and 30.98 to 32.98 um, offset by ``50i``), and the M8 straps repeat the offsets in y, so every pad lands on two
-straps of its own rail. The macro is fed at 348 ``VDD`` and 342 ``VSS`` points on M9 under the pads
+straps of its own rail. The macro is fed at 348 ``VDD`` and 352 ``VSS`` points on M9 under the pads
 (``power/holme_lbc_feed_points.toml``). The macro must sit on the array exactly as drawn: a shift by a fraction of
 the pitch moves the pads off their straps, and a shift by an odd number of pitches swaps the rails.
 
@@ -137,16 +137,17 @@ top at the workload's power:
 =====================================  =========  =========  ======================================================
 figure                                 VDD        VSS        run
 =====================================  =========  =========  ======================================================
-partition, worst cell                  3.19 mV    3.21 mV    sign-off of "link_checker 16:32", 42.18 mW (passes)
-                                       0.46%      0.46%
-top, worst node                        11.9 mV    18.7 mV    sign-off of "holme_lbc F6", 21.92 mW of its own
-                                       1.70%      2.68%      (fails its 1.6% share)
-both levels at each instance,          0.57 to    0.58 to    ``scripts/ir_instances.py`` on both runs (passes)
-1.25 times the power                   0.62%      0.69%
+partition, worst cell                  3.42 mV    4.34 mV    sign-off of "link_checker 23:37", 41.96 mW (passes)
+                                       0.49%      0.62%
+top, worst node                        11.9 mV    11.6 mV    sign-off of "holme_lbc 02:19", 21.90 mW of its own
+                                       1.70%      1.66%      (fails its 1.6% share on both rails)
+both levels at each instance,          1.49 to    2.25 to    ``scripts/ir_instances.py`` on both runs (passes)
+1.25 times the power                   1.92%      2.51%
 =====================================  =========  =========  ======================================================
 
-The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um). The drop maps are in
-``power/``.
+The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um), and its worst ``VDD`` node at
+the clock buffer ``clkbuf_regs_0_clk`` (73.4, 26.2 um), also in the strip. The sums at the instances are largest at
+``u_link1`` for ``VDD`` and at ``u_link3`` for ``VSS``. The drop maps are in ``power/``.
 
 Resets
 ======
@@ -176,18 +177,18 @@ In scan shift, ``scan_en`` and ``test_mode`` are high, and both clocks run at 10
 gate open and bypasses the reset synchronisers. Each chain stays in one clock domain, so no lockup latch is needed
 between chains of different clocks.
 
-==========================  ============  ======  ==============  ============================================
-scan port bits              clock         chains  flops a chain   source
-==========================  ============  ======  ==============  ============================================
-``9k`` to ``9k+7``          ``clk``       32      868, 867 (x7)   ``scan_chains.rpt`` of "link_checker 16:32"
-``9k+8``                    ``ring_clk``  4       79              the same
-36, 37                      ``clk``       2       1,030           ``scan_chains.rpt`` of "holme_lbc F6"
-38                          ``ring_clk``  1       79              the same
-==========================  ============  ======  ==============  ============================================
+====================  ============  ======  =======================  ============================================
+scan port bits        clock         chains  flops a chain            source
+====================  ============  ======  =======================  ============================================
+``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 23:37"
+``9k+8``              ``ring_clk``  4       79                       the same
+36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 02:19"
+38                    ``ring_clk``  1       79                       the same
+====================  ============  ======  =======================  ============================================
 
 Bits ``9k`` to ``9k+8`` pass straight to the chains of ``u_link k``. The kit's scan flop has only an inverted output, so
-a chain of odd length inverts the data shifted through it. The shift simulation of both final netlists
-(``scripts/scan_shift_sim.py``) shifted through all 39 chains, 30,203 flops.
+a chain of odd length inverts the data shifted through it. The 39 chains hold 30,203 flops. The shift simulation
+(``scripts/scan_shift_sim.py``) has not been run on the final netlists of the runs named above.
 
 Memory BIST
 ===========
@@ -220,26 +221,25 @@ Estimates
 The SRAMs (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``) have typical-only abstract views. The
 constraints give them twice the cell derate (10%), but the following figures rest on those views and are estimates:
 
-* every setup and hold slack into and out of an SRAM, at every corner, among them the partition's hold miss at FF into
-  a raw-beat bank
+* every setup and hold slack into and out of an SRAM, at every corner, among them the top's worst hold at FF, into a
+  histogram bank
 * the minimum period of every SRAM
 * power of both levels, which adds the specification's SRAM figures to the views' own
-* every IR drop figure above, since the SRAMs' current comes from that power, and the top's worst node sits at an SRAM
+* every IR drop figure above, since the SRAMs' current comes from that power, and the top's worst ``VSS`` node sits at
+  an SRAM
 
 Open at hand-off
 ================
 
-The design is not signed off (``signoff/pending``). What the chip team sees of the misses:
+The partition is signed off. The top is not (``signoff/pending``), and what the chip team sees of its misses is:
 
 =====================================================  ==========================================================
 miss                                                   run
 =====================================================  ==========================================================
-setup -4.3 ps at ``cor_data[214]`` of a partition      sign-off of "link_checker 16:32"; the partition's Liberty
-(a port register 56 ps after the mean)                 carries it into the chip's timing
-hold -4.9 ps at FF into a raw-beat bank (estimate)     the same
-setup -16.0 ps into ``u_link0/log_ready``, hold        sign-off of "holme_lbc F6"; both inside the macro
--25.2 ps at FF from ``scan_in[26]`` into ``u_link2``
-clock slew 78 ps at 19 pins and slew at 39 pins        the same
-top IR share: ``VSS`` 2.68%, ``VDD`` 1.70% (estimate)  the same
-the top bench fails on the gate-level netlists         the same
+slew over the 0.32 ns limit at 47 pins at SS, 25 at    sign-off of "holme_lbc 02:19"; inside the macro
+TT and 37 at FF (worst 0.349 ns, at SS on a scan
+input in ``g_receiver[2]``, at FF on ``_14368_/B``)
+top IR share: ``VDD`` 1.70%, ``VSS`` 1.66% (estimate)  the same
+checks slack, clocks and levels fail only on rows of   the same; every timing, clock tree and partition item of
+``signoff/pending`` under which nothing fails          these checks passes
 =====================================================  ==========================================================

@@ -21,4 +21,5 @@ holme_lbc F14,views of 17:41,holme_lbc,sign-off,-7.5 (sign-off SS output),-22.4,
 link_checker 21:44,e543db7 (before),link_checker,clock tree (stopped),,,,,,,,moved late port registers straight onto the leaf's input net: east group rose to +59.9 ps; runs/partition_clock.rst
 link_checker 22:00,e543db7 (before),link_checker,clock tree (failed),,,-35.0 (repair at the tree),,,,,hold margin 20 ps: RSZ-0060 after 9259 hold buffers; runs/partition_clock.rst
 link_checker 22:10,e543db7,link_checker,ECO and timing sign-off,+26.6 (sign-off SS),0,+6.3 (sign-off FF),0,0 (router),,,pinned outline; one-buffer branches; ECO routed every net again clean; --only slack clocks electrical: clocks FAIL (78.9 ps slew at 7 moved port registers)
-link_checker 23:37,d6a1fe2 + port net names (2a70638),link_checker,sign-off PASS,+46.6 (sign-off SS),0,+5.1 (sign-off FF),0,0 (router) / 0 (deck),7364.1,50945,two-buffer branches for SRAM clocks and late port registers; ECO routed every signal net again clean; input port nets renamed; SIGNOFF PASS (28 checks)
+link_checker 23:37,52c4a91,link_checker,sign-off,+46.6 (sign-off SS),0,+5.1 (sign-off FF),0,0 (router) / 0 (deck),7364.1,50945,two-buffer branches for SRAM clocks and late port registers; ECO routed every signal net again clean; input port nets renamed; SIGNOFF PASS (28 checks)
+holme_lbc 02:19,52c4a91,holme_lbc,sign-off,+44.7 (sign-off SS),0,+13.5 (sign-off FF),0,0 (router) / 0 (deck),1972.6,,on the views of run "link_checker 23:37" with the flow of runs F7 to F14; sign-off FAIL: ir (VSS 1.66%; VDD 1.70%); electrical open (47 slew pins at SS up to 0.349 ns); slack, clocks and levels pass

@@ -489,10 +489,11 @@ def main():
                 fail(f"{relative} is not the file that sign-off judged in {entry['run_dir']}")
         if gds_content(entry["views"][f"{level}.gds"]) != gds_content(entry["final_gds"]):
             fail(f"{entry['views'][f'{level}.gds']} differs from the GDS that sign-off judged")
-        database_time = entry["odb"].stat().st_mtime
-        for path in entry["views"].values():
-            if path.stat().st_mtime < database_time:
-                fail(f"{path} is older than {entry['odb']}; run make views")
+        # make views keeps a view's old date where its content is unchanged,
+        # and marks each writing with views.done beside the folder.
+        stamp = next(iter(entry["views"].values())).parent.with_name("views.done")
+        if not stamp.is_file() or stamp.stat().st_mtime < entry["odb"].stat().st_mtime:
+            fail(f"the views of {level} were written before {entry['odb']}; run make views")
         for block in BLOCKS.get(level, []):
             for path in sorted(views[block].glob(f"{block}*")):
                 relative = os.path.relpath(path, ROOT)

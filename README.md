@@ -10,50 +10,51 @@ event history and per-link histograms. A register ring on its own 100 MHz clock 
 
 ![link_checker routed](doc/img/link_checker.png)
 
-*`link_checker` routed, run "link_checker 16:32" (125.93 x 163.11 um, made by `make pictures`). The two raw-beat banks
+*`link_checker` routed, run "link_checker 23:37" (125.93 x 163.11 um, made by `make pictures`). The two raw-beat banks
 stand in the centre with their pins facing east, the error log in the south-west corner, and receive enters on the
 west.*
 
 ## Targets and results
 
-Figures of the partition come from the sign-off of run "link_checker 16:32" (commit 622cb69), the layout that the views
-and the top use, and those of the top from the sign-off of run "holme_lbc F6" (commit ead4819). SRAM views are typical
-only, so every figure that touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an estimate.
-Runs are named by the time they started; `runs/runs.csv` lists them.
+The partition is signed off: run "link_checker 23:37" gave SIGNOFF PASS. The top is not signed off: run "holme_lbc
+02:19", built on that partition's views, fails the IR share and the slew limit. Both runs are at commit 52c4a91 and are
+named by the time they started; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of both sign-offs.
+SRAM views are typical only, so every figure that touches an SRAM (slack into and out of the banks and the log, power,
+IR drop) is an estimate.
 
-| target | specification | `link_checker` | `holme_lbc` |
+| target | specification | `link_checker` (run 23:37) | `holme_lbc` (run 02:19) |
 |---|---|---|---|
 | line rate, peak workload | 100% | 100% (bench `workload`) | 100% (bench `workload`, four links) |
 | latency, rx to cor pins | at most 16 cycles, equal for every flit | 14 cycles, spread 0 | 14 cycles, spread 0 |
-| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | -4.3 ps (one output port register) | -16.0 ps (`u_link0/log_ready`) |
-| hold slack at SS and FF | at least 0 | -4.9 ps (5 endpoints into a raw-beat bank) | -25.2 ps (2 ring-clock scan inputs) |
-| clock at port registers | within 50 ps of the mean | 56.4 ps (9 of 895 registers) | clock slew 78 ps at 19 pins (limit 60) |
-| slew and capacitance | Liberty's limits | 15 pins up to 0.337 ns (limit 0.32) | 39 pins up to 0.400 ns |
-| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 51,625 placed | 9,734 own synthesised, 14,782 own placed |
-| utilisation, aspect | 53% start, height 1.3 x width | 55.8% placed, 1.30 | not applicable |
-| outline | | die 125.93 x 163.11 um, core 19,934 um2, macros 4,517 um2, cells 7,411 um2 | die 146.34 x 743.58 um |
+| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | +46.6 ps | +44.7 ps |
+| hold slack at SS and FF | at least 0 | +5.1 ps (FF) | +13.5 ps (FF) |
+| clock at port registers | within 50 ps of the mean | 38.2 ps | 14.2 ps |
+| clock slew | at most 60 ps | 37.3 ps | 38.3 ps |
+| slew and capacitance | Liberty's limits | pass | 47 pins up to 0.349 ns at SS (limit 0.32) |
+| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 50,945 placed | 9,734 own synthesised, 15,307 own placed |
+| outline | die at most 20,750 and 110,000 um2 | 125.93 x 163.11 um (20,540 um2), height 1.30 x width | 146.34 x 743.58 um (108,815 um2) |
 | channels between partitions | at most 12 um | not applicable | 9.69 um (`TOP_PLAN`) |
 | routing | no violation, DRC and LVS clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | 0.46% of 0.8% (estimate) | VSS 2.68%, VDD 1.70% of 1.6% (estimate); 0.58 to 0.69% at 1.25 x power, both levels added at the four instances (`scripts/ir_instances.py`) |
-| SLVT share | at most 25% | 8.5% (`scripts/vt_share.py`) | 5.8% |
-| power, workload | | 42.2 mW at TT (estimate) | 21.9 mW own at TT (estimate) |
-| sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical; 25 checks pass | FAIL: slack, clocks, electrical, ir, gatesim, levels; 23 checks pass |
+| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | 0.62% (estimate) | VSS 1.66%, VDD 1.70% of 1.6% (estimate) |
+| SLVT share | at most 25% | 8.6% (`scripts/vt_share.py`) | see `make checks` |
+| power, workload | | 42.0 mW at TT (estimate) | 189.7 mW with the four partitions at TT (estimate) |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL: ir, electrical; 24 checks pass |
 
-The design is not signed off. Open items, each with its figure and reason, are listed in `signoff/pending`. The ECO that
-would clear the partition's misses (`make link_checker-eco`, record in `runs/partition_eco.rst`) does not route yet.
+The design is not signed off. Each open item stands in `signoff/pending` with its figure and reason. The top's slew
+misses are scan and logic connections between the receivers' entry registers, whose cause has not been read. The IR
+miss appeared once sign-off drew the partitions' own power through the top's grid, which it does once their run
+passes; the grid of run "holme_lbc F14" read 1.47% and 1.50% without it.
 
 ## RTL freeze
 
-The RTL is frozen at commit ead4819. The runs above called for no RTL change: every open item is in the floorplan, the
-clock trees, the grid or the ECO. From here on an RTL change needs a reason from a report, a review or a failing test,
-and CI also runs coverage. The frozen outlines, from the frozen netlists:
+The RTL is frozen at commit ead4819. The runs above called for no RTL change: every change since is in the flow, the
+clock trees, the grid, the ECO and the benches. The frozen outlines are pinned as coordinates in both levels' flow
+settings, and the locked limits hold the die area of each level.
 
 | level | synthesised cells | placed cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|---|
-| `link_checker` | 42,708 | 51,625 | 7,411 um2 | 4,517 um2 (3 SRAMs) | 19,934 um2 | 125.93 x 163.11 um |
-| `holme_lbc` (own) | 9,734 | 14,782 | 1,940 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
-
-The outlines are not yet part of the locked limits, which this repository cannot change.
+| `link_checker` | 42,708 | 50,945 | 7,364 um2 | 4,517 um2 (3 SRAMs) | 19,934 um2 | 125.93 x 163.11 um |
+| `holme_lbc` (own) | 9,734 | 15,307 | 1,973 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
 
 ## Layout of the repository
 
@@ -94,9 +95,12 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | command | result |
 |---|---|
 | `make link_checker-route`, `make holme_lbc-final` | one level through a flow stage (ORFS results under `build/<level>/`) |
+| `make link_checker-eco` | the partition's ECO round on its routed database |
 | `make views` | the hand-off views of both levels in `build/<level>/views/` |
+| `make handoff` | the hand-off package of both levels in `build/handoff/`, with its manifest |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the own checks |
 | `make checks` | the own checks alone: four-state simulation, scan shift, SLVT share, flat timing, IR at each instance |
+| `make check-records-per-beat` | the partition bench with 3 and 4 records a beat |
 
 Every flow run uses eight threads (`NUM_CORES`), so results repeat exactly. `build/` is created by the build and is not
 part of the repository.
