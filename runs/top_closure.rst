@@ -180,3 +180,33 @@ Open
 * The top's own chain outputs (``scan_out[36]`` to ``scan_out[38]``) have no port buffer.
 * Two tree buffers of ``ring_clk`` drive nothing once its clock gates move to the register tree; they should be
   removed.
+
+Run 02:19 on the signed-off partition
+=====================================
+
+Run "holme_lbc 02:19" is the flow of F14, on the views of run "link_checker 23:37" and with the current flow library,
+which buffers every scan port at stitching. (It began at 01:34 and started again from synthesis at 02:19, because the
+partition's views had been written again with the same content but new dates; the views now replace a file only when
+its content differs.) Its full sign-off (commit 52c4a91) read::
+
+    PASS  slack        (setup +44.7 ps at SS, hold +13.5 ps at FF)
+    PASS  clocks       (clock slew 38.3 ps, port registers within 14.2 ps of the mean)
+    FAIL  ir           fail drop/VSS: 1.6564 % (at most 1.6), 11.6 mV at u_history.u_history.u_macro (136.926, 21.888)
+                       fail drop/VDD: 1.7004 % (at most 1.6), 11.9 mV at clkbuf_regs_0_clk (73.386, 26.19)
+    OPEN  electrical   fail slew/func/SS: 47 pins over; worst g_receiver[2].u_receiver.g_entry[0].entry[48]$_DFF_P_/SI 0.3489 ns (at most 0.32)
+    PASS  drc, lvs, routing, gatesim, levels and 19 more
+
+The sign-off power of the top is 189.7 mW: once the partition's own run passed, sign-off drew each partition's 42.0 mW
+through the top's grid, which F14's sign-off had not done (its partition run had failed). That is why the drop rose
+from F14's 1.47% and 1.50% to 1.66% and 1.70% on a grid that did not change. The scan port buffers removed the
+unbuffered ``scan_out`` ports of F14. The 47 slew pins, more than F14's 28, have not been read.
+
+================================  ===========  ===========
+figure                            F14          run 02:19
+================================  ===========  ===========
+setup at SS                       -7.5 ps      +44.7 ps
+hold at FF                        +10.2 ps     +13.5 ps
+clock slew at TT (limit 60 ps)    62.2 ps      38.3 ps
+slew pins at SS                   28           47
+IR VDD / VSS (share 1.6%)         1.47 / 1.50  1.70 / 1.66
+================================  ===========  ===========

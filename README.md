@@ -36,11 +36,15 @@ IR drop) is an estimate.
 | channels between partitions | at most 12 um | not applicable | 9.69 um (`TOP_PLAN`) |
 | routing | no violation, DRC and LVS clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
 | static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | 0.62% (estimate) | VSS 1.66%, VDD 1.70% of 1.6% (estimate) |
-| SLVT share | at most 25% | 8.6% (`scripts/vt_share.py`) | see `make checks` |
+| IR at the four instances, both levels added | 3% at 1.25 x workload power | not applicable | VDD 1.49 to 1.92%, VSS 2.25 to 2.51% (`scripts/ir_instances.py`, estimate) |
+| flat timing across both levels | at least 0 | not applicable | setup +38.0 ps (func) and +27.8 ps (shift) at SS, hold +2.0 ps at FF (`scripts/flat_timing.py`) |
+| SLVT share | at most 25% | 8.6% (`scripts/vt_share.py`) | 5.6% |
 | power, workload | | 42.0 mW at TT (estimate) | 189.7 mW with the four partitions at TT (estimate) |
 | sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL: ir, electrical; 24 checks pass |
 
-The design is not signed off. Each open item stands in `signoff/pending` with its figure and reason. The top's slew
+The own checks (`make checks`: four-state simulation of RTL and both netlists, scan shift through 9 and 39 chains,
+SLVT share, flat timing, IR at each instance, channels) pass on these runs. The design is not signed off. Each open
+item stands in `signoff/pending` with its figure and reason. The top's slew
 misses are scan and logic connections between the receivers' entry registers, whose cause has not been read. The IR
 miss appeared once sign-off drew the partitions' own power through the top's grid, which it does once their run
 passes; the grid of run "holme_lbc F14" read 1.47% and 1.50% without it.
