@@ -10,7 +10,8 @@ plusargs, for example ``link_checker_tb +test=workload``, and each one named fai
 stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet given a verdict on this design, and the top has
 not been run past synthesis. Sizes in the fixes are those of the plan at the review, and the current ones are derived in
 :doc:`implementation`. The figures in the failing cases of rows 16 to 20 were measured on the routed database of run
-"link_checker 22:10" with the flow's own extraction, before its ECO.
+"link_checker 22:10" with the flow's own extraction, before its ECO. A review of the top's clock structure added cases 21
+to 23, whose figures come from run "holme_lbc 02:19" (its clock stage, its sign-off and the flat timing on it).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,46 @@ not been run past synthesis. Sizes in the fixes are those of the plan at the rev
      - Take the registers from every port with a ``clk`` budget, as sign-off does, and judge the size of the offset
        rather than its sign.
      - Sign-off's ``clocks`` check (``port_skew``). The flow's report of the missing registers is open.
+   * - 21
+     - The clock stage balances the top's registers against the partitions' mean leaf at the slow corner alone, on
+       placement parasitics, and accepts them within the last delay cell's step (20 ps at least) of the target. In run
+       "holme_lbc 02:19" it stopped with the top's ``clk`` registers 6.1 ps early at SS (989.6 against 995.7 ps) and
+       1.7 ps early at FF (616.1 against about 617.8 ps). Once routed, sign-off puts them at 544.9 ps at FF, while the
+       partition pins arrive at 361.6 to 365.5 ps late-derated (about 347 ps), so they are about 8.5 ps ahead of the
+       partitions' mean leaf (about 553 ps with 206.8 ps of insertion). The flat timing at FF then passes hold by only
+       2.2 ps on ``rx_data[382]`` into ``u_link1/u_rx.beat_data[126]`` (reference at 515.7 ps, capture at 609.8 ps).
+       Landing 3 ps earlier, well inside the stage's window, fails that path, and only the flat timing sees it, since
+       the top's sign-off times the partitions through their views (its +13.5 ps is ``u_histograms`` bank 1).
+     - high
+     - Set the target at both corners from the views' ``.clock`` files and stop the clock stage when either corner
+       ends more than 5 ps off. Report the routed offset at both corners in the final stage, since 02:19 moved by about
+       7 ps at FF between placement and routing. Open.
+     - The flat timing on the sign-off of run 02:19 (``scripts/flat_timing.py``): hold at FF +2.0 ps, PASS. The
+       fast-corner check in the clock stage and the routed report are open.
+   * - 22
+     - The top's figures for run 02:19 overstate its margins. The run record *Top closure* quotes hold +13.5 ps at FF
+       and ``PASS`` for slack and clocks, while the flat timing of the same run passes hold at FF by 2.0 ps
+       (``ring_in_data[3]`` into ``u_link0/access_write_data[3]``, reference at 412.9 ps, capture at 475.7 ps), and the
+       sign-off log of the run reads ``FAIL`` for slack, clocks and levels (pending rows with nothing left under them).
+       The implementation still says that the ``clk`` register tree needed no delay cells, but the clock stage of
+       02:19 put in one (``clock_register_delay5507``, a ``BUFx4``) for the partition's larger insertion (333.9 against
+       312.3 ps at SS). It takes 62.1 ps at SS with 58.2 ps of output slew on 15.8 fF, against a 23 ps step in the
+       script and 14 to 28 ps of slew on the spine's buffers.
+     - medium
+     - Quote the flat hold and setup at both corners beside sign-off's figures for every top run, take the verdicts
+       from the run's log, and state the delay cells of the current run. Open.
+     - The run record and the implementation, against the sign-off log and the flat timing of run 02:19.
+   * - 23
+     - The balance can only be moved later. ``clk`` can only gain delay cells, while ``ring_clk`` joins the trunk at a
+       fixed point one buffer short of the root (about 56 ps earlier) and no cell can be taken out. In run 02:19 the
+       top's ``ring_clk`` registers were 3.8 ps early (800.6 against 804.4 ps) with no delay cell. If a partition ECO
+       lowers the ``ring_clk`` insertion in ``link_checker_slow.clock`` by 4 to 26 ps from its 140.8 ps, the top's
+       registers stay up to 23 ps late, which comes off hold on every path from the partitions' ring outputs into
+       them, and the stage does not stop. A larger drop stops it with an error. If ``link_checker_slow.clock`` is
+       missing, ``clk`` takes ``LINK_INSERTION`` with one printed line (360 ps, 26 ps above the current views),
+       whereas ``ring_clk`` stops.
+     - low
+     - Choose the join net on the trunk by arrival, as the SRAM branches are chosen, so that delay cells settle less
+       than one spine segment. Make the missing ``.clock`` file an error for both clocks. Open.
+     - Sign-off's ``slack`` check of the top, which times ring paths through the partitions' views, and the flat
+       timing. No run has been made with a lower insertion.

@@ -279,7 +279,7 @@ The top's registers are clocked at the partitions' leaf arrival, that is the arr
 its insertion from the views. The port budgets then hold at both levels, because the partition's budgets are the top's,
 tightened by the top's port buffers and wires (50 ps on the west and east edges). The register tree of ``clk`` hangs on
 the spine's root and returns down the east margin, so that the trunk is common to the top's and the partitions'
-registers, and delay cells would make up any shortfall (none were needed). ``ring_clk``'s insertion in the partition is
+registers, and delay cells make up any shortfall (run "holme_lbc 02:19" needed one, a BUFx4 of 62 ps at SS, after the partition's insertion rose from 312.3 to 333.9 ps). ``ring_clk``'s insertion in the partition is
 only 139 ps at SS against 312 ps for ``clk``, so from the root its top registers came out 53 ps late. They join the
 trunk one buffer short of the root instead, which takes that buffer and one segment of the return path off their tree.
 

@@ -196,6 +196,10 @@ its content differs.) Its full sign-off (commit 52c4a91) read::
     OPEN  electrical   fail slew/func/SS: 47 pins over; worst g_receiver[2].u_receiver.g_entry[0].entry[48]$_DFF_P_/SI 0.3489 ns (at most 0.32)
     PASS  drc, lvs, routing, gatesim, levels and 19 more
 
+Slack, clocks and levels were reported as FAIL only because their rows in ``signoff/pending`` had nothing left failing
+under them; the rows are removed. Flat timing on the same run passes hold at FF by only +2.0 ps (``ring_in_data[3]``
+into ``u_link0``), against sign-off's +13.5 ps, which times the partitions through their views (review row 21).
+
 The sign-off power of the top is 189.7 mW: once the partition's own run passed, sign-off drew each partition's 42.0 mW
 through the top's grid, which F14's sign-off had not done (its partition run had failed). That is why the drop rose
 from F14's 1.47% and 1.50% to 1.66% and 1.70% on a grid that did not change. The scan port buffers removed the
