@@ -4,14 +4,15 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it:
 line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases
-12 to 15, and a review of the partition's clock structure added cases 16 to 20. Each row gives the failing case, its
-severity, the fix or the reason for none, and the bench run or flow run that covers it. Bench runs are named by their
-plusargs, for example ``link_checker_tb +test=workload``, and each one named fails when its case goes wrong. The flow
-stages and sign-off checks named in rows 10, 11, 13 and 15 have not yet given a verdict on this design, and the top has
-not been run past synthesis. Sizes in the fixes are those of the plan at the review, and the current ones are derived in
-:doc:`implementation`. The figures in the failing cases of rows 16 to 20 were measured on the routed database of run
-"link_checker 22:10" with the flow's own extraction, before its ECO. A review of the top's clock structure added cases 21
-to 23, whose figures come from run "holme_lbc 02:19" (its clock stage, its sign-off and the flat timing on it).
+12 to 15, a review of the partition's clock structure added cases 16 to 20, and a review of the top's clock structure
+added cases 21 to 23. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run
+or flow run that covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``, and
+each one named fails when its case goes wrong.
+
+Sizes in the fixes are those of the plan at the review, and the current ones are derived in :doc:`implementation`. The
+figures in the failing cases of rows 16 to 20 were measured on the routed database of run "link_checker 22:10" with the
+flow's own extraction, before its ECO. Those of rows 21 to 23 come from run "holme_lbc 02:19" (its clock stage, its
+sign-off and the flat timing on it).
 
 .. list-table::
    :header-rows: 1

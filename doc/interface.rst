@@ -2,8 +2,10 @@
 Holme-LBC interface
 ==========================
 
-This page gives what is seen at the ports and registers of ``link_checker`` and ``holme_lbc``. The flit format, the byte
-classes and the pipeline are in :doc:`spec`.
+The partition ``link_checker`` takes received beats on the west, sends transmit and corrected beats on the east, and
+passes one flit record for each accepted flit to the top on its log port. The top ``holme_lbc`` packs the beat ports of
+its four partitions and keeps the log ports inside. Both levels are controlled through registers on a ring with its own
+clock. The flit format, the byte classes and the pipeline are specified in :doc:`spec`.
 
 Partition ports
 ===============
@@ -17,8 +19,8 @@ port                dir  width  meaning
 ``rst_n``           in   1      core reset, active low, asynchronous at the pin
 ``ring_clk``        in   1      ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``      in   1      ring reset, active low, asynchronous at the pin
-``test_mode``       in   1      test mode: clock gates on, reset synchronisers bypassed; 0 in operation
-``scan_en``         in   1      scan shift enable; 0 in operation
+``test_mode``       in   1      test mode (clock gates on, reset synchronisers bypassed), 0 in operation
+``scan_en``         in   1      scan shift enable, 0 in operation
 ``scan_in``         in   9      chain inputs, bits 7:0 ``clk`` chains, bit 8 the ``ring_clk`` chain
 ``scan_out``        out  9      chain outputs, same order
 ``rx_data``         in   256    receive beat, byte ``p`` on bits ``[8p+7:8p]``
@@ -171,17 +173,17 @@ addr   name               access  reset       fields
 0x004  STATUS             RO                  [1] clearing, [2] bist_busy, [3] bist_done, [4] bist_fail, [6:5] failing macro, [8] counter_saturated, [9] history_wrapped
 0x005  HIST_ADDR          RW      0           [7:0] event-history entry to read
 0x006  HIST_WPTR          RO                  [7:0] next write address, [8] wrapped
-0x008  HIST_DATA_LO       RO                  entry [31:0]; this read fetches the entry at HIST_ADDR
+0x008  HIST_DATA_LO       RO                  entry [31:0], fetched from HIST_ADDR by this read
 0x009  HIST_DATA_HI       RO                  entry [63:32] of the entry fetched last
 0x00A  HISTO_ADDR         RW      0           [8:7] link, [6:0] bin
-0x00B  HISTO_DATA_LO      RO                  count [31:0]; this read fetches the bin
+0x00B  HISTO_DATA_LO      RO                  count [31:0], fetched from the bin by this read
 0x00C  HISTO_DATA_HI      RO                  count [63:32] of the bin fetched last
 0x00D  STAMP              RO                  the cycle counter [31:0]
 0x010  records_received   RO                  records taken from link ``k``, at ``0x010 + k``
 0x014  errored_flits      RO                  history entries written for link ``k``, at ``0x014 + k``
 0x018  history_writes     RO                  event-history entries written
 0x019  histogram_updates  RO                  histogram bins updated
-0x01A  receiver_drops     RO                  records lost at the top's receivers; stays 0 by design
+0x01A  receiver_drops     RO                  records lost at the top's receivers, 0 by design
 =====  =================  ======  ==========  ==========================================================================================================================
 
 The failing macro in the top's ``STATUS`` is 0 for histogram bank 0, 1 for bank 1 and 2 for the event history.
@@ -257,27 +259,27 @@ Histogram word: a 64-bit count at word address ``{link[0], bin[6:0]}`` of the li
 Requests that meet
 ==================
 
-These are the places where two requests can reach one address or resource in the same cycle, and what results.
+Two requests can reach one address or resource in the same cycle in the cases below.
 
 ================================================  ==================================================================================================================
 requests                                          outcome
 ================================================  ==================================================================================================================
-histogram update and ring read of the same bin    the read returns the count with every update issued before it; an update issued after it is not included
-two updates of one bin back to back               both count; the second is forwarded from the pending write
-updates of two links in one bank together         the merge holds the second until the bank's port is free in its read and write cycles; neither is lost
-history write and ring read of the history        the write goes first; the read waits for a free port cycle, at most one cycle at peak
-ring read of the error log while not frozen       returns 0; logging is never paused for the ring
+histogram update and ring read of the same bin    the read returns the count with every update issued before it, and without any update issued after it
+two updates of one bin back to back               both count, and the second is forwarded from the pending write
+updates of two links in one bank together         the merge holds the second until the bank's port is free in its read and write cycles, and neither is lost
+history write and ring read of the history        the write goes first, and the read waits for a free port cycle, at most one cycle at peak
+ring read of the error log while not frozen       returns 0, and logging is not paused for the ring
 records while ``log_freeze`` is set               dropped and counted in ``records_dropped``
-error log full circle                             the oldest word is overwritten, ``LOG_WPTR.wrapped`` is set
-flit records while ``log_ready`` is low           held in the partition's queue; when the queue is full they are dropped and counted in ``log_port_drops``
+error log full circle                             the oldest word is overwritten and ``LOG_WPTR.wrapped`` is set
+flit records while ``log_ready`` is low           held in the partition's queue, and dropped and counted in ``log_port_drops`` when the queue is full
 records from four links in one cycle              all four are stamped with that cycle and written to the history in round-robin order, so their order there is free
 ring read of history or bins in clear or BIST     the read waits and completes after the run, returning zero
-``CMD.start_bist`` while checking is enabled      ignored; ``STATUS.bist_busy`` stays 0
+``CMD.start_bist`` while checking is enabled      ignored, and ``STATUS.bist_busy`` stays 0
 ``CMD.start_bist`` while clearing or busy         ignored
 flit start during clear or BIST                   the flit is ignored and counted in ``flits_ignored``
-core reset during a ``tx_`` or ``log_`` transfer  the flit in progress is cut off; valid is low from the third ``clk`` edge after ``rst_n`` falls
-ring reset while a frame is in the ring           the frame is lost; the master must resend it
+core reset during a ``tx_`` or ``log_`` transfer  the flit in progress is cut off, and valid is low from the third ``clk`` edge after ``rst_n`` falls
+ring reset while a frame is in the ring           the frame is lost and the master must send it again
 ring word at a node that holds a frame            the word is dropped
-write of ``CTRL`` and a counter event together    both take effect; the write never masks an event
+write of ``CTRL`` and a counter event together    both take effect, and the write does not mask the event
 ``CMD.clear_counters`` and a counter event        the counter is cleared and the event of that cycle is lost
 ================================================  ==================================================================================================================

@@ -77,8 +77,8 @@ below ``a = n_k - 2`` into ``D0`` and ``D1`` and solves for the check bytes at `
     p_a = D0 + p_b
 
 The decoder handles each interleave alone. With both syndromes zero there is no error. With both nonzero, the error index
-is ``j = (log S1 - log S0) mod 255``; inside the codeword (``j < n_k``) it is a correctable single error of value ``S0`` at
-byte ``3j + k``, and outside it the interleave is uncorrectable. With exactly one syndrome zero the interleave is
+is ``j = (log S1 - log S0) mod 255``. Inside the codeword (``j < n_k``) it is a correctable single error of value ``S0``
+at byte ``3j + k``, and outside it the interleave is uncorrectable. With exactly one syndrome zero the interleave is
 uncorrectable too. Two errors in one interleave can land inside the codeword and be miscorrected, which the three-way
 compare then shows.
 
@@ -96,8 +96,8 @@ miscorrected   2       ``c != e`` and ``c != r``
 uncorrected    3       ``c = r`` and ``r != e``
 =============  ======  ==================================
 
-Every byte falls in exactly one class. A byte is errored when its class is not clean, so a corrected byte counts as errored:
-the line damaged it even though the FEC repaired it.
+Every byte falls in exactly one class. A byte is errored when its class is not clean. A corrected byte counts as errored,
+because the line damaged it even though the FEC repaired it.
 
 Receive path
 ============
@@ -137,11 +137,12 @@ Framing
 A flit is the run of valid beats from its ``rx_start`` until eight valid beats have arrived or the next ``rx_start``. A
 flit whose beats are not eight contiguous valid beats is a framing error, for example a gap inside the flit or a new start
 before beat 7. Its beats still leave at the fixed delay, with the mask forced to zero, so ``cor_`` carries the raw bytes
-and ``cor_flags`` is zero. Its bytes are not classed, counted or recorded, its flit record has the framing bit set, the
-``framing_errors`` counter counts it when the flit closes, and it takes no part in lock. Its record has ``crc_ok``, the
-corrected and the uncorrectable flags at 0. A framing-errored flit compared while unlocked also counts in
-``flits_unlocked``. A valid beat outside any flit (before any start, or a
-ninth beat) is a stray beat. It is not passed to ``cor_`` and counts in ``stray_beats``.
+and ``cor_flags`` is zero. Its bytes are not classed, counted or recorded, and it takes no part in lock. Its flit record
+has the framing bit set and ``crc_ok``, the corrected and the uncorrectable flags at 0. The ``framing_errors`` counter
+counts it when the flit closes. A framing-errored flit compared while unlocked also counts in ``flits_unlocked``.
+
+A valid beat outside any flit (before any start, or a ninth beat) is a stray beat. It is not passed to ``cor_`` and
+counts in ``stray_beats``.
 
 Accepting flits
 ---------------
@@ -165,9 +166,10 @@ the first flit that has not yet begun its way to the compare, which is the flit 
 At line rate flit ``n + 1`` has already begun when the CRC result of flit ``n`` is known, so the generator predicts flit
 ``n + 2``, with the seed advanced by 4096 steps, and relocking costs two flits. When the next flit starts later, it
 predicts flit ``n + 1`` with the seed advanced by 2048 steps. If two flits have already begun, which only short
-framing-errored flits make possible, it waits for a later flit to lock on. Once locked, the
-generator advances by one flit at every accepted flit start, and the expected beat is ready in the compare cycle without
-waiting for the same flit's correction.
+framing-errored flits make possible, it waits for a later flit to lock on.
+
+Once locked, the generator advances by one flit at every accepted flit start, and the expected beat is ready in the
+compare cycle without waiting for the same flit's correction.
 
 The lock state is sampled for each flit at its beat-0 compare. Bytes are classed and counted only in flits compared while
 locked. A flit compared while unlocked counts in ``flits_unlocked``, and its record has the locked bit clear and zero byte
@@ -176,8 +178,8 @@ counts.
 Lock drops when a flit passes its CRC but any corrected byte from 0 to 249 differs from its expected byte. A flit that passes
 a 64-bit CRC is what was sent, so any difference means that the prediction is wrong, for example after a flit was lost or
 repeated upstream. This holds for idle traffic too, where a lost flit changes only the flit number, seed, CRC and check
-bytes. ``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once: the next
-accepted flit that passes its CRC becomes the new lock point. The flit that dropped lock is never used for it. The flit
+bytes. ``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once, with
+the next accepted flit that passes its CRC as the new lock point. The flit that dropped lock is never used for it. The flit
 after the one that drops lock has already begun its compare and is still counted as locked, so a slip is counted in up to
 two flits. ``CMD.drop_lock``, a memory clear and BIST also unlock the generator.
 
@@ -241,8 +243,8 @@ Every errored flit becomes one 64-bit entry in the 256x64 event history, a circu
 locked and had errored bytes, failed its CRC, had a framing error, or had an uncorrectable interleave. At peak (one errored
 flit per link every eight cycles) the writes use half of the port, which leaves room for ring reads in mid-traffic.
 
-The two 256x64 histogram banks hold per-link histograms of errored bytes per flit: links 0 and 1 in bank 0, links 2 and 3 in
-bank 1, 128 bins each, bin 127 counting 127 or more. Every record of a locked flit without framing error updates one bin. An
+The two 256x64 histogram banks hold per-link histograms of errored bytes per flit, with links 0 and 1 in bank 0 and links
+2 and 3 in bank 1. Each link has 128 bins, and bin 127 counts 127 or more. Every record of a locked flit without framing error updates one bin. An
 update reads the bin, adds one, and writes it two cycles after the read. The merge issues an update to a bank only when the
 bank's port is free in both of those cycles, and holds it otherwise. Back-to-back updates of one bin are forwarded from the
 pending write. A ring read of a bin returns the count with every update issued before the read.
@@ -254,8 +256,8 @@ At ``RECORDS_PER_BEAT = 1`` the partition maps to about 43,000 cells and places 
 about 10,000 of its own. The frozen netlists give 42,708 synthesised and 51,625 placed cells for the partition (run
 "link_checker 16:32") and 9,734 synthesised and 14,782 placed cells of the top's own (run "holme_lbc F6"). The
 placed counts include the clock trees and the buffers added by repair, and leave out fill, decap and taps. Both are
-far above the planned 24,000 and 11,000. The table below shows where the partition's cells go: the counters, the two
-flit generators, the CRC check and the error locator take more than half, and the correction and three-way compare
+far above the planned 24,000 and 11,000. The table below shows where the partition's cells go. The counters, the two
+flit generators, the CRC check and the error locator take more than half, and the correction and three-way compare take
 6.6%.
 
 The split by module comes from a hierarchical synthesis of the frozen RTL with the flow's own script and settings,
@@ -324,7 +326,7 @@ clock          func     shift    setup uncertainty    hold uncertainty
 ``ring_clk`` is asynchronous to ``clk``. Setup is timed at SS (0.63 V, 100 C) with maximum RC, hold at SS and FF with
 minimum RC, and every level carries 5% OCV derates. The SRAMs have typical views only and carry 10%. Clock gates are the kit's
 ICG cells, with their test enable driven by ``test_mode``. Scan replaces every flip-flop, with separate chains per clock
-domain: the partition has eight ``clk`` chains and one ``ring_clk`` chain, and the top adds two ``clk`` chains and one
+domain. The partition has eight ``clk`` chains and one ``ring_clk`` chain, and the top adds two ``clk`` chains and one
 ``ring_clk`` chain of its own.
 
 Resets

@@ -51,18 +51,18 @@ top, own       9,734          10,245         +5.2%       2,139 / 2,162    32 / 3
 =============  =============  =============  ==========  ===============  ===========
 
 The flat figures are those of the netlists that were built (sign-off of runs "link_checker 16:32" and "holme_lbc F6").
-The kept boundaries cost combinational logic only: the largest changes in the partition are 929 more ``AND2``, 887 more
-inverters and 832 more ``AO21`` cells, against 545 fewer ``XNOR2``. So the shares by module stand for the flat netlist,
-and the specification's size section gives them.
+The kept boundaries cost combinational logic only. The largest changes in the partition are 929 more ``AND2``, 887
+more inverters and 832 more ``AO21`` cells, against 545 fewer ``XNOR2``. So the shares by module stand for the flat
+netlist, and the specification's size section gives them.
 
 The breakdown does not support the first synthesis record's reading. The correction and three-way compare
 (``correct_compare``) is 3,038 cells, 6.6% of the partition. The largest parts are the counters (8,184, with 1,278
 flip-flops for the 32-bit saturating counters), the two flit generators (3,372 each, with the payload sequence and
-the constant XOR matrices for CRC and check bytes), the CRC check (5,589) and the error locator (4,410). ``RECORDS_PER_BEAT`` acts on the record
-selector and queue, which together are 3,583 cells at one record per beat.
+the constant XOR matrices for CRC and check bytes), the CRC check (5,589) and the error locator (4,410).
+``RECORDS_PER_BEAT`` acts on the record selector and queue, which together are 3,583 cells at one record per beat.
 
 Not checked
 ===========
 
 The hierarchical netlists were not placed or timed, and the count at other values of ``RECORDS_PER_BEAT`` was not
-broken down. The copy of the synthesis script is not kept in the repository; the one changed line is given above.
+broken down. The copy of the synthesis script is not kept in the repository, and the one changed line is given above.

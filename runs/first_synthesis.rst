@@ -8,9 +8,10 @@ values, to see how far the parameter moves the size and which value to carry int
 
 Every value came out well above the plan, and the parameter is not the cause. At one record a beat the partition already
 has 39,403 cells, and going to two adds only 524. We first took the 768-bit three-way compare to be most of the size.
-The later per-module breakdown (run record *Cell breakdown*) shows otherwise: the compare is 6.6% of the cells, while the
-counters, the two flit generators, the CRC check and the error locator take 54% between them. The larger step from 2 to 3 (3,523 cells) comes where the record queue has to absorb bursts instead of draining each
-beat's records in the cycle after, but we did not break the counts down by module to confirm that.
+The later per-module breakdown (run record *Cell breakdown*) shows otherwise. The compare is 6.6% of the cells, while
+the counters, the two flit generators, the CRC check and the error locator take 54% between them. The larger step from 2
+to 3 (3,523 cells) comes where the record queue has to absorb bursts instead of draining each beat's records in the
+cycle after, but we did not break the counts down by module to confirm that.
 
 We chose ``RECORDS_PER_BEAT = 1``, the value nearest the planned size. Every errored byte is still counted, and the
 bytes beyond the first of a beat count in ``records_overflow``. The RTL carries this value in ``holme_pkg``.

@@ -96,9 +96,8 @@ The report names each survivor. Next to it is why no port-level test catches it,
      - The toggle is cleared only while both resets are asserted. The core side copies the toggle for as long as the
        core is in reset, so after both resets the two sides agree whether it was cleared or not. Without the clear the
        only change is that the core no longer makes the one read of ``ID`` that the specification allows when both
-       resets overlap. The sweep in
-       ``+test=reset_core`` and the frame in the first ring cycle after a ring reset in ``+test=reset_ring`` do not
-       show it. The reset is there for four-state simulation, where the toggle would stay unknown, but the project's
+       resets overlap. The sweep in ``+test=reset_core`` and the frame in the first ring cycle after a ring
+       reset in ``+test=reset_ring`` do not show it. The reset is there for four-state simulation, where the toggle would stay unknown, but the project's
        four-state check sends no ring frame, so it would not show it either.
    * - partition: reset value of ``log_read_request`` stuck at 1 (``link_regs.sv``, line 139)
      - The error log then takes one read request in the first cycle after a core reset. The clear holds it back until

@@ -22,5 +22,5 @@ script                                 result                                   
 =====================================  ==============================================================================  =======
 
 The flat timing paths have not been read. ``ir_instances.py`` reads a top voltage map with one node for each partition,
-so it adds the partition's own worst drop to the top's drop at that node; the top's own 2.68% on VSS, in the strip,
-is outside the instances and fails sign-off's ``ir`` check at the top.
+so it adds the partition's own worst drop to the top's drop at that node. The top's own 2.68% on VSS, in the strip, is
+outside the instances and fails sign-off's ``ir`` check at the top.

@@ -24,7 +24,7 @@ one buffer per leaf, beside the source net's driver   +36.9    +16.9    +13.8
 ====================================================  =======  =======  =======
 
 The second row was measured in the clock stage of a first run of the new netlist (run 21:44, stopped there), whose
-tree had the east group at +50.0 ps before the move; the other rows are on the tree of run 16:32.
+tree had the east group at +50.0 ps before the move. The other rows are on the tree of run 16:32.
 
 Hanging registers on a higher net, or putting a new buffer among them, adds a long wire to that net, and every other
 branch below it comes later. One buffer for all the late registers of a source net drove 83 registers. The last row is

@@ -83,7 +83,7 @@ Routing every signal net again
 ==============================
 
 The ECO now removes the wires of every signal net after legalisation and keeps the guides of global routing, so that
-the router chooses all access points afresh, as the flow's own routing does; clock nets keep their wires unless a pin
+the router chooses all access points afresh, as the flow's own routing does. Clock nets keep their wires unless a pin
 on them changed. On the routed database of run 22:10 the round routed clean::
 
     ECO: 51886 nets routed again
@@ -92,7 +92,7 @@ on them changed. On the routed database of run 22:10 the round routed clean::
 The whole stage (final report of the routed database, ECO, final report and GDS again) took 50 minutes at 8 threads.
 Sign-off's timing checks on the result passed setup (+26.6 ps at SS) and hold (+6.3 ps at FF) and the electrical
 limits, and failed only the clock slew of seven port registers, which the record *Partition clock stage* follows up.
-That round still routed the clock nets again; keeping the unchanged ones came after it.
+That round still routed the clock nets again. Keeping the unchanged ones came after it.
 
 Status
 ======

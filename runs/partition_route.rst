@@ -78,9 +78,8 @@ detailed route             not reached         not reached         failed, DRT-0
 =========================  ==================  ==================  ==================  ==================
 
 In run "link_checker 15:25" the hold repair after the tree added 6,958 buffers, nearly one for every scan flop, and the
-repair after global routing 78 more. Once ``scan_en`` is free, the SI
-paths from each flop to the next in its chain are timed, and a chain hop is a short wire that needs a delay cell to
-meet the 15 ps hold margin at FF.
+repair after global routing 78 more. Once ``scan_en`` is free, the SI paths from each flop to the next in its chain are
+timed, and a chain hop is a short wire that needs a delay cell to meet the 15 ps hold margin at FF.
 
 Not checked
 ===========

@@ -30,10 +30,11 @@ Clock spine
 
 A spine in the partition column balanced by delay cells drifted between corners and needed over 5,000 hold buffers. The
 spine now runs as a trunk in the east margin to a tree of equal branches with a tap beside each partition's ``clk``
-pin, and the top's register tree returns down the same margin (Holme-LBC implementation, section "Clock trees"). ``ring_clk``'s clock
-gates had landed on the tree that the builder shares with the partitions' ``ring_clk`` pins, which left hold at -77 ps
-once routed (F4); they now hang on ``ring_clk``'s register tree. A net that ``insert_buffer`` named like a cell lost its
-parasitics in the SPEF reader (STA-1652); spine nets now carry a ``_net`` suffix.
+pin, and the top's register tree returns down the same margin (Holme-LBC implementation, section "Clock trees").
+
+``ring_clk``'s clock gates had landed on the tree that the builder shares with the partitions' ``ring_clk`` pins, which
+left hold at -77 ps once routed (F4). They now hang on ``ring_clk``'s register tree. A net that ``insert_buffer`` named
+like a cell lost its parasitics in the SPEF reader (STA-1652), so spine nets now carry a ``_net`` suffix.
 
 Figures
 =======
@@ -53,8 +54,8 @@ Open
 ====
 
 Sign-off of F6 fails on ``u_link0/log_ready`` (-16.0 ps setup). Global routing counts M7 over the partitions as blocked,
-so every long north-south net runs through the 10 um margins on M4 and M5; the ``log_ready`` registers already take a
-clock about 90 ps early. Hold misses by 25 ps on two ``ring_clk`` scan inputs into the partitions, since ``ring_clk``
+so every long north-south net runs through the 10 um margins on M4 and M5, and the ``log_ready`` registers already take
+a clock about 90 ps early. Hold misses by 25 ps on two ``ring_clk`` scan inputs into the partitions, since ``ring_clk``
 has no spine. The grid misses the top's IR share (VSS 2.68%, VDD 1.70% against 1.6%, estimates). Once routed, the south
 half of the spine arrives 44 ps after the north half. These, the clock slew at 19 pins and the slew at 39 pins are in
 ``signoff/pending``. The top bench fails on the gate-level netlists in its first two cycles from every start, and that

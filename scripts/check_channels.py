@@ -1,17 +1,14 @@
 #!/usr/bin/env python3
-"""Holds the top's partition column to the floorplan: one column, in order, unrotated, channels of at most 12 um"""
+"""Channel check of the top's partition column"""
 import argparse
 import pathlib
 import re
 import sys
 
+from sim_common import fail
+
 INSTANCES = ["u_link0", "u_link1", "u_link2", "u_link3"]
 MAX_CHANNEL_UM = 12.0
-
-
-def fail(message):
-    print(f"FAIL: {message}", flush=True)
-    sys.exit(1)
 
 
 def read_def(path, master):
@@ -25,7 +22,8 @@ def read_def(path, master):
         fail(f"{path}: no UNITS or DIEAREA statement")
     scale = int(units[1])
     components = {}
-    pattern = rf"^\s*-\s+(\S+)\s+{re.escape(master)}\b[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    placed = r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    pattern = rf"^\s*-\s+(\S+)\s+{re.escape(master)}\b[^;]*?" + placed
     for match in re.finditer(pattern, text, re.M | re.S):
         name = match[1].replace("\\", "")
         components[name] = (int(match[2]) / scale, int(match[3]) / scale, match[4])

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed link_checker and its flow settings to the floorplan and scan targets.
-
-Reads the block's odb (through OpenROAD's Python) and its config.mk, prints one
-line for each check and exits non-zero when any check fails or anything can't
-be read.
-"""
+"""Floorplan and scan check of a placed link_checker and its flow settings"""
 
 import argparse
 import os
@@ -57,11 +52,6 @@ def read_config(path):
 
 
 def check_settings(config, report):
-    def number(name):
-        if name not in config:
-            raise SystemExit(f"check_floorplan: {name} is not set in the flow settings")
-        return float(config[name])
-
     core = [float(value) for value in config.get("CORE_AREA", "").split()]
     if len(core) != 4:
         raise SystemExit("check_floorplan: CORE_AREA is not four coordinates in the flow settings")
@@ -140,20 +130,24 @@ def check_layout(odb_path, report):
 
     # Shape and utilisation
     aspect = height / width
-    report.check(abs(aspect - ASPECT_RATIO[0]) <= ASPECT_RATIO[1], f"core {width:.1f} x {height:.1f} um, height/width {aspect:.2f}")
+    report.check(abs(aspect - ASPECT_RATIO[0]) <= ASPECT_RATIO[1],
+                 f"core {width:.1f} x {height:.1f} um, height/width {aspect:.2f}")
     instances = list(block.getInsts())
     unplaced = [inst.getName() for inst in instances if not inst.isPlaced()]
     report.check(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
     area = 0.0
     for inst in instances:
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith(("FILLER", "DECAP")):
+        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            continue
+        if master.getName().startswith(("FILLER", "DECAP")):
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
     utilisation = 100.0 * area / (width * height)
-    report.check(abs(utilisation - UTILISATION_PCT[0]) <= UTILISATION_PCT[1], f"utilisation {utilisation:.1f}% (cells, taps and macros over the core)")
+    report.check(abs(utilisation - UTILISATION_PCT[0]) <= UTILISATION_PCT[1],
+                 f"utilisation {utilisation:.1f}% (cells, taps and macros over the core)")
 
-    # Macros: count, orientation, edges and keep-outs
+    # Macro count, orientation and edges
     macros = [inst for inst in instances if inst.getMaster().isBlock()]
     for master_name, plan in MACRO_PLAN.items():
         placed = [inst for inst in macros if inst.getMaster().getName() == master_name]
@@ -167,11 +161,11 @@ def check_layout(odb_path, report):
             if plan["edge"] == "north":
                 centre = (box.xMin() + box.xMax()) / 2
                 centred = abs(centre - (core.xMin() + core.xMax()) / 2) <= 2 * dbu
-                report.check(centred, f"{inst.getName()}: centred ({(centre - core.xMin()) / dbu:.1f} um from the west core edge)")
+                offset = (centre - core.xMin()) / dbu
+                report.check(centred, f"{inst.getName()}: centred ({offset:.1f} um from the west core edge)")
             report.check(facing == wanted, f"{inst.getName()}: {inst.getOrient()}, pins face {facing}, planned {wanted}")
             upright = inst.getOrient() in ("R0", "MX", "MY", "R180")
             report.check(upright, f"{inst.getName()}: {inst.getOrient()} keeps the M4 pins along the M4 tracks")
-            # Macros move by up to one track pitch to put their pins on the tracks
             pitch = TRACK_PITCH_UM * dbu
             if plan["edge"] == "north":
                 top = max(other.getBBox().yMax() for other in placed)
@@ -181,7 +175,7 @@ def check_layout(odb_path, report):
             off_track = pins_off_track(block, inst)
             report.check(not off_track, f"{inst.getName()}: signal pins on their layer's tracks ({len(off_track)} off)")
 
-    # Space between macros for the wires of their edge pins
+    # Gaps between macros
     crowded = []
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
@@ -204,16 +198,18 @@ def check_layout(odb_path, report):
             cell = other.getBBox()
             if cell.xMin() < x1 and x0 < cell.xMax() and cell.yMin() < y1 and y0 < cell.yMax():
                 intruders.append(f"{other.getName()} at {inst.getName()}")
-    report.check(not intruders, f"keep-outs of {KEEPOUT_UM:g} um round the macros ({len(intruders)} cells inside{': ' + intruders[0] if intruders else ''})")
+    example = f": {intruders[0]}" if intruders else ""
+    report.check(not intruders, f"keep-outs of {KEEPOUT_UM:g} um round the macros ({len(intruders)} cells inside{example})")
 
-    # Pins: side and layer
+    # Pin sides and layers
     misplaced = []
     for bterm in block.getBTerms():
         name = bterm.getName()
         boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         if bterm.getSigType() in ("POWER", "GROUND"):
             layers = {box.getTechLayer().getName() for box in boxes}
-            report.check(layers == {SUPPLY_PIN_LAYER}, f"supply pins of {name}: {len(boxes)} on {', '.join(sorted(layers)) or 'no layer'}")
+            found_layers = ", ".join(sorted(layers)) or "no layer"
+            report.check(layers == {SUPPLY_PIN_LAYER}, f"supply pins of {name}: {len(boxes)} on {found_layers}")
             continue
         if not boxes:
             misplaced.append(f"{name} unplaced")
@@ -229,9 +225,10 @@ def check_layout(odb_path, report):
             layer = box.getTechLayer().getName()
             if found_side != side or layer not in layers:
                 misplaced.append(f"{name} on the {found_side} on {layer}")
-    report.check(not misplaced, f"pin sides and layers ({len(misplaced)} misplaced{': ' + ', '.join(misplaced[:3]) if misplaced else ''})")
+    examples = f": {', '.join(misplaced[:3])}" if misplaced else ""
+    report.check(not misplaced, f"pin sides and layers ({len(misplaced)} misplaced{examples})")
 
-    # Routing layers of any wiring so far
+    # Signal routing layers
     top_level = block.getTech().findLayer(SIGNAL_LAYERS[1]).getRoutingLevel()
     high = set()
     decoder = odb.dbWireDecoder()
@@ -248,15 +245,15 @@ def check_layout(odb_path, report):
                 high.add(net.getName())
     report.check(not high, f"signal wiring at or below {SIGNAL_LAYERS[1]} ({len(high)} nets above)")
 
-    # Scan chains, traced from each scan_in through SI and QN, across the
-    # buffers that placement adds
+    # Scan chains from scan_in through SI and QN
     plain = [inst.getName() for inst in instances if re.match(r"DFFHQN", inst.getMaster().getName())]
     report.check(not plain, f"every register a scan register ({len(plain)} plain)")
     scan = {inst.getName(): inst for inst in instances if inst.getMaster().getName().startswith("SDFH")}
 
     def fanout(net, depth=0):
         """Scan inputs and ports reached from a net through buffers and inverters."""
-        scan_inputs, ports = [], [b.getName() for b in net.getBTerms()]
+        scan_inputs = []
+        ports = [bterm.getName() for bterm in net.getBTerms()]
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -293,10 +290,16 @@ def check_layout(odb_path, report):
                 seen.add(inst.getName())
                 length += 1
                 net = inst.findITerm("QN").getNet()
-            report.check(ended and length > 0, f"chain {bit} ({domain}): {length} registers{', ' + broken if broken else ''}")
+            reason = f", {broken}" if broken else ""
+            report.check(ended and length > 0, f"chain {bit} ({domain}): {length} registers{reason}")
     report.check(len(seen) == len(scan), f"every scan register on a chain ({len(scan) - len(seen)} left out)")
-    extra = [b.getName() for b in block.getBTerms() if re.match(r"scan_in\[(\d+)\]", b.getName()) and int(re.match(r"scan_in\[(\d+)\]", b.getName()).group(1)) not in sum(CHAINS.values(), [])]
-    report.check(not extra, f"{sum(len(v) for v in CHAINS.values())} chains planned, no other scan ports ({len(extra)} more)")
+    planned = sum(CHAINS.values(), [])
+    extra = []
+    for bterm in block.getBTerms():
+        match = re.match(r"scan_in\[(\d+)\]", bterm.getName())
+        if match and int(match.group(1)) not in planned:
+            extra.append(bterm.getName())
+    report.check(not extra, f"{len(planned)} chains planned, no other scan ports ({len(extra)} more)")
 
 
 def main():

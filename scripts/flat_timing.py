@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""Runs flat_timing.tcl in sta for each mode and corner and judges its slack and annotation"""
+"""Flat timing of the top with its partitions, one sta run for each mode and corner"""
 import argparse
 import os
 import pathlib
 import re
 import subprocess
-import sys
 
-from sim_common import FLOW_HOME, ROOT
+from sim_common import FLOW_HOME, ROOT, fail
 
 LIBRARY = FLOW_HOME / "platforms/asap7/lib/NLDM"
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -16,17 +15,12 @@ CELL_FILES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "2111
 MACROS = ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"]
 
 
-def fail(message):
-    print(f"FAIL: {message}", flush=True)
-    sys.exit(1)
-
-
 def cell_libraries(kit_corner, macros, work):
-    """The kit corner's cell libraries of every flavour, and the named SRAMs' typical views.
+    """Cell libraries of every flavour at one kit corner, and the SRAMs' typical views.
 
-    A clock gate held open by test_mode passes no rising edge in OpenSTA
-    through the kit's conditional arc, so the SEQ files are read from copies
-    without that condition.
+    The SEQ files are read from copies without the clock gate's conditional
+    arc, because OpenSTA passes no rising edge through that arc while
+    test_mode holds the gate open.
     """
     paths = []
     for flavour in ("LVT", "RVT", "SLVT"):
@@ -102,8 +96,8 @@ def main():
             })
             log = work / f"{mode}_{corner}.log"
             try:
-                result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(script)],
-                                        capture_output=True, text=True, timeout=args.timeout, env=environment)
+                command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(script)]
+                result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout, env=environment)
             except FileNotFoundError:
                 fail("sta is not on PATH")
             except subprocess.TimeoutExpired:
@@ -117,7 +111,9 @@ def main():
             warnings = re.findall(r"^Warning.*$", result.stdout + result.stderr, re.M)
             for line in warnings[:10]:
                 print(f"{mode} {corner}: {line}")
-            setup, hold, unannotated = float(figures["setup_ns"]), float(figures["hold_ns"]), int(figures["unannotated"])
+            setup = float(figures["setup_ns"])
+            hold = float(figures["hold_ns"])
+            unannotated = int(figures["unannotated"])
             if abs(setup) > 1e6 or abs(hold) > 1e6:
                 fail(f"no constrained path in {mode} {corner}; see {log}")
             print(f"{mode} {corner}: setup {setup:.4f} ns, hold {hold:.4f} ns, {unannotated} unannotated drivers, "

@@ -35,9 +35,9 @@ foreach instance $::env(FLAT_INSTANCES) {
 }
 
 # Constraints
-# The SDC measures its port budgets from the propagated tree, so the tree
-# counts as built. The top's SDC derates only its own SRAM, and the
-# partitions' SRAMs have the same typical-only views.
+# The tree counts as built, because the SDC measures its port budgets from
+# the propagated tree. The top's SDC derates only its own SRAM, so the
+# partitions' SRAMs, with the same typical-only views, are derated here.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 foreach macro $::env(FLAT_TYPICAL_MACROS) {

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write rtl/flit_tables_pkg.sv, the constant XOR matrices of the flit generator.
-
-Every flit's CRC and FEC check bytes are affine in its number, seed and type, because the payload is a linear function
-of the seed and the CRC and FEC codes are linear. We build flits bit by bit from the format's definitions and read the
-matrices off unit inputs.
-"""
+"""Write rtl/flit_tables_pkg.sv, the constant XOR matrices of the flit generator."""
 
 import argparse
 import pathlib
@@ -111,6 +106,10 @@ def check_bits(number, seed, payload):
 
 
 # Matrices
+
+# The check bytes are affine in the flit's number, seed and type, because the
+# payload is linear in the seed and both codes are linear. So we build whole
+# flits from unit inputs and read each column off the difference.
 
 def check_matrix():
     """Constant and one column per input of {payload, payload_seed, seed, number}, low bit first."""

@@ -17,8 +17,8 @@ import tomllib
 import zlib
 
 from flat_timing import cell_libraries
+from sim_common import ROOT, fail
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 LEVELS = ["link_checker", "holme_lbc"]
 MACROS = {"link_checker": ["fakeram7_64x256", "fakeram_256x128"], "holme_lbc": ["fakeram_256x64"]}
@@ -26,7 +26,7 @@ BLOCKS = {"holme_lbc": ["link_checker"]}
 NETS = {"VDD": "power", "VSS": "ground"}
 TIMING_REPORTS = ["setup.rpt", "hold.rpt", "max_slew.rpt", "max_capacitance.rpt"]
 
-# Port groups by interface; their sides are read from the LEF
+# Port groups by interface, with their sides read from the LEF
 PORT_GROUPS = {
     "link_checker": [
         ("rx", ["rx_data[*]", "rx_valid", "rx_start"]),
@@ -55,11 +55,6 @@ PORT_GROUPS = {
         ("reset", ["rst_n", "ring_rst_n"]),
     ],
 }
-
-
-def fail(message):
-    print(f"FAIL: {message}", flush=True)
-    sys.exit(1)
 
 
 def sha256(path):
@@ -420,9 +415,7 @@ def main():
             fail(f"no --run for {level}")
     build, signoff_dir, out = pathlib.Path(args.build), pathlib.Path(args.signoff), pathlib.Path(args.out)
 
-    # Inputs
-    # Everything is looked for before anything is run, so that a missing
-    # input stops the package at once.
+    # Inputs, all found before anything runs
     inputs = Inputs()
     plan = {}
     views = {level: build / level / "views" for level in LEVELS}
@@ -469,10 +462,7 @@ def main():
             print(f"missing: {line}")
         fail(f"{len(inputs.missing)} inputs of the package are missing")
 
-    # Consistency
-    # The package holds what sign-off judged: its database and GDS must be
-    # the files in the build, the views no older than the database, and the
-    # top's run must have read the partition's views that go with it.
+    # Files that sign-off judged
     reports = {}
     for level, entry in plan.items():
         try:
@@ -489,8 +479,8 @@ def main():
                 fail(f"{relative} is not the file that sign-off judged in {entry['run_dir']}")
         if gds_content(entry["views"][f"{level}.gds"]) != gds_content(entry["final_gds"]):
             fail(f"{entry['views'][f'{level}.gds']} differs from the GDS that sign-off judged")
-        # make views keeps a view's old date where its content is unchanged,
-        # and marks each writing with views.done beside the folder.
+        # make views keeps the date of an unchanged view, so the views.done
+        # stamp beside the folder is compared instead.
         stamp = next(iter(entry["views"].values())).parent.with_name("views.done")
         if not stamp.is_file() or stamp.stat().st_mtime < entry["odb"].stat().st_mtime:
             fail(f"the views of {level} were written before {entry['odb']}; run make views")
@@ -552,7 +542,7 @@ def main():
             package.add(level_views[f"{level}_{role}.clock"], f"liberty/{level}_{role}.clock")
         package.add(level_views[f"{level}.v"], f"netlist/{level}.v")
 
-        # Parasitics of every corner that sign-off extracted, and the constraints by mode
+        # Parasitics and constraints
         for corner, path in entry["spef"].items():
             package.add(path, f"parasitics/{level}_{corner}.spef")
         for mode, mode_entry in entry["modes"].items():
@@ -620,7 +610,7 @@ def main():
                       "(red), feed points black, no node grey", ""]
         package.add(entry["sources"], f"power/{level}_feed_points.toml")
 
-        # The drops of both levels added at each instance of the partition
+        # Both levels' drops at each instance
         if level == "holme_lbc":
             result = subprocess.run([sys.executable, str(ROOT / "scripts/ir_instances.py"),
                                      "--top-run", str(entry["run_dir"]),

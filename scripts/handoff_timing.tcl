@@ -17,15 +17,15 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_TOP)
 read_parasitics $::env(HANDOFF_SPEF)
 
-# Constraints as sign-off reads them: the tree is built, so the port budgets
-# count from the mean arrival at the registers.
+# Constraints
+# The tree counts as built, as in sign-off, so the port budgets count from
+# the mean arrival at the registers.
 set ::clock_tree_built 1
 foreach sdc $::env(HANDOFF_SDC) {
   read_sdc $sdc
 }
 
-# Port groups
-# Each line of the groups file holds a name and the group's port patterns.
+# Port groups, a name and its patterns on each line
 set groups {}
 set stream [open $::env(HANDOFF_GROUPS)]
 while {[gets $stream line] >= 0} {
@@ -50,7 +50,7 @@ foreach {group patterns} $groups {
   set inputs [get_ports -quiet $patterns -filter "direction == input"]
   set outputs [get_ports -quiet $patterns -filter "direction == output"]
 
-  # Worst setup and hold path through the group, with its full report
+  # Worst setup and hold paths
   foreach {check delay} {setup max hold min} {
     set ends {}
     if {[llength $inputs]} {
@@ -81,10 +81,10 @@ foreach {group patterns} $groups {
     }
   }
 
-  # Registers next to the ports: the capture register of the worst path
-  # from each input and the launch register of the worst path to each
-  # output, with the arrival at its clock pin. A macro's clock pin stands
-  # for its registers.
+  # Registers next to the ports
+  # These are the capture register of the worst path from each input and the
+  # launch register of the worst path to each output. A macro's clock pin
+  # stands for its registers.
   set pins {}
   set starts {}
   if {[llength $inputs]} {
@@ -131,8 +131,7 @@ foreach {group patterns} $groups {
 close $budgets
 close $clocks
 
-# Mean late arrival of each clock over the level's own registers, measured
-# as above; SRAMs and partitions are left out.
+# Mean late arrival of each clock, SRAMs and partitions aside
 set sums {}
 foreach pin [all_registers -clock_pins] {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue

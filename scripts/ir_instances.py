@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Static IR drop at each partition instance: the top's drop at the instance's feed points plus the partition's own"""
+"""Static IR drop at each partition instance, the top's and the partition's added"""
 import argparse
 import csv
 import json
 import math
 import pathlib
 import re
-import sys
 import tomllib
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
+from sim_common import ROOT, fail
+
 SCALE = 1.25
 LIMIT_PCT = 3.0
 
@@ -18,16 +18,11 @@ SUPPLY_VOLTS = 0.7
 SUPPLY_TOLERANCE = 0.02
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
-# A feed point and the top's node on it are at most this far apart (half an M7 strap and some)
+# Feed point to the top's node, half an M7 strap and some
 NODE_TOLERANCE_UM = 0.5
 
-# Bucket size of the point index, about the feed points' pitch
+# Point index bucket, about the feed points' pitch
 BUCKET_UM = 6.0
-
-
-def fail(message):
-    print(f"FAIL: {message}", flush=True)
-    sys.exit(1)
 
 
 def voltage_rows(path, supply):
@@ -116,7 +111,7 @@ class PointIndex:
                     distance = math.dist((x, y), row[:2])
                     if best is None or distance < best[0]:
                         best = (distance, row)
-            # Anything in a later ring lies at least ring buckets away
+            # A later ring lies at least ring buckets away
             if best is not None and best[0] <= ring * BUCKET_UM:
                 return best
         return best
@@ -181,34 +176,34 @@ def main():
         own_worst = max(own, key=lambda row: row[2])
 
         for instance in instances:
-            # The top's drop at each feed point, from its node there
+            # Top's drop at each feed point
             nodes = [(x, y, drop(volts)) for name, x, y, volts in top_rows if name == instance]
             if not nodes:
                 fail(f"{net}: the top's map has no row for {instance}")
-            ox, oy = offsets[instance]
+            offset_x, offset_y = offsets[instance]
             if len(nodes) == 1:
-                # The top drew the whole partition's current at one node, so its drop there, which holds the
-                # spreading of that current from one point, stands for every feed point.
+                # The top drew the partition's whole current at one node, so its drop there, which includes
+                # the spreading of that current from one point, stands for every feed point.
                 fed = [(x, y, nodes[0][2]) for x, y in points[net]]
                 how = f"one top node at ({nodes[0][0]:.2f}, {nodes[0][1]:.2f})"
             else:
                 node_index = PointIndex(nodes)
                 fed = []
                 for x, y in points[net]:
-                    distance, node = node_index.nearest(x + ox, y + oy)
+                    distance, node = node_index.nearest(x + offset_x, y + offset_y)
                     if distance > NODE_TOLERANCE_UM:
                         fail(f"{instance} {net}: the top has no node at the feed point ({x:.3f}, {y:.3f}) of the "
                              f"partition; the nearest lies {distance:.2f} um away")
                     fed.append((x, y, node[2]))
                 how = f"{len(fed)} feed points on {len(nodes)} top nodes"
 
-            # A cell's voltage is a weighted mean of its feed points' (weights of one in sum) less its own drop,
-            # so the worst feed point plus the worst own drop bounds it from above.
+            # A cell's voltage is a weighted mean of its feed points' (weights summing to one) less its own
+            # drop, so the worst feed point plus the worst own drop bounds it from above.
             top_worst = max(fed, key=lambda row: row[2])
             bound = top_worst[2] + own_worst[2]
             where = "its node" if len(nodes) == 1 else f"({top_worst[0]:.2f}, {top_worst[1]:.2f})"
 
-            # The nearest feed point alone gives the likely figure
+            # Likely figure, from the nearest feed point
             fed_index = PointIndex(fed)
             likely = max((fed_index.nearest(x, y)[1][2] + own_drop, x, y) for x, y, own_drop in own)
             share = 100.0 * SCALE * bound / supply

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition bench at other RECORDS_PER_BEAT values, on a copy of the package with only that parameter changed"""
+"""Partition bench at other RECORDS_PER_BEAT values"""
 import argparse
 import json
 import pathlib
@@ -10,7 +10,7 @@ from sim_common import ROOT, fail, run
 DESIGN = ROOT / "designs/link_checker.json"
 MACROS = ("fakeram7_64x256.sv", "fakeram_256x128.sv")
 
-# Lint warnings are the bench's own business here, so none of them stops the build
+# Lint warnings do not stop the build
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
 
@@ -47,8 +47,8 @@ def build(design, rtl_dir, records, folder, threads, timeout):
     return folder / "obj/bench"
 
 
-# A run passes when the last line it prints itself is BENCH PASS and no line reports a failure
 def check_run(lines, records):
+    """The run's problem, or None when its own last line is BENCH PASS and no line reports a failure."""
     own = [line for line in lines if line.strip() and not line.startswith("- ")]
     problems = [line for line in own if line.startswith(("BENCH FAIL", "ERROR", "%Error"))]
     header = [re.match(r"NOTE run \S+, seed \d+, records per beat (\d+),", line) for line in own]
@@ -94,7 +94,8 @@ def main():
                 problem = check_run(lines, records)
                 if result.returncode and problem is None:
                     problem = f"exit {result.returncode}"
-                burst = [line[len("NOTE long burst: "):] for line in lines if line.startswith("NOTE long burst: ")]
+                burst_note = "NOTE long burst: "
+                burst = [line[len(burst_note):] for line in lines if line.startswith(burst_note)]
                 runs += 1
                 verdict = "PASS" if problem is None else f"FAIL ({problem})"
                 print(f"records {records}  {name:32s} {verdict}{'  ' + burst[0] if burst else ''}", flush=True)

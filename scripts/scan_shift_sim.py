@@ -47,7 +47,7 @@ class Tracer:
         self.connectivity = {}
         self.inside = {}
 
-    def of(self, name):
+    def connectivity_of(self, name):
         if name not in self.connectivity:
             self.connectivity[name] = Connectivity(self.modules[name])
         return self.connectivity[name]
@@ -57,7 +57,7 @@ class Tracer:
         key = (name, start)
         if key in self.inside:
             return self.inside[key]
-        graph = self.of(name)
+        graph = self.connectivity_of(name)
         module = self.modules[name]
         exits = {graph.find(bit): bit for bit in module.bits("scan_out")} if "scan_out" in module.ports else {}
         net = graph.find(start)
@@ -225,13 +225,15 @@ def main():
                 fail(f"chain {index}: the flow reported {length} flops, the netlist holds "
                      f"{chains[index][0] if index < len(chains) else 'no such chain'}")
 
-    # Shift pattern: random bits, the same seed every run
+    # Shift pattern, random bits from a fixed seed
     generator = random.Random(7)
     length = max(flops for flops, _ in chains) + EXTRA_BITS
     patterns = [[generator.randint(0, 1) for _ in range(length)] for _ in chains]
     memory = work / "scan_in.mem"
-    memory.write_text("".join("".join(str(patterns[index][cycle]) for index in reversed(range(len(chains)))) + "\n"
-                              for cycle in range(length)))
+    words = []
+    for cycle in range(length):
+        words.append("".join(str(patterns[index][cycle]) for index in reversed(range(len(chains)))) + "\n")
+    memory.write_text("".join(words))
 
     inputs = [name for name in top.ports if top.directions[name] == "input"]
     clocks = args.clocks.split()
@@ -266,7 +268,7 @@ def main():
     if len(samples) != length:
         fail(f"{len(samples)} scan_out samples, expected {length}")
 
-    # After clock edge t, a chain of n flops shows the bit that went in at edge t - n + 1.
+    # After edge t, a chain of n flops shows the bit that went in at edge t - n + 1
     failures = 0
     for index, (flops, inverted) in enumerate(chains):
         mismatches = [cycle for cycle in range(flops - 1, length)

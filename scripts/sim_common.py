@@ -1,4 +1,4 @@
-"""Shared parts of the Icarus checks: port lists, kit cell models and tool runs"""
+"""Common parts of the project's checks: port lists, kit cell models and tool runs"""
 import os
 import pathlib
 import re
@@ -73,11 +73,11 @@ def macro_models(rtl_dir):
 def cell_library(netlists, folder):
     """One copy of the kit's RVT models for each flavour that the netlists use.
 
-    The kit ships models for RVT only, so the LVT and SLVT copies are the same
-    models renamed. Register outputs get 10 ps of delay. With zero-delay cells,
-    a register behind a deeper branch of the clock tree sees its data change in
-    the same time step as its clock edge, and the result depends on the order of
-    events.
+    The kit has models for RVT only, so the LVT and SLVT copies are the same
+    models renamed. Register outputs get 10 ps of delay, because with
+    zero-delay cells a register on a deeper branch of the clock tree sees its
+    data change in the same time step as its clock edge, and the result
+    depends on the order of events.
     """
     used = set()
     for path in netlists:
@@ -105,9 +105,10 @@ def cell_library(netlists, folder):
     return path
 
 
-# Icarus notices that change nothing here. The kit's edge-dependent ifnone
-# paths belong to specify blocks, which these runs don't use, and a constant
-# select in an always_* block only widens the block's sensitivity.
+# Harmless Icarus notices
+# The kit's edge-dependent ifnone paths belong to specify blocks, which these
+# runs don't use, and a constant select in an always_* block only widens the
+# block's sensitivity.
 HARMLESS = re.compile(r"asap7_cells\.v:\d+: sorry: ifnone with an edge-sensitive path is not supported\."
                       r"|: sorry: constant selects in always_\* processes are not fully supported")
 

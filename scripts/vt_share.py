@@ -67,16 +67,24 @@ def main():
         except netlist.NetlistError as error:
             print(f"FAIL: {error}")
             sys.exit(1)
-        cells = [master for master in masters if CELL.fullmatch(master) and not PHYSICAL.match(master)]
-        others = collections.Counter(PHYSICAL.match(master)[1] if PHYSICAL.match(master) else master
-                                     for master in masters if not CELL.fullmatch(master) or PHYSICAL.match(master))
+        cells = []
+        others = collections.Counter()
+        for master in masters:
+            physical = PHYSICAL.match(master)
+            if physical:
+                others[physical[1]] += 1
+            elif CELL.fullmatch(master):
+                cells.append(master)
+            else:
+                others[master] += 1
         if not cells:
             print(f"FAIL: {path} holds no standard cell")
             sys.exit(1)
         flavours = collections.Counter(CELL.fullmatch(master)[1] for master in cells)
         share = 100.0 * flavours["SL"] / len(cells)
-        print(f"{level}: {len(cells)} standard cells, " + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
-              + (f"; not counted: {', '.join(f'{count} {master}' for master, count in sorted(others.items()))}" if others else ""))
+        counts = ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
+        skipped = ", ".join(f"{count} {master}" for master, count in sorted(others.items()))
+        print(f"{level}: {len(cells)} standard cells, {counts}" + (f"; not counted: {skipped}" if others else ""))
         print(f"FIGURE slvt_share_pct_{level} {share:.2f}")
         if share > LIMIT_PCT:
             print(f"FAIL: {level} has {share:.2f}% SLVT cells, above {LIMIT_PCT:g}%")

@@ -4,7 +4,8 @@ import argparse
 import pathlib
 import re
 
-from sim_common import ROOT, cell_library, compile_and_run, declarations, fail, instance, level_ports, macro_models, rtl_files
+from sim_common import (ROOT, cell_library, compile_and_run, declarations, fail, instance, level_ports, macro_models,
+                        rtl_files)
 
 CONTROLS = {
     "link_checker": (["tx_valid", "tx_start", "cor_valid", "cor_start", "log_valid"], ["ring_out_valid"]),
