@@ -258,7 +258,7 @@ TOP_VIEWS ?= $(EARLY_VIEWS)
 TOP_CORES := 6
 LINK_DATABASE ?= $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
 
-$(foreach s,$(STAGES) eco views clean,holme_lbc-$(s)): private NUM_CORES := $(TOP_CORES)
+$(foreach s,$(STAGES) eco views clean,holme_lbc-$(s)) $(names_stamp) $(call results,holme_lbc)/6_final.odb: private NUM_CORES := $(TOP_CORES)
 
 # Insertion of the partition's tree at the slow corner, for a database that has none yet
 EARLY_INSERTION := 300

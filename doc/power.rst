@@ -41,26 +41,22 @@ Top
 layer  direction    width (um)    pitch of each rail (um)    use
 =====  ===========  ============  =========================  ===============================================
 M7     vertical     0.544         5.4                        lands on the partitions' M6 pins and the top's own M6
-M8     horizontal   2.0           four straps each 50,       two under every bump row, two midway between rows,
-                                  ``VSS`` six                and for ``VSS`` two in the bands beside the pads
-M9     vertical     2.0           four straps each 50,       as M8, by column; M9 is the package's landing layer
-                                  ``VSS`` six
+M8     horizontal   2.0           ``VDD`` five straps each   four under every bump row, the rest between rows
+                                  50, ``VSS`` seven
+M9     vertical     2.0           as M8                      as M8, by column; M9 is the package's landing layer
 =====  ===========  ============  =========================  ===============================================
 
-The M7 straps have ``VSS`` at x = 2.08 + 5.4k um and ``VDD`` 1.024 um east of it, over the whole core. Under a bump
-column at x = 25 + 50i um, the M9 straps span 17.08 to 19.08 and 21.58 to 23.58 um (``VDD``) and 26.48 to 28.48 and
-30.98 to 32.98 um (``VSS``), offset by 50i, so both rails pass under every 16 um pad. The east ``VSS`` strap ends 0.02 um
-inside the pad's edge. Midway between two bump columns the same four straps repeat, moved by 25 um: ``VDD`` at 42.08
-to 44.08 and 46.58 to 48.58 um, ``VSS`` at 51.48 to 53.48 and 55.98 to 57.98 um, offset by 50i. ``VSS`` so also has a
-pair of straps 1.4 um inside the west die edge. ``VSS`` has a third pair, at 10.58 to 12.58 and 36.08 to 38.08 um,
-offset by 50i, in the free bands beside the pads. The M8 straps repeat the same offsets in y, which puts a ``VSS`` pair
-along the south edge, under the strip's SRAMs. M1, M2, M5 and M6 copy the partition's grid for the top's own cells, and
-over the strip's SRAMs M5 runs at half the pitch (2.7 um), with vias down to the SRAMs' M4 supply bars and up to M6,
-as in the partition.
+The M7 straps have ``VSS`` at x = 2.08 + 5.4k um and ``VDD`` 1.024 um east of it, over the whole core. The M8 and M9
+mesh repeats every 50 um with twelve straps at a 4.1 um pitch, which leaves the 2 um that pdngen keeps between them.
+Under a bump column at x = 25 + 50i um, four straps lie under the 16 um pad, ``VDD`` at 17.08 to 19.08 and 25.28 to
+27.28 um and ``VSS`` at 21.18 to 23.18 and 29.38 to 31.38 um, offset by 50i, so both rails pass under every pad. The
+other eight give ``VSS`` five (4.78, 12.98, 33.48, 41.68 and 49.88 um, west edges) and ``VDD`` three (8.88, 37.58 and
+45.78 um). The M8 straps repeat the same offsets in y. M1, M2, M5 and M6 copy the partition's grid for the top's own
+cells, and over the strip's SRAMs M5 runs at half the pitch (2.7 um), with vias down to the SRAMs' M4 supply bars and up
+to M6, as in the partition.
 
-An M9 strap ends with the last M8 strap of its net. The top row of ``VDD`` pads (y = 725 um) therefore has only 6.6 um of
-strap under it. The ``VSS`` straps reach down to the pair along the south edge, so the bottom ``VSS`` pad at (75, 25)
-has strap under the whole pad.
+An M9 strap ends with the last M8 strap of its net. ``VDD`` ends at y = 739.58 um and ``VSS`` at 735.48 um, so the
+pads of the top row (y = 725 um) have strap under their whole height, and so do those of the bottom row.
 
 Sizing from the peak power
 ==========================
@@ -119,18 +115,17 @@ under the bumps, 50 um apart, its own drop would be 4.1 mV, more than half of th
 Top
 ---
 
-The top's M7 straps carry a partition's current north and south to the M8 straps of their net, whose pairs leave gaps
-of 45.5 um. At 0.40 ohm/sq and 0.544 um wide, such a span drops 3.0 mV (0.44%). M8 and M9 are drawn at the layer's
-largest width of 2 um, and two straps of each rail fit under every pad with both rails present. The M8 and M9 mesh so
-has 5 ohm/sq for each rail and direction (0.4 ohm/sq over 4 um of strap in every 50 um), and about 3.3 ohm/sq with M7 in
-parallel on the north-south axis. Each bump of a rail serves 5,000 um2 (the rails alternate), and a uniformly loaded
-sheet of 3.3 ohm/sq fed at a pad of 5 to 8 um radius drops 9 to 12 mV to the edge of that area at the partitions'
-density. With the M7 spans this is 12 to 15 mV, or 1.7 to 2.2%, against a share of 1.6%. The top's mesh is the tight
-part of the grid. Its drop follows the bump array and the M8 and M9 straps, whose pitch the package fixes and whose width
-the layer limits. The one free choice is more M8 and M9 straps between the bump rows and columns. The grid has a second
-set midway between them, which halves the mesh's resistance to 2.5 ohm/sq for each rail and direction. The array starts
-with ``VDD`` in the south-west corner, so the east end of the strip, with two of the three SRAMs, lies 50 um from the
-nearest ``VSS`` bump, and ``VSS`` gets a third set of straps (1.7 ohm/sq).
+The top's M7 straps carry a partition's current north and south to the M8 straps of their net. At 0.40 ohm/sq and
+0.544 um wide, a span of 45.5 um between two M8 straps drops 3.0 mV (0.44%). M8 and M9 are drawn at the layer's largest
+width of 2 um. With four straps of each rail in every 50 um, as under the pads alone, the mesh would have 2.5 ohm/sq for
+each rail and direction, and about 3.3 ohm/sq would remain in the north-south axis. Each bump of a rail serves 5,000 um2
+(the rails alternate), and a uniformly loaded sheet of 3.3 ohm/sq fed at a pad of 5 to 8 um radius drops 9 to 12 mV
+to the edge of that area at the partitions' density. With the M7 spans this is 12 to 15 mV, or 1.7 to 2.2%, against a
+share of 1.6%. The top's mesh is the tight part of the grid. Its drop follows the bump array and the M8 and M9 straps,
+whose pitch the package fixes and whose width the layer limits, so the one free choice is the number of straps. Twelve
+in every 50 um fill the layer as far as pdngen's spacing allows. ``VSS`` gets seven of them (1.43 ohm/sq) and ``VDD``
+five (2.0 ohm/sq), because the east end of the strip, with two of the three SRAMs, lies 50 um from the nearest ``VSS``
+bump. The array starts with ``VDD`` in the south-west corner.
 
 IR budget
 =========
@@ -170,8 +165,8 @@ Top
 ---
 
 The bumps form an array of 3 by 15 on the die of 146.34 by 743.58 um (23 ``VDD`` and 22 ``VSS``). Each bump's pad holds
-points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 348 points for ``VDD`` and 352 for
-``VSS``, fewer than 16 a pad where a strap ends inside a pad (the top row of ``VDD`` pads). A single point at each bump
+points on the M9 straps of its own rail, at most 2 um apart along each strap. That is 16 points a pad, 368 for ``VDD`` and 352 for
+``VSS``. A single point at each bump
 centre would load the thin M9 far more than the pad does.
 
 Drop at the four instances

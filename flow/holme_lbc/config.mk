@@ -83,6 +83,12 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_start.tcl
 export SRAM_MASTERS = fakeram_256x64
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
+# Electrical repair with the partition's margins: without them the routed
+# top had 47 pins up to 9% over the 0.32 ns slew limit at SS, on the scan
+# enable's fanout, its clock gates' SE pins and a scan hop in g_receiver[2]
+# (run "holme_lbc 02:19"), which the flow's repair had passed on estimates.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 # Insertion of the partition's tree at the slow corner (ps), for views that
 # do not record it beside them (link_checker_slow.clock)
 export LINK_INSERTION = 360

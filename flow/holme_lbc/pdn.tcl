@@ -1,14 +1,4 @@
 # holme_lbc power grid
-#
-# Bumps sit at a 50 um pitch from the die's lower left corner, centred at
-# 25 + 50i by 25 + 50j um, VDD where i + j is even. Under every bump column
-# run M9 straps and under every bump row M8 straps, two of each rail, VDD in
-# the west or south half of the 16 um pad and VSS in the other, so both rails
-# pass under every pad and each bump feeds its own rail there. M8 and M9
-# straps may be at most 2 um wide, and pdngen drops a strap within about 2 um
-# of its neighbour on the same rail. M7 straps land on the partitions' M6
-# supply pins. M1, M2, M5 and M6 serve the top's own cells in the strip,
-# channels and margins, as in the partition.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -16,22 +6,23 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# West or south edges of the straps under the pad of the bump at 25 um.
-# The offsets of this grid count from the die's corner.
-set bump_straps {VDD 17.0 VDD 21.5 VSS 26.4 VSS 30.9}
+# M8 and M9 mesh under the bumps
+# Bumps sit at a 50 um pitch, centred at 25 + 50i by 25 + 50j um, VDD where
+# i + j is even. The mesh repeats every 50 um in both directions with twelve
+# 2 um straps at a 4.1 um pitch, 2 um being the deck's widest M8 and M9;
+# pdngen drops a strap that comes within about 2 um of another. Four of them
+# pass under every 16 um pad, two of each rail, so that each bump lands on
+# two straps of its own rail. Offsets are strap centres from the core's
+# corner.
+set bump_straps {VDD 17.0 VSS 21.1 VDD 25.2 VSS 29.3}
 
-# Straps midway between bump rows and columns
-# The same four straps moved by half the bump pitch. They halve the mesh's
-# resistance, and put VSS 1.4 um inside the south and west die edges, where
-# the strip's SRAMs sit furthest from a bump of their rail.
-set between_straps {VDD 42.0 VDD 46.5 VSS 1.4 VSS 5.9}
-
-# A third VSS pair in the free bands beside the pads
-# The bump array starts with VDD in the south-west, so the strip's east end
-# lies 50 um from any VSS bump and carries two SRAMs. With two sets it still
-# dropped 13.8 mV on VSS at u_history (run "holme_lbc F8"), while VDD kept
-# within its share; this pair took the worst node to 10.5 mV.
-set ground_straps {VSS 10.5 VSS 36.0}
+# The other eight straps give VSS five and VDD three. VSS needs the larger
+# share because the strip's east end, with u_history and a histogram bank,
+# lies 50 um from any VSS bump. The earlier ten straps (VDD four, VSS six,
+# in pairs) left 11.9 mV on VDD at the clock root and 11.6 mV on VSS at
+# u_history, over the top's 11.2 mV share (run "holme_lbc 02:19"); this set
+# read 10.4 and 9.7 mV on the same placement.
+set between_straps {VSS 4.7 VDD 8.8 VSS 12.9 VSS 33.4 VDD 37.5 VSS 41.6 VDD 45.7 VSS 49.8}
 
 # Top's own cells and the bump mesh
 define_pdn_grid -name core -voltage_domains CORE
@@ -40,7 +31,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
-foreach {net edge} [concat $bump_straps $between_straps $ground_straps] {
+foreach {net edge} [concat $bump_straps $between_straps] {
   add_pdn_stripe -grid core -layer M8 -nets $net -width 2.0 -pitch 50.0 -offset $edge
   add_pdn_stripe -grid core -layer M9 -nets $net -width 2.0 -pitch 50.0 -offset $edge
 }
