@@ -182,12 +182,14 @@ $(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; conver
 # Sign-off
 # Every level from a clean checkout to GDS and views, then the command on each
 # level in order (the top's run reads the partition's), then the project's own
-# checks. Every step runs, and the target fails if any of them failed.
+# checks. Every step runs, and the target fails if any of them failed. The
+# release passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
 	@status=0; \
 	for block in $(BLOCKS); do \
-	  signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
