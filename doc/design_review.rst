@@ -215,8 +215,9 @@ sign-off and the flat timing on it).
      - Set the target at both corners from the views' ``.clock`` files and stop the clock stage when either corner
        ends more than 5 ps off. Report the routed offset at both corners in the final stage, since 02:19 moved by about
        7 ps at FF between placement and routing. Open.
-     - The flat timing on the sign-off of run 02:19 (``scripts/flat_timing.py``): hold at FF +2.0 ps, PASS. The
-       fast-corner check in the clock stage and the routed report are open.
+     - The flat timing on the sign-off of run 02:19 (``scripts/flat_timing.py``): hold at FF +2.0 ps, PASS, and
+       +2.1 ps on run "holme_lbc 04:53", the same path. The fast-corner check in the clock stage and the routed
+       report are open.
    * - 22
      - The top's figures for run 02:19 overstate its margins. The run record *Top closure* quotes hold +13.5 ps at FF
        and ``PASS`` for slack and clocks, while the flat timing of the same run passes hold at FF by 2.0 ps

@@ -116,13 +116,13 @@ Power
 =====
 
 The chip's package puts bumps at a 50 um pitch over the whole macro, with centres at ``x = 25 + 50i`` and
-``y = 25 + 50j`` um from the macro's lower left corner, ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd.
-That is an array of 3 by 15 bumps with 23 ``VDD`` and 22 ``VSS`` pads of 16 um. Under each bump column the top's M9
-straps of both rails pass (``VDD`` at 17.08 to 19.08 and 21.58 to 23.58 um east of the column's left, ``VSS`` at 26.48
-to 28.48 and 30.98 to 32.98 um, offset by ``50i``), and the M8 straps repeat the offsets in y, so every pad lands on two
-straps of its own rail. The macro is fed at 348 ``VDD`` and 352 ``VSS`` points on M9 under the pads
-(``power/holme_lbc_feed_points.toml``). The macro must sit on the array exactly as drawn: a shift by a fraction of
-the pitch moves the pads off their straps, and a shift by an odd number of pitches swaps the rails.
+``y = 25 + 50j`` um from the macro's lower left corner, ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd. That is an
+array of 3 by 15 bumps with 23 ``VDD`` and 22 ``VSS`` pads of 16 um. The top's M8 and M9 straps repeat every 50 um, and
+four of them pass under each pad column (``VDD`` at 17.08 to 19.08 and 25.28 to 27.28 um east of the column's left,
+``VSS`` at 21.18 to 23.18 and 29.38 to 31.38 um, offset by ``50i``). The M8 straps repeat the offsets in y, so every pad
+lands on two straps of its own rail. The macro is fed at 368 ``VDD`` and 352 ``VSS`` points on M9 under the pads
+(``power/holme_lbc_feed_points.toml``). The macro must sit on the array exactly as drawn: a shift by a fraction of the
+pitch moves the pads off their straps, and a shift by an odd number of pitches swaps the rails.
 
 Inside the macro, each partition's supply pins are 30 M6 straps per rail, 0.288 um wide and 5.4 um apart, running the
 full width of its core. ``VSS`` lies at y = 1.593 + 5.4j um and ``VDD`` at 1.977 + 5.4j um (centres, in the partition's

@@ -199,48 +199,45 @@ small case in ``tests/cases/ir_instances``: it passes with the column as placed,
 Results
 =======
 
-The partition's figures come from sign-off's ``ir`` check on its final database, run "link_checker 16:32". The top's
-come from sign-off's ``grid``, ``power`` and ``ir`` checks on the routed top, with this page's feed points. All are
-estimates, since the SRAMs have typical-only views.
-
-Sign-off's top configuration draws no current for the partitions: their Liberty views carry no power, and
-``power.macro_mw`` names only the strip's SRAMs. The top's own check therefore sees 21.9 mW, the strip and the top's
-own cells, and the partitions' 169 mW never crosses the top's mesh. We ran the same checks again in a scratch copy of
-the configuration with ``link_checker = 42.18`` mW (its sign-off power) under ``power.macro_mw``, which draws each
-partition's current at one node near its centre, so the drop there reads high.
+The partition's figures come from sign-off's ``ir`` check on its final database, run "link_checker 23:37", and the
+top's from the same check on run "holme_lbc 04:53", with this page's feed points. Sign-off draws each partition's own
+power (42.0 mW) through the top's grid, at one node near the partition's centre. All figures are estimates, since the
+SRAMs have typical-only views.
 
 ==============================================  ========  ========  ==================================================
 figure                                          VDD       VSS       run
 ==============================================  ========  ========  ==================================================
-partition, worst cell                           3.19 mV   3.21 mV   sign-off, "link_checker 16:32" (limit 0.8%)
-                                                0.46%     0.46%
-top, worst node, partitions unloaded            11.9 mV   18.7 mV   sign-off, "holme_lbc F6"
-                                                1.70%     2.68%
-top, worst node, partitions unloaded            10.3 mV   10.5 mV   sign-off, "holme_lbc F14": passes (limit 1.6%)
-                                                1.47%     1.50%
-top, worst node, partitions at 42.18 mW         11.1 mV   11.6 mV   scratch copy of the configuration, F14
-                                                1.58%     1.66%
-top, at the partitions' nodes, partitions       5.0 to    8.3 to    same run
-at 42.18 mW                                     7.3 mV    9.8 mV
-total at the instances, scaled by 1.25,         1.46 to   2.06 to   ``scripts/ir_instances.py`` on that run and the
-partitions at 42.18 mW                          1.88%     2.32%     partition's: passes (limit 3%)
+partition, worst cell                           3.42 mV   4.34 mV   sign-off, "link_checker 23:37" (limit 0.8%)
+                                                0.49%     0.62%
+top, worst node, ten M8 and M9 straps           11.9 mV   11.6 mV   sign-off, "holme_lbc 02:19" (limit 1.6%)
+                                                1.70%     1.66%
+top, worst node, twelve straps                  10.3 mV   9.69 mV   sign-off, "holme_lbc 04:53": passes
+                                                1.48%     1.38%
+top, at the partitions' nodes                   4.7 to    6.0 to    same run
+                                                6.1 mV    7.3 mV
+total at the instances, scaled by 1.25          1.45 to   1.85 to   ``scripts/ir_instances.py`` on runs 04:53 and
+                                                1.70%     2.08%     23:37: passes (limit 3%)
 ==============================================  ========  ========  ==================================================
 
-The second set of M8 and M9 straps took the worst ``VSS`` node from 18.7 to 13.8 mV (run "holme_lbc F8"), and the
-third ``VSS`` pair to 10.5 mV. The worst nodes of both rails lie in the strip: ``VSS`` at ``u_history``, whose current
-this analysis draws at one node, and ``VDD`` at the root buffers of the top's clock trees near (73.4, 27 to 32) um. That
-point lies about 50 um from each of the three nearest ``VDD`` bumps, at (25, 25), (125, 25) and (75, 75), right beside
-the ``VSS`` bump at (75, 25), and the ``VDD`` figure moves with the buffers' places: 10.6 mV in F8, 11.5 mV in F10 and
-10.3 mV in F14, on the same ``VDD`` straps. A further ``VDD`` strap on M8 and M9 (offset 33.5 um), whose M8 runs 1.4 um from the
-buffers, tried on F10's database, left the drop at 11.5 mV, so it lies in the lower grid under the buffers rather than
-in the mesh.
+The worst nodes of both rails lie in the strip. ``VSS`` is worst at ``u_history``, at the strip's east end, 50 um from
+the nearest ``VSS`` bump. ``VDD`` is worst at the root buffer of the top's register tree at (73.4, 26.2) um, which lies
+about 50 um from each of the three nearest ``VDD`` bumps, at (25, 25), (125, 25) and (75, 75), right beside the
+``VSS`` bump at (75, 25). The run record *Top closure* gives the trial of the strap sets on the database of run
+02:19.
+
+The sum at the instances is largest for ``u_link3`` on ``VSS``:
+
+========  ===============  ================  ==============================
+instance  top at its node  partition, worst  sum at 1.25 x power
+========  ===============  ================  ==============================
+u_link0   5.29 / 6.36 mV   3.42 / 4.34 mV    1.56 / 1.91% (VDD / VSS)
+u_link1   6.08 / 6.04 mV   3.42 / 4.34 mV    1.70 / 1.85%
+u_link2   4.85 / 6.54 mV   3.42 / 4.34 mV    1.48 / 1.94%
+u_link3   4.71 / 7.34 mV   3.42 / 4.34 mV    1.45 / 2.08%
+========  ===============  ================  ==============================
 
 Open
 ====
 
-* Once the partitions draw their current, ``VSS`` misses the top's share at ``u_history`` (1.66%), and ``VDD`` keeps
-  within it by 0.02 points. The sum at the four instances is within 3%.
-* The top's configuration should give the partitions their power under ``power.macro_mw``, so that sign-off's own
-  ``ir`` at the top carries their current.
-* How sign-off spreads a partition's current is seen now: at one node near its centre, as OpenROAD's own analysis
-  does, so the top's figure at the partitions includes the spreading from that node.
+* Sign-off spreads a partition's current from one node near its centre, as OpenROAD's own analysis does, so the top's
+  figure at the partitions includes the spreading from that node, and the instance sums are upper bounds.

@@ -214,3 +214,59 @@ clock slew at TT (limit 60 ps)    62.2 ps      38.3 ps
 slew pins at SS                   28           47
 IR VDD / VSS (share 1.6%)         1.47 / 1.50  1.70 / 1.66
 ================================  ===========  ===========
+
+Run 04:53: mesh and electrical margins
+======================================
+
+Run "holme_lbc 04:53" (commit 0f2c8a4) started again from the floorplan of run 02:19, on the same partition views, with
+two changes.
+
+IR. The drop map of 02:19 rose smoothly from each bump of a rail to the points furthest from it, with only 1 to 3 mV of
+local step at the worst nodes, so the mesh between the bumps was the larger part. The old M8 and M9 set had ten straps in
+every 50 um, in same-rail pairs (``VDD`` four, ``VSS`` six), with gaps of 2.5 to 4.5 um. pdngen dropped a strap added
+in either wide gap (13.75 and 39.25 um, tried at 1.3 to 2 um wide) and kept only one that left 2 um to both neighbours.
+Twelve straps at a 4.1 um pitch fill the layer as far as that allows. We tried two assignments on the routed database
+of 02:19, with the grid built again and sign-off's ``ir`` check run on a scratch copy of the configuration:
+
+================================  ====================  =====================
+M8 and M9 straps in every 50 um   ``VDD`` worst         ``VSS`` worst
+================================  ====================  =====================
+ten (run 02:19)                   11.9 mV, 1.70%        11.6 mV, 1.66%
+twelve, six and six               9.7 mV, 1.39%         11.1 mV, 1.58%
+twelve, ``VDD`` five, ``VSS`` 7   10.4 mV, 1.48%        9.7 mV, 1.38%
+================================  ====================  =====================
+
+The five and seven split keeps both rails about 0.15 points inside the share, and it is the one in the flow.
+
+Slew. The 47 pins of 02:19 were read in the flow's own timing on its final parasitics, which gave the same list. Most
+are loads of three nets: a ``BUFx10`` placement buffer driving 95 pins over 16 by 15 um, the ``test_mode`` input buffer
+driving the SE pins of the register file's clock gates (35 pins over 60 by 40 um), and a scan hop from
+``g_entry[0].entry[8]`` to ``entry[48]`` in ``g_receiver[2]``, 83 um long. The top ran its electrical repair with no
+margin, so these nets stood just under 0.32 ns on the flow's estimates and just over it once routed. The top now uses
+the partition's 15% margins for slew and capacitance.
+
+Its sign-off reads::
+
+    PASS  slack        setup/func/SS: 0.063014 ns, scan_in[37] to bist_enable$_SDFF_PN0_/SI
+                       hold/func/FF: 0.011895 ns, merged_record[25]$_DFF_P_/QN to u_history.u_history.u_macro/wd_in[25]
+    PASS  electrical   slew/func/FF: 0 pins over; worst _13031_/B 0.3094 ns (at most 0.32)
+    PASS  ir           drop/VSS: 1.3841 % (at most 1.6), 9.69 mV at u_history.u_history.u_macro (136.926, 21.888)
+                       drop/VDD: 1.4776 % (at most 1.6), 10.3 mV at clkbuf_regs_0_clk (73.386, 26.19)
+    PASS  clocks, drc, lvs, gatesim, mutants, levels and 22 more
+
+The verdict was ``FAIL`` only because the two rows of ``signoff/pending`` had nothing left under them. They are
+removed. The own checks (``make checks``) pass on this run. The flat timing passes hold at FF by 2.1 ps, on the same
+``ring_in_data[3]`` path into ``u_link0`` as in 02:19, which the top's clock balance at both corners is meant to widen
+(review row 21).
+
+==================================  ==============  ==============
+figure                              run 02:19       run 04:53
+==================================  ==============  ==============
+setup at SS (sign-off)              +44.7 ps        +60.1 ps
+hold at FF (sign-off)               +13.5 ps        +11.9 ps
+pins over the slew limit            47 (SS)         0 (worst 0.309 ns, FF)
+IR VDD / VSS (share 1.6%)           1.70 / 1.66%    1.48 / 1.38%
+IR at the instances, 1.25 x power   to 2.51%        to 2.08%
+flat setup / hold                   +38.0 / +2.0    +37.8 / +2.1
+own placed cells                    15,307          15,298
+==================================  ==============  ==============
