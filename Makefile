@@ -182,8 +182,10 @@ $(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; conver
 # Sign-off
 # Every level from a clean checkout to GDS and views, then the command on each
 # level in order (the top's run reads the partition's), then the project's own
-# checks. Every step runs, and the target fails if any of them failed. The
-# release passes SIGNOFF_FLAGS="--release --record".
+# checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv. The
+# command refuses --release in the same run, since a release is compared
+# with the committed record: it runs on each level once the record is in.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views

@@ -125,8 +125,8 @@ room for the clock tap, port buffers and north pins of ``u_link0``.
 
 .. figure:: img/holme_lbc.png
 
-   The routed top of run "holme_lbc F6" (146.34 by 743.58 um), with the M8 and M9 mesh over the four partitions and the
-   strip along the south edge.
+   The routed top of the release rebuild, run "holme_lbc 06:37" (146.34 by 743.58 um), with the M8 and M9 mesh over the
+   four partitions and the strip along the south edge.
 
 Size
 ----
