@@ -328,7 +328,7 @@ check-ir-instances-case:
 # records it, with its commit. The package stops on any missing input before
 # it runs anything. handoff-case must fail on a partition run without its
 # fast-corner parasitics.
-HANDOFF_RUNS := --run "link_checker=link_checker 23:37@52c4a91" --run "holme_lbc=holme_lbc 02:19@52c4a91"
+HANDOFF_RUNS := --run "link_checker=link_checker 04:33@167625b" --run "holme_lbc=holme_lbc 06:37@167625b"
 HANDOFF_JOBS := 2
 HANDOFF_CASE := $(BUILD)/handoff_case
 

@@ -371,14 +371,15 @@ ECO          partition only: late port registers, slew and timing repaired at bo
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,
-and every later stage repairs both corners. The top reads the partition as a hard macro through its views, so the
+and every later stage repairs both corners, with margins of 15% on slew and capacitance at both levels. The top reads the partition as a hard macro through its views, so the
 partition is finished first. Until it is, the top can be built on early views written from the partition's newest
 database.
 
 Make targets
 ============
 
-Every flow run uses 8 threads (``NUM_CORES`` in the Makefile), so that runs repeat exactly.
+Every partition run uses 8 threads and every top run 6 (``NUM_CORES`` and ``TOP_CORES`` in the Makefile), so that
+runs repeat exactly. The release rebuild repeated the figures of the runs before it exactly.
 
 =====================================  ===============================================================================
 target                                 does

@@ -7,9 +7,9 @@ inside. The chip needs only the top's views. The partition's views come along fo
 power landing inside the macro. Ports and registers are in :doc:`interface`, the floorplan in :doc:`implementation` and
 the grid in :doc:`power`.
 
-Every figure on this page comes from the final databases of run "link_checker 23:37" (partition) and run
-"holme_lbc 02:19" (top), both at commit 52c4a91, or from their sign-off runs. The partition is signed off and the top is
-not. The misses that an integrator sees are listed at the end.
+Every figure on this page comes from the final databases of release 1.0, run "link_checker 04:33" (partition) and run
+"holme_lbc 06:37" (top), at commit 167625b, or from their sign-off runs. Both levels are signed off. What remains open
+for an integrator is listed at the end.
 
 Views
 =====
@@ -96,8 +96,8 @@ derates. The chip's registers on the macro's ports must be balanced to the macro
 =========  ============  ==========================  ==========================  ==========================
 level      clock         SS (ps)                     TT (ps)                     FF (ps)
 =========  ============  ==========================  ==========================  ==========================
-top        ``clk``       864.1 / 877.4               658.4 / 666.0               540.1 / 544.9
-top        ``ring_clk``  685.3 / 698.2               527.6 / 535.1               436.2 / 441.0
+top        ``clk``       861.2 / 874.6               656.0 / 663.7               538.0 / 542.8
+top        ``ring_clk``  683.8 / 696.7               526.3 / 533.8               435.1 / 439.9
 partition  ``clk``       333.9 / 356.6               253.1 / 265.8               206.8 / 214.8
 partition  ``ring_clk``  140.8 / 158.3               110.5 / 119.9               92.8 / 98.7
 =========  ============  ==========================  ==========================  ==========================
@@ -137,12 +137,12 @@ top at the workload's power:
 =====================================  =========  =========  ======================================================
 figure                                 VDD        VSS        run
 =====================================  =========  =========  ======================================================
-partition, worst cell                  3.42 mV    4.34 mV    sign-off of "link_checker 23:37", 41.96 mW (passes)
+partition, worst cell                  3.42 mV    4.34 mV    sign-off of "link_checker 04:33", 41.96 mW (passes)
                                        0.49%      0.62%
-top, worst node                        11.9 mV    11.6 mV    sign-off of "holme_lbc 02:19", 21.90 mW of its own
-                                       1.70%      1.66%      (fails its 1.6% share on both rails)
-both levels at each instance,          1.49 to    2.25 to    ``scripts/ir_instances.py`` on both runs (passes)
-1.25 times the power                   1.92%      2.51%
+top, worst node                        10.3 mV    9.69 mV    sign-off of "holme_lbc 06:37", with the partitions'
+                                       1.48%      1.38%      power drawn through it (passes its 1.6% share)
+both levels at each instance,          1.45 to    1.85 to    ``scripts/ir_instances.py`` on both runs (passes)
+1.25 times the power                   1.70%      2.08%
 =====================================  =========  =========  ======================================================
 
 The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um), and its worst ``VDD`` node at
@@ -180,15 +180,15 @@ between chains of different clocks.
 ====================  ============  ======  =======================  ============================================
 scan port bits        clock         chains  flops a chain            source
 ====================  ============  ======  =======================  ============================================
-``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 23:37"
+``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 04:33"
 ``9k+8``              ``ring_clk``  4       79                       the same
-36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 02:19"
+36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 06:37"
 38                    ``ring_clk``  1       79                       the same
 ====================  ============  ======  =======================  ============================================
 
 Bits ``9k`` to ``9k+8`` pass straight to the chains of ``u_link k``. The kit's scan flop has only an inverted output, so
 a chain of odd length inverts the data shifted through it. The 39 chains hold 30,203 flops. The shift simulation
-(``scripts/scan_shift_sim.py``) has not been run on the final netlists of the runs named above.
+(``scripts/scan_shift_sim.py``) passes on the final netlists of both runs.
 
 Memory BIST
 ===========
@@ -231,15 +231,10 @@ constraints give them twice the cell derate (10%), but the following figures res
 Open at hand-off
 ================
 
-The partition is signed off. The top is not (``signoff/pending``), and what the chip team sees of its misses is:
+Both levels are signed off and ``signoff/pending`` is empty. Two margins are thin, though within their limits:
 
-=====================================================  ==========================================================
-miss                                                   run
-=====================================================  ==========================================================
-slew over the 0.32 ns limit at 47 pins at SS, 25 at    sign-off of "holme_lbc 02:19"; inside the macro
-TT and 37 at FF (worst 0.349 ns, at SS on a scan
-input in ``g_receiver[2]``, at FF on ``_14368_/B``)
-top IR share: ``VDD`` 1.70%, ``VSS`` 1.66% (estimate)  the same
-checks slack, clocks and levels fail only on rows of   the same; every timing, clock tree and partition item of
-``signoff/pending`` under which nothing fails          these checks passes
-=====================================================  ==========================================================
+* Flat hold at FF passes by 2.1 ps on ``ring_in_data[3]`` into ``u_link0/access_write_data[3]``. The top's registers
+  are balanced to the partitions at the slow corner alone, and sign-off at the top, which times the partitions through
+  their views, reads +11.9 ps.
+* The partition's own hold at FF passes by 5.1 ps at its sign-off. In the flat timing of both levels no path inside a
+  partition is worse than the ring input above.

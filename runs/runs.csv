@@ -24,3 +24,5 @@ link_checker 22:10,e543db7,link_checker,ECO and timing sign-off,+26.6 (sign-off 
 link_checker 23:37,52c4a91,link_checker,sign-off,+46.6 (sign-off SS),0,+5.1 (sign-off FF),0,0 (router) / 0 (deck),7364.1,50945,two-buffer branches for SRAM clocks and late port registers; ECO routed every signal net again clean; input port nets renamed; SIGNOFF PASS (28 checks)
 holme_lbc 02:19,52c4a91,holme_lbc,sign-off,+44.7 (sign-off SS),0,+13.5 (sign-off FF),0,0 (router) / 0 (deck),1972.6,,on the views of run "link_checker 23:37" with the flow of runs F7 to F14; sign-off FAIL: ir (VSS 1.66%; VDD 1.70%); electrical open (47 slew pins at SS up to 0.349 ns); slack; clocks and levels pass
 holme_lbc 04:53,0f2c8a4,holme_lbc,sign-off,+60.1 (sign-off SS),0,+11.9 (sign-off FF),0,0 (router) / 0 (deck),1973.9,15298,twelve M8/M9 straps every 50 um (VSS 7; VDD 5) and 15% slew and capacitance margins; ir (VSS 1.38%; VDD 1.48%) and electrical (worst 0.309 ns) pass; verdict FAIL only on the two stale pending rows; own checks pass (flat hold +2.1 ps at FF)
+link_checker 04:33,167625b,link_checker,sign-off,+46.6 (sign-off SS),0,+5.1 (sign-off FF),0,0 (router) / 0 (deck),7364.1,50945,release 1.0 clean rebuild (started from 8f63d0c with the same partition inputs); SIGNOFF PASS with --record (27 checks) and --release (29 checks); figures equal to run 23:37
+holme_lbc 06:37,167625b,holme_lbc,sign-off,+60.1 (sign-off SS),0,+11.9 (sign-off FF),0,0 (router) / 0 (deck),1973.9,15298,release 1.0 clean rebuild on the views of run 04:33; SIGNOFF PASS with --record (28 checks) and --release (30 checks); figures equal to run 04:53; own checks pass

@@ -10,44 +10,48 @@ event history and per-link histograms. A register ring on its own 100 MHz clock 
 
 ![link_checker routed](doc/img/link_checker.png)
 
-*`link_checker` routed, run "link_checker 23:37" (125.93 x 163.11 um, made by `make pictures`). The two raw-beat banks
-stand in the centre with their pins facing east, the error log in the south-west corner, and receive enters on the
-west.*
+*`link_checker` routed, run "link_checker 04:33" of release 1.0 (125.93 x 163.11 um, made by `make pictures`). The two
+raw-beat banks stand in the centre with their pins facing east, the error log in the south-west corner, and receive
+enters on the west.*
+
+## Release 1.0
+
+Both levels are signed off. Release 1.0 is the clean rebuild of commit 167625b: a fresh clone, built by `make signoff`
+into an empty build folder, then `signoff run --record` and `signoff run --release` on each level. Its runs are named
+by the time they started, "link_checker 04:33" (the partition, its ECO and views) and "holme_lbc 06:37" (the top on
+those views). The partition's inputs did not change between commit 8f63d0c, from which its part started, and 167625b,
+to which the clone was brought forward before the top started. `runs/release_1.0.rst` records the rebuild, and
+`runs/signoff.csv` the figures that sign-off compares a release with. SRAM views are typical only, so every figure that
+touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an estimate.
 
 ## Targets and results
 
-The partition is signed off: run "link_checker 23:37" gave SIGNOFF PASS. The top is not signed off: run "holme_lbc
-02:19", built on that partition's views, fails the IR share and the slew limit. Both runs are at commit 52c4a91 and are
-named by the time they started; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of both sign-offs.
-SRAM views are typical only, so every figure that touches an SRAM (slack into and out of the banks and the log, power,
-IR drop) is an estimate.
-
-| target | specification | `link_checker` (run 23:37) | `holme_lbc` (run 02:19) |
+| target | specification | `link_checker` (run 04:33) | `holme_lbc` (run 06:37) |
 |---|---|---|---|
 | line rate, peak workload | 100% | 100% (bench `workload`) | 100% (bench `workload`, four links) |
 | latency, rx to cor pins | at most 16 cycles, equal for every flit | 14 cycles, spread 0 | 14 cycles, spread 0 |
-| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | +46.6 ps | +44.7 ps |
-| hold slack at SS and FF | at least 0 | +5.1 ps (FF) | +13.5 ps (FF) |
-| clock at port registers | within 50 ps of the mean | 38.2 ps | 14.2 ps |
-| clock slew | at most 60 ps | 37.3 ps | 38.3 ps |
-| slew and capacitance | Liberty's limits | pass | 47 pins up to 0.349 ns at SS (limit 0.32) |
-| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 50,945 placed | 9,734 own synthesised, 15,307 own placed |
+| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | +46.6 ps | +60.1 ps |
+| hold slack at SS and FF | at least 0 | +5.1 ps (FF) | +11.9 ps (FF) |
+| clock at port registers | within 50 ps of the mean | 38.2 ps | 16.0 ps |
+| clock slew | at most 60 ps | 37.3 ps | 38.4 ps |
+| slew and capacitance | Liberty's limits | pass | pass (worst slew 0.309 ns at FF, limit 0.32) |
+| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 50,945 placed | 9,734 own synthesised, 15,298 own placed |
 | outline | die at most 20,750 and 110,000 um2 | 125.93 x 163.11 um (20,540 um2), height 1.30 x width | 146.34 x 743.58 um (108,815 um2) |
 | channels between partitions | at most 12 um | not applicable | 9.69 um (`TOP_PLAN`) |
 | routing | no violation, DRC and LVS clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | 0.62% (estimate) | VSS 1.66%, VDD 1.70% of 1.6% (estimate) |
-| IR at the four instances, both levels added | 3% at 1.25 x workload power | not applicable | VDD 1.49 to 1.92%, VSS 2.25 to 2.51% (`scripts/ir_instances.py`, estimate) |
-| flat timing across both levels | at least 0 | not applicable | setup +38.0 ps (func) and +27.8 ps (shift) at SS, hold +2.0 ps at FF (`scripts/flat_timing.py`) |
+| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | VSS 0.62%, VDD 0.49% (estimate) | VSS 1.38%, VDD 1.48% (estimate) |
+| IR at the four instances, both levels added | 3% at 1.25 x workload power | not applicable | VDD 1.45 to 1.70%, VSS 1.85 to 2.08% (`scripts/ir_instances.py`, estimate) |
+| flat timing across both levels | at least 0 | not applicable | setup +37.8 ps (func) and +28.4 ps (shift) at SS, hold +2.1 ps at FF (`scripts/flat_timing.py`) |
 | SLVT share | at most 25% | 8.6% (`scripts/vt_share.py`) | 5.6% |
 | power, workload | | 42.0 mW at TT (estimate) | 189.7 mW with the four partitions at TT (estimate) |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL: ir, electrical; 24 checks pass |
+| sign-off | SIGNOFF PASS | PASS: 27 checks recorded, 29 with `--release` | PASS: 28 checks recorded, 30 with `--release` |
 
 The own checks (`make checks`: four-state simulation of RTL and both netlists, scan shift through 9 and 39 chains,
-SLVT share, flat timing, IR at each instance, channels) pass on these runs. The design is not signed off. Each open
-item stands in `signoff/pending` with its figure and reason. The top's slew
-misses are scan and logic connections between the receivers' entry registers, whose cause has not been read. The IR
-miss appeared once sign-off drew the partitions' own power through the top's grid, which it does once their run
-passes; the grid of run "holme_lbc F14" read 1.47% and 1.50% without it.
+SLVT share, flat timing, IR at each instance, channels) pass on these runs. `signoff/pending` is empty.
+
+Still open, though no limit is missed: the flat hold at FF passes by only 2.1 ps, on a ring input into `u_link0`,
+because the top's registers are balanced to the partitions at the slow corner alone (review row 21 in
+`doc/design_review.rst`). The review's rows 17 to 23 list further flow-side reports that are not written yet.
 
 ## RTL freeze
 
@@ -58,7 +62,7 @@ settings, and the locked limits hold the die area of each level.
 | level | synthesised cells | placed cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|---|
 | `link_checker` | 42,708 | 50,945 | 7,364 um2 | 4,517 um2 (3 SRAMs) | 19,934 um2 | 125.93 x 163.11 um |
-| `holme_lbc` (own) | 9,734 | 15,307 | 1,973 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
+| `holme_lbc` (own) | 9,734 | 15,298 | 1,974 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
 
 ## Layout of the repository
 
@@ -102,9 +106,10 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | `make link_checker-eco` | the partition's ECO round on its routed database |
 | `make views` | the hand-off views of both levels in `build/<level>/views/` |
 | `make handoff` | the hand-off package of both levels in `build/handoff/`, with its manifest |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the own checks |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make checks` | the own checks alone: four-state simulation, scan shift, SLVT share, flat timing, IR at each instance |
 | `make check-records-per-beat` | the partition bench with 3 and 4 records a beat |
 
-Every flow run uses eight threads (`NUM_CORES`), so results repeat exactly. `build/` is created by the build and is not
+Every partition run uses eight threads and every top run six (`NUM_CORES`, `TOP_CORES`), so results repeat exactly;
+the release rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by the build and is not
 part of the repository.
