@@ -48,9 +48,10 @@ in their cell libraries only.
 
 The port-budget and port-clock reports come from our own ``sta`` sessions on sign-off's netlist, parasitics and
 constraints (``scripts/handoff_timing.tcl``). Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and
-corner, are the ones that count. No package has been written from the runs named above yet, so the two have not been
-compared on them. Sign-off reads the partition's worst output at SS as +91.4 ps at ``cor_data[243]``, and the top's
-worst hold at FF as +13.5 ps, into a histogram bank (estimate).
+corner, are the ones that count. In the package of release 1.0 the two agree within 0.6 ps on the worst port paths at
+SS. The partition's worst output, at ``cor_data[243]``, reads +91.4 ps in both. At the top, ``scan_out[16]`` reads
++59.5 ps in ours against sign-off's +60.1 ps, and ``scan_in[37]`` +63.6 against +63.0 ps. Sign-off reads the top's
+worst hold at FF as +11.9 ps, into the event-history SRAM (estimate).
 
 Placement
 =========
@@ -221,8 +222,8 @@ Estimates
 The SRAMs (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``) have typical-only abstract views. The
 constraints give them twice the cell derate (10%), but the following figures rest on those views and are estimates:
 
-* every setup and hold slack into and out of an SRAM, at every corner, among them the top's worst hold at FF, into a
-  histogram bank
+* every setup and hold slack into and out of an SRAM, at every corner, among them the top's worst hold at FF, into the
+  event-history SRAM
 * the minimum period of every SRAM
 * power of both levels, which adds the specification's SRAM figures to the views' own
 * every IR drop figure above, since the SRAMs' current comes from that power, and the top's worst ``VSS`` node sits at

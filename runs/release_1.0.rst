@@ -103,3 +103,20 @@ Not checked
 The netlist runs use unit delays. The fixed latency and BIST are proven on the netlists' function, and their timing
 is covered by static timing alone. The SRAM models and their timing views are typical only, so the BIST result holds
 for their function only.
+
+Hand-off package
+================
+
+``make handoff`` in the rebuilt clone, at commit f8b19df, wrote the package from the two release runs and their final
+databases and views::
+
+    link_checker: run 'link_checker 04:33' at 167625b2eb22, sign-off verdict PASS, modes func, shift
+    holme_lbc: run 'holme_lbc 06:37' at 167625b2eb22, sign-off verdict PASS, modes func, shift
+    12 sta sessions, 2 at once
+    157 files, 534.8 MB, in /var/cache/release/src/build/handoff; manifest /var/cache/release/src/build/handoff/manifest.tsv
+    HANDOFF DONE
+
+It took 166 s: 78 files (328 MB) for the partition and 79 (207 MB) for the top. ``make handoff-case`` then failed
+the package, as it must, on a partition run without its FF parasitics. The package's own ``sta`` reports agree with
+sign-off within 0.6 ps on the worst port paths at SS (``scan_out[16]`` +59.5 against +60.1 ps, ``scan_in[37]`` +63.6
+against +63.0 ps, ``cor_data[243]`` of the partition +91.4 ps in both).
