@@ -81,7 +81,8 @@ $(foreach b,$(BLOCKS),$(eval $(call stage_rules,$(b))))
 # Input port nets under their ports' names
 # Scan stitching leaves an input scan port on a net of another name, which
 # the netlist writer does not join to the port. The renaming changes no
-# layout; the final report and GDS are then made again.
+# layout; the final report and GDS are then made again. The top then
+# reports its clock balance on the routed database.
 port_net_names = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/port_net_names.tcl \
   RUN_LOG_NAME_STEM=7_port_net_names && $(call orfs,$(1)) do-6_report do-gds
 
@@ -91,6 +92,7 @@ holme_lbc-names: $(names_stamp)
 
 $(names_stamp): $(call results,holme_lbc)/6_final.odb
 	$(call port_net_names,holme_lbc)
+	$(call orfs,holme_lbc) run RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_report
 	touch $@
 
 $(call results,holme_lbc)/6_final.odb:
@@ -207,9 +209,10 @@ final_netlist = $(call results,$(1))/6_final.v
 chain_report = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
 
 .PHONY: checks check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances \
-  check-channels check-channels-case
+  check-channels check-channels-case check-spares check-spares-case
 
-checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances check-channels
+checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances check-channels \
+  check-spares
 
 check-xstate:
 	$(PYTHON) scripts/xstate_sim.py --level link_checker
@@ -243,6 +246,29 @@ CHANNEL_CASE := tests/cases/channels
 check-channels-case:
 	$(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/column.def --lef $(CHANNEL_CASE)/link_checker.lef
 	! $(PYTHON) scripts/check_channels.py --def $(CHANNEL_CASE)/wide_channel.def --lef $(CHANNEL_CASE)/link_checker.lef
+
+# Spare cells
+# The report of each level's final database goes beside the flow's reports.
+# The case damages three spares of the partition's database, and the check
+# must fail on each.
+spare_report = openroad -python -exit scripts/spare_report.py --config flow/$(1)/config.mk
+
+check-spares:
+	$(call spare_report,link_checker) --odb $(call results,link_checker)/6_final.odb \
+	  --report $(BUILD)/link_checker/reports/asap7/link_checker/base/spare_cells.rpt
+	$(call spare_report,holme_lbc) --odb $(call results,holme_lbc)/6_final.odb --beside link_checker \
+	  --report $(BUILD)/holme_lbc/reports/asap7/holme_lbc/base/spare_cells.rpt
+
+SPARE_CASE := $(BUILD)/spares_case
+check-spares-case:
+	mkdir -p $(SPARE_CASE)
+	SPARE_CASE_IN=$(call results,link_checker)/6_final.odb SPARE_CASE_OUT=$(SPARE_CASE)/damaged.odb \
+	  openroad -exit tests/cases/spares/damage.tcl
+	! $(call spare_report,link_checker) --odb $(SPARE_CASE)/damaged.odb --report $(SPARE_CASE)/spare_cells.rpt \
+	  >$(SPARE_CASE)/check.log
+	grep -q "spare_00_nand2x1_1: placement PLACED, not FIRM" $(SPARE_CASE)/check.log
+	grep -q "spare_01_invx2_1: master INVx3_ASAP7_75t_R" $(SPARE_CASE)/check.log
+	grep -q "spare_02_bufx4_1/Y: output on net" $(SPARE_CASE)/check.log
 
 # The partition bench at 3 and 4 records a beat, built on a copy of the
 # package with only RECORDS_PER_BEAT changed; every run must pass

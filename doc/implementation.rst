@@ -339,6 +339,69 @@ A chain never changes clock, since each holds the registers of one domain, and w
 come first. So no lockup latch is needed, and none is inserted. The chains' lengths and end registers are written to
 ``scan_chains.rpt`` in each level's reports.
 
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only changes after tape-out. They are placed as clusters, and each cluster is
+one row segment of 15 cells and two ties, one site apart, 8.8 um long:
+
+==================  =====  ==========================================================================
+cell                count  reason
+==================  =====  ==========================================================================
+``NAND2x1``         2      the most common two-input gates of both netlists after the buffers
+``NOR2x1``          2
+``INVx2``           2      also the select inverter of the mux below
+``BUFx4``           1      a repeater or a delay on a new wire
+``AOI21x1``         1
+``OAI21x1``         1
+``AO21x1``          1      the most common complex gate of both netlists
+``AO22x1``          1      a two-input mux with the inverter, since the kit has no mux cell
+``XOR2x1``          1
+``XNOR2x1``         1      the second most common cell of the partition (the CRC and compare trees)
+``DFFHQNx1``        1      a register without reset
+``DFFASRHQNx1``     1      a register with asynchronous set and reset
+``TIELOx1``         1      holds every input of the cluster low
+``TIEHIx1``         1      holds the set and reset pins of ``DFFASRHQNx1`` inactive
+==================  =====  ==========================================================================
+
+All are the regular-Vt flavour, which most of both netlists uses, at a drive that carries a few tens of microns of M2
+to M4. The outputs are left open. A spare register's clock and data pins are tied low, so it belongs to no clock tree
+and to no timing path, and it is a plain ``DFFHQN`` rather than a scan flop, so it is in no chain.
+
+The clusters are placed after global placement and scan stitching (``flow/lib/spare_cells.tcl``), so that the stitch
+never sees them. Each cluster is aimed at a point of a regular grid and goes into the nearest free row segment within
+half a pitch of it. A segment is free when it is clear of the macros and partitions by 2 um, of every fixed or firm
+cell (taps, end caps, the top's channel repeaters), and of every placement blockage, the SRAM pin strips included. A
+grid point with no room in reach, such as one over an SRAM, gets no cluster. Every spare is FIRM, so that
+legalisation places the logic around it and no later stage moves it. The gates, the ties and both tie nets are
+dont_touch, which keeps them out of resizing, buffering and every repair. The registers are not, because a dont_touch
+register stops the tree builder (ODB-0370). With constant clock and data they are never on a path that repair could
+change, and the spare-cell check below finds any that was resized.
+
+==========  =========================================  ========  =============  ================================
+level       grid                                       clusters  spare cells    farthest row point from a spare
+==========  =========================================  ========  =============  ================================
+partition   20 um over the core                        36        540            27.6 um
+top         36 um over the strip, and both ends of     12        180            55 um in the strip and channels,
+            each channel and of the north margin                                125 um beside the partitions
+==========  =========================================  ========  =============  ================================
+
+The figures are from the placement of run "link_checker 15:16" and from a trial placement of the top on the database
+of run "holme_lbc 04:53". The 540 spares of the partition are 1.1% of its 51,000 routed cells and 2.2% of its
+synthesised ones. The 180 of the top are 1.2% and 1.6% of its own. The count follows from the pitch. At 20 um the
+farthest point of any row is about 28 um from a cluster, which a ``x1`` gate drives with little slew, and a cluster
+covers about 400 um\ :sup:`2` of rows, enough for a local fix of a few gates and a register. The top's logic sits
+almost all in the strip, and its channels hold the ``log_`` repeaters and the clock taps, so its clusters are
+sparser. The east and west margins beside the partitions are left to the clock spines, whose buffers stand on fixed
+lanes, so a change there reaches a spare in the nearest channel, up to 125 um away, through a ``BUFx4``.
+
+The check ``make check-spares`` (``scripts/spare_report.py``) reads each level's final database and writes
+``spare_cells.rpt`` beside the flow's reports: the count by type, each cluster's corner, and for each type the
+farthest distance from any point of the rows to the nearest spare of that type. It fails if a cluster lacks a
+configured cell, if a spare is not FIRM, has another master, drives a net or has an input off its own cluster's tie,
+and if a tie net reaches outside its cluster. ``make check-spares-case`` makes a spare movable, resizes another and
+ties a third one's output in a copy of the partition's database, and passes only when the check reports all three.
+
 Flow
 ====
 

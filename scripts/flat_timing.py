@@ -44,6 +44,26 @@ def cell_libraries(kit_corner, macros, work):
     return paths
 
 
+def group_slacks(report):
+    """Worst slack of each path group (ns), by path type, from a report of report_checks"""
+    worst = {}
+    group = kind = None
+    for line in pathlib.Path(report).read_text().splitlines():
+        if match := re.match(r"^Path Group: (\S+)", line):
+            group = match.group(1)
+        elif match := re.match(r"^Path Type: (max|min)", line):
+            kind = match.group(1)
+        elif match := re.match(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line):
+            if group is None or kind is None:
+                fail(f"a slack without its path group or type in {report}")
+            key = (kind, group)
+            worst[key] = min(worst.get(key, float("inf")), float(match.group(1)) / 1000)
+            group = kind = None
+    if not worst:
+        fail(f"no path in {report}")
+    return worst
+
+
 def libraries(corner, work):
     return cell_libraries(CORNERS[corner], MACROS, work)
 
@@ -120,6 +140,9 @@ def main():
                   f"{len(warnings)} warnings")
             print(f"FIGURE flat_setup_slack_ns_{mode}_{corner} {setup:.4f}")
             print(f"FIGURE flat_hold_slack_ns_{mode}_{corner} {hold:.4f}")
+            for (kind, group), slack in sorted(group_slacks(environment["FLAT_REPORT"]).items()):
+                check = "setup" if kind == "max" else "hold"
+                print(f"FIGURE flat_{check}_slack_ns_{mode}_{corner}_{group} {slack:.4f}")
             results.append((mode, corner, setup, hold, unannotated))
 
     misses = [f"{mode} {corner}" for mode, corner, setup, hold, unannotated in results

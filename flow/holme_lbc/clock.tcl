@@ -7,11 +7,13 @@
 # binary tree of equal branches reaches a point in each channel above a
 # partition, and a tap beside that partition's clock pin. Every pin of one
 # clock thus sees the same cells and wire lengths, at every corner. The top's
-# registers hang on the root and are brought to the partitions' leaf
-# arrival, the pins' arrival plus the partition's own insertion, because
-# both levels count their port budgets from their own registers.
+# registers hang on the trunk and are brought to the partitions' leaf
+# arrival at both corners, the pins' arrival plus the partition's own
+# insertion, because both levels count their port budgets from their own
+# registers.
 
 source $::env(FLOW_LIB)/sram_clock_attach.tcl
+source $::env(BLOCK_DIR)/balance.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,13 +24,6 @@ set segment 60.0
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-
-# Rising edge of a clock at a pin, midway between early and late (ps)
-proc clock_arrival {pin_name corner {clock clk}} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
 
 # Buffers along a path of points (um), every segment um at most, that move
 # the loads behind them. insert_buffer appends a number to the names, from
@@ -131,38 +126,79 @@ proc build_spine {clock margin_x name} {
     }
   }
 
-  # The trunk's net one buffer short of the root, and that buffer's height
-  set last [[lindex [lmap pin [[$block findNet $root_net] getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
-  set before_net [[[$last findITerm A] getNet] getName]
-  set before_y [expr {[lindex [$last getLocation] 1] / double($dbu)}]
-  return [list $root_net $pins $before_net $before_y]
+  return [list $root_net $pins]
+}
+
+# Nets of a spine's trunk from the root back to the port, with the height of
+# each net's driver (um)
+proc trunk_nets {root_net} {
+  set block $::spine(block)
+  set trunk {}
+  set net [$block findNet $root_net]
+  while {![llength [$net getBTerms]]} {
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    lappend trunk [list [$net getName] [expr {[lindex [[$driver getInst] getLocation] 1] / double($::spine(dbu))}]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $trunk
+}
+
+# Offsets of the top's registers from the target at both corners (ps)
+proc balance_offsets {clock targets} {
+  estimate_parasitics -placement
+  return [dict map {corner target} $targets {expr {[mean_clock_arrival $clock $corner] - $target}}]
+}
+
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset)}}]]
+}
+
+# A delay cell out of the register tree's path
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Top registers of one clock at the partitions' leaf arrival
-# Their tree hangs on the spine's trunk at join_net, the root or just short
-# of it, and comes back down the same margin,
-# so that it shares the trunk with the partitions and is built of the same
+# Their tree comes back down the margin from a net of the spine's trunk, so
+# that it shares the trunk with the partitions and is built of the same
 # buffers and wire lengths as their branches, which keeps the two in step
-# across corners. A few delay cells ahead of the tree settle the arrival.
-# The partition's mean insertion at the slow corner comes from its views, or
-# for clk from LINK_INSERTION.
-proc join_registers {clock register_pins join_net join_y pins margin_x name} {
+# across corners. The target at each corner is the partition pins' mean
+# arrival plus the partition's mean insertion from its views. The join is
+# the latest trunk net from which the registers are not late at the slow
+# corner, and delay cells ahead of the register tree settle the rest: a
+# chain of delay_cell, whose cell next to the tree takes the master from
+# trim_cells that leaves the smaller offset at the worse corner. The masters
+# of both flavours give steps of a few picoseconds. The stage stops if
+# either corner ends more than CLOCK_BALANCE_LIMIT off. A trim cell may
+# drive the tree with up to trim_slew at the slow corner, where sign-off's
+# 60 ps clock slew limit holds at the typical corner.
+set ::trim_cells {}
+foreach flavour {L R} {
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+    lappend ::trim_cells BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+set ::trim_slew 60.0
+
+proc join_registers {clock register_pins root_net pins margin_x name insertion} {
   foreach key {block dbu strip_north spine_cell delay_cell segment} {
     set $key $::spine($key)
   }
-  set insertion_file $::env(LINK_VIEWS)/link_checker_slow.clock
-  if {[file exists $insertion_file]} {
-    set insertion [dict get [string trim [exec cat $insertion_file]] $clock]
-  } elseif {$clock eq "clk"} {
-    set insertion $::env(LINK_INSERTION)
-    puts "Clock spine: no $insertion_file, LINK_INSERTION of $insertion ps from the configuration"
-  } else {
-    error "no $insertion_file for the partition's $clock insertion"
-  }
-  set arrivals [lmap pin $pins {clock_arrival $pin slow $clock}]
-  set pin_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$pin_arrival + $insertion}]
+  set db [ord::get_db]
+  set limit $::env(CLOCK_BALANCE_LIMIT)
+  set targets [leaf_targets $clock $pins $insertion]
 
+  # Return path from the root, then the join moved down the trunk
+  set trunk [trunk_nets $root_net]
+  lassign [lindex $trunk 0] join_net join_y
   foreach pin_name $register_pins {
     lassign [split $pin_name /] inst_name mterm
     set iterm [[$block findInst $inst_name] findITerm $mterm]
@@ -174,48 +210,91 @@ proc join_registers {clock register_pins join_net join_y pins margin_x name} {
   set x_return [expr {$margin_x + [dict get $::lanes return]}]
   set register_net [buffer_path $join_net $register_pins [list [list $x_return $join_y] [list $x_return $strip_north]] \
     $spine_cell $segment ${name}_return]
-
-  # A delay cell adds about 23 ps at the slow corner
-  set registers [mean_clock_arrival $clock slow]
-  set inserted 0
-  set step 23.0
-  while {$target - $registers > $step / 2 && $inserted < 20} {
-    set buffer [insert_buffer -buffer_cell $delay_cell -net $register_net -load_pins $register_pins \
-      -location [list $port_x $strip_north] -buffer_name ${name}_delay -net_name ${name}_delay_net]
-    set register_pins [list [get_full_name $buffer]/A]
-    estimate_parasitics -placement
-    set step [expr {[mean_clock_arrival $clock slow] - $registers}]
-    set registers [mean_clock_arrival $clock slow]
-    incr inserted
+  set head [lindex [lmap pin [[$block findNet $join_net] getITerms] \
+    {expr {[string match ${name}_return* [[$pin getInst] getName]] ? $pin : [continue]}}] 0]
+  set offsets [balance_offsets $clock $targets]
+  puts "Clock balance trial: $clock joined at $join_net, [format %+.1f [dict get $offsets slow]] ps at slow,\
+    [format %+.1f [dict get $offsets fast]] ps at fast"
+  foreach entry [lrange $trunk 1 end] {
+    if {[dict get $offsets slow] <= $limit} break
+    $head disconnect
+    $head connect [$block findNet [lindex $entry 0]]
+    set join_net [lindex $entry 0]
+    set offsets [balance_offsets $clock $targets]
+    puts "Clock balance trial: $clock joined at $join_net, [format %+.1f [dict get $offsets slow]] ps at slow,\
+      [format %+.1f [dict get $offsets fast]] ps at fast"
   }
-  puts "Clock spine: $clock partition pins at [lmap time $arrivals {format %.1f $time}], insertion $insertion,\
-    top registers at [format %.1f $registers] ps (target [format %.1f $target]) after $inserted delay cells"
-  if {abs($target - $registers) > max($step, 20.0)} {
-    error "top registers of $clock [format %.1f [expr {$registers - $target}]] ps off the partitions' leaf arrival"
+  if {[dict get $offsets slow] > $limit} {
+    error "Clock spine: top registers of $clock [format %.1f [dict get $offsets slow]] ps late from the port's net"
+  }
+
+  # Delay cells, each trial scored by its worse corner
+  set chain {}
+  set loads $register_pins
+  set trials [list [list 0 "" [worst_offset $offsets] $offsets]]
+  while {[llength $chain] < 20 && [dict get $offsets slow] < -$limit} {
+    set buffer [insert_buffer -buffer_cell $delay_cell -net $register_net -load_pins $loads \
+      -location [list $port_x $strip_north] -buffer_name ${name}_delay -net_name ${name}_delay_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend chain $inst
+    set loads [list [$inst getName]/A]
+    set driver [lindex $chain 0]
+    set fastest ""
+    foreach master $::trim_cells {
+      $driver swapMaster [$db findMaster $master]
+      set trial [balance_offsets $clock $targets]
+      set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+      puts "Clock balance trial: $clock [llength $chain] delay cells, $master at the tree, [format %+.1f [dict get $trial slow]] ps\
+        at slow, [format %+.1f [dict get $trial fast]] ps at fast, [format %.1f $slew] ps slew"
+      if {$slew <= $::trim_slew} {
+        lappend trials [list [llength $chain] $master [worst_offset $trial] $trial]
+      }
+      if {$fastest eq "" || [dict get $trial slow] < [dict get $fastest slow]} {
+        set fastest $trial
+      }
+    }
+    $driver swapMaster [$db findMaster $delay_cell]
+    set offsets [balance_offsets $clock $targets]
+    if {[dict get $fastest slow] > $limit} break
+  }
+
+  # The best trial, the chain cut back to it
+  lassign [lindex [lsort -real -index 2 $trials] 0] count master worst offsets
+  foreach inst [lreverse [lrange $chain $count end]] {
+    remove_delay_cell $inst
+  }
+  set chain [lrange $chain 0 [expr {$count - 1}]]
+  if {$count} {
+    [lindex $chain 0] swapMaster [$db findMaster $master]
+  }
+  set offsets [balance_offsets $clock $targets]
+  puts "Clock spine: $clock top registers joined at $join_net, [format %.1f [dict get $offsets slow]] ps at slow\
+    and [format %.1f [dict get $offsets fast]] ps at fast from the partitions' leaf arrival\
+    ([format %.1f [dict get $targets slow]] and [format %.1f [dict get $targets fast]] ps), delay cells\
+    [lmap inst $chain {format %s:%s [$inst getName] [[$inst getMaster] getName]}]"
+  dict set ::balance_targets $clock $targets
+  if {[worst_offset $offsets] > $limit} {
+    error "Clock spine: top registers of $clock [format %.1f [dict get $offsets slow]] ps at slow and\
+      [format %.1f [dict get $offsets fast]] ps at fast off the partitions' leaf arrival, over $limit ps"
   }
 }
 
+set insertion [partition_insertion]
+set ::balance_targets {}
 set register_pins [port_registers clk]
 set ring_register_pins [port_registers ring_clk]
 lassign [build_spine clk $east_margin clock_spine] root_net pins
-lassign [build_spine ring_clk $west_margin ring_spine] ring_root_net ring_pins ring_before_net ring_before_y
+lassign [build_spine ring_clk $west_margin ring_spine] ring_root_net ring_pins
 estimate_parasitics -placement
 puts "Clock spine: clk pins at [lmap pin $pins {format %.1f [clock_arrival $pin slow]}] ps,\
   ring_clk pins at [lmap pin $ring_pins {format %.1f [clock_arrival $pin slow ring_clk]}] ps,\
   channels [format %.2f $channel] um apart"
-join_registers clk $register_pins $root_net $root_y $pins $east_margin clock_register
-
-# ring_clk's partition insertion is 139 ps at the slow corner against clk's
-# 312, so its top registers would arrive about 50 ps late from the root
-# (855 against 802 ps). They join the trunk one buffer short of the root,
-# which took 56 ps off their arrival, and delay cells settle the rest.
-join_registers ring_clk $ring_register_pins $ring_before_net $ring_before_y $ring_pins $west_margin ring_register
 
 # ring_clk's clock gates on its register tree
 # The tree builder puts clock gates on a tree of their own. Routed, that put
 # the gated ring registers 280 ps after the others at the fast corner (hold
 # -77 ps on access_write_data). They move to the root of ring_clk's register
-# tree, whose subtrees are local to the strip.
+# tree, whose subtrees are local to the strip, ahead of the balance.
 set ring_root [$block findNet ring_clk_regs]
 if {$ring_root eq "NULL"} {
   error "no register tree net ring_clk_regs"
@@ -242,6 +321,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "Clock tree: $moved ring_clk clock gates on ring_clk_regs"
 
+join_registers clk $register_pins $root_net $pins $east_margin clock_register $insertion
+join_registers ring_clk $ring_register_pins $ring_root_net $ring_pins $west_margin ring_register $insertion
+
 # Clock nets on the default rule
 # With the tree builder's double spacing, global routing stopped on a
 # ring_clk net that crosses u_link2 (GRT-0183, heap underflow during 3D maze
@@ -262,6 +344,11 @@ foreach corner {slow fast} {
     top registers [format %.1f [mean_clock_arrival clk $corner]] ps; ring_clk pins\
     [lmap pin $ring_pins {format %.1f [clock_arrival $pin $corner ring_clk]}] ps,\
     top registers [format %.1f [mean_clock_arrival ring_clk $corner]] ps"
+}
+dict for {clock targets} $::balance_targets {
+  set offsets [balance_offsets $clock $targets]
+  puts "Clock balance after placement: $clock top registers [format %+.1f [dict get $offsets slow]] ps at slow,\
+    [format %+.1f [dict get $offsets fast]] ps at fast"
 }
 
 # Repair at both corners

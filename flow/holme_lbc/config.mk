@@ -73,6 +73,13 @@ export IO_PLACER_V = M5 M7
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_done.tcl
+
+# Spare cells
+# The partition's clusters, over the strip every 36 um and at the ends of
+# each channel, see the implementation notes
+export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21x1:1 AO22x1:1 XOR2x1:1 XNOR2x1:1 \
+  DFFHQNx1:1 DFFASRHQNx1:1
+export SPARE_PITCH = 36
 export SCAN_CHAINS = clk:36-37 ring_clk:38
 
 # Clock tree
@@ -84,14 +91,14 @@ export SRAM_MASTERS = fakeram_256x64
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 # Electrical repair with the partition's margins: without them the routed
-# top had 47 pins up to 9% over the 0.32 ns slew limit at SS, on the scan
-# enable's fanout, its clock gates' SE pins and a scan hop in g_receiver[2]
+# top had 47 pins up to 9% over the 0.32 ns slew limit at SS, on test_mode's
+# fanout, its clock gates' SE pins and a scan hop in g_receiver[2]
 # (run "holme_lbc 02:19"), which the flow's repair had passed on estimates.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-# Insertion of the partition's tree at the slow corner (ps), for views that
-# do not record it beside them (link_checker_slow.clock)
-export LINK_INSERTION = 360
+# The top's registers must end within this of the partitions' leaf arrival
+# at both corners (ps)
+export CLOCK_BALANCE_LIMIT = 5
 
 # Routing
 # Signals to M7; M8 and M9 carry only power.

@@ -183,3 +183,20 @@ if {[llength $hops]} {
 global_connect
 puts "Channel repeaters: $repeated nets, [llength $chains] placement buffers removed, [llength $hops] hops across\
   partitions"
+
+# Spare clusters
+# On a grid over the strip, and at both ends of each channel and of the
+# north margin, clear of the repeaters' columns in the middle of the channels.
+# The east and west margins are left to the clock spines.
+source $::env(FLOW_LIB)/spare_cells.tcl
+set core [$block getCoreArea]
+set pitch $::env(SPARE_PITCH)
+set points [spare_grid [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] $strip_top $pitch]
+set north [expr {([[[lindex $links end] getBBox] yMax] + [$core yMax]) / 2.0 / $dbu}]
+foreach y [concat $channels $north] {
+  foreach x [list [expr {$left - 10.0}] [expr {$left + $width + 10.0}]] {
+    lappend points [list $x $y]
+  }
+}
+place_spare_clusters $points [expr {$pitch / 2.0}]

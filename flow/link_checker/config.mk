@@ -60,7 +60,13 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_done.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_done.tcl
+
+# Spare cells
+# One cluster every 20 um of the core, see the implementation notes
+export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21x1:1 AO22x1:1 XOR2x1:1 XNOR2x1:1 \
+  DFFHQNx1:1 DFFASRHQNx1:1
+export SPARE_PITCH = 20
 export SCAN_CHAINS = clk:0-7 ring_clk:8
 
 # Clock tree
@@ -71,6 +77,8 @@ export PRE_CTS_TCL = $(FLOW_LIB)/sram_clock_detach.tcl
 export SRAM_MASTERS = $(MACROS)
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SRAM_CLOCK_BRANCHES = 1
+# Sign-off's clock pin slew limit for ASAP7 (ps, at the typical corner)
+export CLOCK_SLEW_LIMIT = 60
 
 # Repair
 # Hold repair after the tree inserts about 7,100 buffers at a margin of
