@@ -5,14 +5,15 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it:
 line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases
 12 to 15, a review of the partition's clock structure added cases 16 to 20, and a review of the top's clock structure
-added cases 21 to 23. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run
+added cases 21 to 23, and a review of the spare-cell plan added cases 24 to 27. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``, and
 each one named fails when its case goes wrong.
 
 Sizes in the fixes are those of the plan at the review, and the current ones are derived in :doc:`implementation`. The
 figures in the failing cases of rows 16 to 20 were measured on the routed database of run "link_checker 22:10" with the
 flow's own extraction, before its ECO. Those of rows 21 to 23 come from run "holme_lbc 02:19" (its clock stage, its
-sign-off and the flat timing on it).
+sign-off and the flat timing on it). Those of rows 24 to 27 come from the placement of run "link_checker 15:16",
+whose spares were placed by the first version of the plan, and from a trial placement of the top.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +89,11 @@ sign-off and the flat timing on it).
      - ``link_checker_tb +test=bist`` and ``holme_lbc_tb +test=bist`` (BIST refused while checking, the words read back
        zero after it), ``link_checker_tb +test=reset_core`` (reset in mid-traffic, flits ignored during the clear, then
        the error log read back through the ring, with the records of the flits taken since the reset from word 0 and
-       zeros in the words written before it) and ``holme_lbc_tb +test=core_reset`` (reset in mid-traffic, flits ignored
-       during the clear, histograms read back). Not covered: no run reads the event history back after a core reset.
+       zeros in the words written before it) and ``holme_lbc_tb +test=core_reset`` (reset in mid-traffic after the event
+       history has wrapped, flits ignored during the clear, then all 256 history words read back with ``HIST_WPTR``,
+       the errored flits taken since the reset from word 0 and zeros in the rest, and the histograms read back at the
+       end). In run benchhist the history read-back passes, and it fails on copies of the RTL whose clear skips the
+       history or its upper half, or whose reset leaves ``wrapped`` set.
    * - 9
      - The single-port error log could not serve ring reads while written every cycle, and at 3 or 4 records a beat needed
        1.5 or 2 words a cycle. Limiting the parameter to 1 and 2 was rejected, since 1 to 4 is required.
@@ -167,8 +171,11 @@ sign-off and the flat timing on it).
        pins stay at or below 38 ps. The flow has no typical corner and repairs clock slew only to the Liberty limits, so
        nothing in it sees this.
      - high
-     - Fixed: the late registers' branch has a second buffer beside them. A clock slew report in the clock stage is
-       open.
+     - Fixed: the late registers' branch has a second buffer beside them. The clock stage now ends with a clock slew
+       report (lines ``Clock slew: ...``): the worst slew at register and SRAM clock pins at SS and FF, how many pins
+       exceed sign-off's 60 ps (a typical-corner limit, set against the flow's two corners), and the five worst pins.
+       Run on the clock-stage database of run "link_checker 23:37", it read 40.7 ps at SS and 34.2 ps at FF, none over.
+       No flow run has printed it yet.
      - Sign-off of run "link_checker 23:37": clock slew 37.3 ps, PASS.
    * - 18
      - The ECO reads the constraints before the parasitics, so the budgets' reference pin is chosen from arrivals without
@@ -177,7 +184,10 @@ sign-off and the flat timing on it).
        port budget in the ECO is then 8 to 9 ps off. Input setup and output hold look that much better than at sign-off
        (``tx_data[17]`` output hold 45.3 against 37.2 ps at FF), while the ECO repairs to a 5 ps margin.
      - medium
-     - Fixed: the ECO reads the parasitics first. Printing the chosen reference pin is open.
+     - Fixed: the ECO reads the parasitics first, and then prints the chosen pin with its arrival against the mean
+       at both corners (line ``Port budgets: reference pin ...``). On the final database of run "link_checker 23:37"
+       with its extracted parasitics, this is ``u_recorder.g_entry[3].stored[35]``, 0.3 ps before the mean at both
+       corners.
      - Sign-off of run "link_checker 23:37": slack PASS on the ECO's database.
    * - 19
      - The ECO judges its edits on the previous routing and then routes every net again, the clock tree included (51,886
@@ -187,8 +197,11 @@ sign-off and the flat timing on it).
        net made for moved registers is not annotated in the ECO, since nothing estimates parasitics after the edit, so
        their arrival is read without the long wire.
      - medium
-     - Partly fixed: unchanged clock nets keep their wires. The flow's final report extracts after the ECO, but a check
-       of port skew and slack inside the ECO on the new wires is open.
+     - Partly fixed: unchanged clock nets keep their wires. After its detailed route the ECO extracts the new wires as
+       the flow's final report does, and reports port skew, the port registers and the worst setup and hold slack at
+       both corners on them (lines ``ECO slack: ...``). The edits are still judged on the old wires. This part was run
+       on the final database of run "link_checker 23:37", which holds that ECO's wires. It took 98 s and gave setup
+       +46.6 ps at SS and hold +5.1 ps at FF, the figures of sign-off. No ECO has run with it yet.
      - Sign-off of run "link_checker 23:37": slack and clocks PASS on the ECO's database.
    * - 20
      - The move and the port skew report cover only the west, east and south groups (881 registers), and registers are
@@ -200,7 +213,12 @@ sign-off and the flat timing on it).
      - low
      - Take the registers from every port with a ``clk`` budget, as sign-off does, and judge the size of the offset
        rather than its sign.
-     - Sign-off's ``clocks`` check (``port_skew``). The flow's report of the missing registers is open.
+     - Sign-off's ``clocks`` check (``port_skew``). The clock stage and the ECO now report every ``clk`` register on
+       a port path, found with the test controls at 0 as in sign-off's functional mode, count those more than 50 ps
+       from the mean either way, and list the registers outside the three groups (lines ``Port registers: ...``). On
+       the clock-stage database of run 23:37 this found 898 registers, 17 of them outside the groups, at -49.1 to
+       +41.8 ps at SS (``u_selector.raw_q[88]`` earliest), and on its final database -36.4 to +38.2 ps. The move still
+       takes only late registers of the three groups.
    * - 21
      - The clock stage balances the top's registers against the partitions' mean leaf at the slow corner alone, on
        placement parasitics, and accepts them within the last delay cell's step (20 ps at least) of the target. In run
@@ -245,3 +263,40 @@ sign-off and the flat timing on it).
        than one spine segment. Make the missing ``.clock`` file an error for both clocks. Open.
      - Sign-off's ``slack`` check of the top, which times ring paths through the partitions' views, and the flat
        timing. No run has been made with a lower insertion.
+   * - 24
+     - The spares have no supply. ``place_spare_clusters`` set dont_touch on the gates and ties and only then ran
+       ``global_connect``, which skips every dont_touch cell (540 lines of ODB-0383 in ``3_3_place_gp.log``). Every
+       later ``global_connect`` skips them too, so the VDD and VSS pins of all 540 gates and ties stayed open (1,080
+       pins), and 30 pins in each of the top's 12 clusters. The CI check fails on each pin, and so does sign-off's
+       ``grid`` check.
+     - high
+     - Fixed: ``global_connect`` runs before ``set_dont_touch``. The spare-cell check now fails on an open supply pin.
+       Run "link_checker 15:16" was stopped and the partition placed again.
+     - The CI check on the globally placed partition, sign-off's ``grid`` check at both levels and
+       ``make check-spares``.
+   * - 25
+     - The spare registers are plain flip-flops with their clock tied low. ``check_timing`` lists their 72 clock pins
+       as unclocked, which fails the CI check. ``scripts/check_floorplan.py`` counts 36 plain registers and
+       ``scripts/scan_shift_sim.py`` 72 flops without scan, and both fail.
+     - high
+     - Fixed in the project's checks: a register whose clock pin a tie cell holds is counted as a spare by all three,
+       and left out of their failures. The registers stay, since a spare register must be off the trees and out of
+       the chains. Sign-off's ``constrained`` check does not count a clock pin that a constant holds.
+     - ``ci-flow``, ``make check-scan`` and sign-off's ``constrained`` check on the next runs of both levels.
+   * - 26
+     - ``scripts/spare_report.py`` passed damaged spares. With a cluster deleted, a spare moved by 20 um and set FIRM
+       again, and a dont_touch cleared, it still printed PASS. It knew no cluster count, no position, no dont_touch and
+       no supply pin, and its test for a clock net could never fire.
+     - medium
+     - Fixed: the placement writes ``spare_plan.txt`` (each spare's master, position and orientation), and the check
+       fails on a planned spare that is missing, moved or of another master, on a lost dont_touch and on an open
+       supply pin. The dead test is gone. The distances are reported, not bounded.
+     - ``make check-spares-case``, with seven faults, one of each kind.
+   * - 27
+     - The spare shares in the implementation did not follow from the netlists (the partition's 540 spares are 1.3%
+       of its 42,711 synthesised cells, not 2.2%, and the top's 180 are 1.8% of 9,741). The page said that clusters
+       keep clear of the channel repeaters as fixed cells, but the repeaters are PLACED, and the clusters miss them by
+       position alone (5.7 um apart in the trial).
+     - low
+     - Fixed in the implementation, which now says that the clusters miss the repeaters by position.
+     - The implementation against ``synth_stat.txt`` of both levels and the top's trial placement.

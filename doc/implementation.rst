@@ -371,7 +371,7 @@ and to no timing path, and it is a plain ``DFFHQN`` rather than a scan flop, so 
 The clusters are placed after global placement and scan stitching (``flow/lib/spare_cells.tcl``), so that the stitch
 never sees them. Each cluster is aimed at a point of a regular grid and goes into the nearest free row segment within
 half a pitch of it. A segment is free when it is clear of the macros and partitions by 2 um, of every fixed or firm
-cell (taps, end caps, the top's channel repeaters), and of every placement blockage, the SRAM pin strips included. A
+cell (taps and end caps), and of every placement blockage, the SRAM pin strips included. A
 grid point with no room in reach, such as one over an SRAM, gets no cluster. Every spare is FIRM, so that
 legalisation places the logic around it and no later stage moves it. The gates, the ties and both tie nets are
 dont_touch, which keeps them out of resizing, buffering and every repair. The registers are not, because a dont_touch
@@ -386,21 +386,29 @@ top         36 um over the strip, and both ends of     12        180            
             each channel and of the north margin                                125 um beside the partitions
 ==========  =========================================  ========  =============  ================================
 
-The figures are from the placement of run "link_checker 15:16" and from a trial placement of the top on the database
-of run "holme_lbc 04:53". The 540 spares of the partition are 1.1% of its 51,000 routed cells and 2.2% of its
-synthesised ones. The 180 of the top are 1.2% and 1.6% of its own. The count follows from the pitch. At 20 um the
-farthest point of any row is about 28 um from a cluster, which a ``x1`` gate drives with little slew, and a cluster
-covers about 400 um\ :sup:`2` of rows, enough for a local fix of a few gates and a register. The top's logic sits
-almost all in the strip, and its channels hold the ``log_`` repeaters and the clock taps, so its clusters are
-sparser. The east and west margins beside the partitions are left to the clock spines, whose buffers stand on fixed
-lanes, so a change there reaches a spare in the nearest channel, up to 125 um away, through a ``BUFx4``.
+The figures are from the placement of run "link_checker 16:46" and from a trial placement of the top on the database
+of run "holme_lbc 04:53". The 540 spares of the partition are 1.3% of its 42,711 synthesised cells and 1.1% of its
+51,000 routed ones. The 180 of the top are 1.8% of its 9,741 synthesised cells. The count follows from the pitch. At
+20 um the farthest point of any row is about 28 um from a cluster, which a ``x1`` gate drives with little slew, and a
+cluster covers about 400 um\ :sup:`2` of rows, enough for a local fix of a few gates and a register. The top's logic
+sits almost all in the strip, and its channels hold the ``log_`` repeaters and the clock taps, so its clusters are
+sparser. The channel clusters stand 15 um inside the partitions' edges, clear of the repeaters' columns, which begin
+25 um inside them. The repeaters are not fixed, so this rests on the positions alone (5.7 um apart in the trial). The
+east and west margins beside the partitions are left to the clock spines, whose buffers stand on fixed lanes, so a
+change there reaches a spare in the nearest channel, up to 125 um away, through a ``BUFx4``.
+
+Registers whose clock pin a tie cell holds are spares to the project's own checks: the CI check's list of unclocked
+registers, the floorplan check's count of plain registers and the scan shift simulation leave them out and count them
+apart. Sign-off's ``constrained`` check does not count a clock pin that a constant holds.
 
 The check ``make check-spares`` (``scripts/spare_report.py``) reads each level's final database and writes
 ``spare_cells.rpt`` beside the flow's reports: the count by type, each cluster's corner, and for each type the
-farthest distance from any point of the rows to the nearest spare of that type. It fails if a cluster lacks a
-configured cell, if a spare is not FIRM, has another master, drives a net or has an input off its own cluster's tie,
-and if a tie net reaches outside its cluster. ``make check-spares-case`` makes a spare movable, resizes another and
-ties a third one's output in a copy of the partition's database, and passes only when the check reports all three.
+farthest distance from any point of the rows to the nearest spare of that type. The placement writes each spare's master,
+position and orientation to ``spare_plan.txt``, and the check fails when a planned spare is missing, moved or of
+another master, when a cluster lacks a configured cell, when a spare is not FIRM, has an open supply pin, drives a net
+or has an input off its own cluster's tie, when a gate or tie is no longer dont_touch, and when a tie net reaches
+outside its cluster. It holds the distances to no bound. ``make check-spares-case`` damages seven spares in a copy of
+the partition's database, one fault each, and passes only when the check reports all seven.
 
 Flow
 ====

@@ -246,8 +246,16 @@ def check_layout(odb_path, report):
     report.check(not high, f"signal wiring at or below {SIGNAL_LAYERS[1]} ({len(high)} nets above)")
 
     # Scan chains from scan_in through SI and QN
-    plain = [inst.getName() for inst in instances if re.match(r"DFFHQN", inst.getMaster().getName())]
-    report.check(not plain, f"every register a scan register ({len(plain)} plain)")
+    # Spare registers, whose clock a tie cell holds, stay out of the chains
+    def tied_clock(inst):
+        net = inst.findITerm("CLK").getNet()
+        return net is not None and any(re.match(r"TIE(LO|HI)", pin.getInst().getMaster().getName())
+                                       for pin in net.getITerms() if pin.isOutputSignal())
+
+    registers = [inst for inst in instances if re.match(r"DFF", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in registers if not tied_clock(inst)]
+    report.check(not plain, f"every register a scan register ({len(plain)} plain, "
+                 f"{len(registers) - len(plain)} spares with a tied clock)")
     scan = {inst.getName(): inst for inst in instances if inst.getMaster().getName().startswith("SDFH")}
 
     def fanout(net, depth=0):

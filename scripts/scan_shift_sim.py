@@ -10,6 +10,7 @@ from sim_common import ROOT, cell_library, compile_and_run, fail, macro_models
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+")
 PLAIN_FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_\w+")
+TIE_CELL = re.compile(r"TIE(LO|HI)x1_ASAP7_75t_\w+")
 BUFFER = re.compile(r"(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_\w+")
 EXTRA_BITS = 64
@@ -116,18 +117,28 @@ class Tracer:
                     net = graph.net(instance, "scan_out", self.modules[instance.master].bits("scan_out").index(exit_bit))
 
     def registers(self, name):
-        """Scan flops and other flops under module name, instances counted."""
-        scan = plain = 0
-        for instance in self.modules[name].instances:
+        """Scan flops, other flops and spare flops under module name, instances counted.
+
+        A spare flop is a plain flop whose clock pin is driven by a tie cell.
+        """
+        scan = plain = spare = 0
+        module = self.modules[name]
+        tied = {bit for instance in module.instances if TIE_CELL.fullmatch(instance.master)
+                for bits in instance.pins.values() for bit in bits}
+        for instance in module.instances:
             if instance.master in self.modules:
                 inner = self.registers(instance.master)
                 scan += inner[0]
                 plain += inner[1]
+                spare += inner[2]
             elif SCAN_FLOP.fullmatch(instance.master):
                 scan += 1
             elif PLAIN_FLOP.fullmatch(instance.master):
-                plain += 1
-        return scan, plain
+                if instance.pins.get("CLK") and all(bit in tied for bit in instance.pins["CLK"]):
+                    spare += 1
+                else:
+                    plain += 1
+        return scan, plain, spare
 
 
 BENCH = """`timescale 1ns/1ps
@@ -204,12 +215,13 @@ def main():
             if flops == 0:
                 fail(f"chain {index} holds no flop")
             chains.append((flops, inversions % 2))
-        scan, plain = tracer.registers(args.top)
+        scan, plain, spare = tracer.registers(args.top)
     except netlist.NetlistError as error:
         fail(str(error))
 
     chained = sum(flops for flops, _ in chains)
-    print(f"{args.top}: {len(chains)} chains, {chained} flops chained, {scan} scan flops, {plain} other flops")
+    print(f"{args.top}: {len(chains)} chains, {chained} flops chained, {scan} scan flops, {plain} other flops, "
+          f"{spare} spare flops with a tied clock")
     if plain or chained != scan:
         fail(f"{plain} flops without scan and {scan - chained} scan flops off every chain")
 

@@ -2,10 +2,11 @@
 
 Counts the spares by type, lists the clusters and gives, for each type, the
 farthest distance (Manhattan, um) from any point of the standard-cell rows
-to the nearest spare of that type. Fails when a cluster lacks a configured
-cell, a spare is not FIRM, has another master, drives a net, has an input off
-its own cluster's ties, or sits on a clock net, or when a tie net reaches
-beyond its cluster.
+to the nearest spare of that type. Fails when a spare of the placement's plan
+is missing, moved or of another master, when a cluster lacks a configured
+cell, and when a spare is not FIRM, lacks a supply, is not dont_touch (the
+registers aside), drives a net or has an input off its own cluster's ties,
+or when a tie net reaches beyond its cluster.
 """
 import argparse
 import pathlib
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True, help="the level's config.mk, for SPARE_CELLS")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--plan", required=True, help="spare_plan.txt, written where the spares were placed")
     parser.add_argument("--step", type=float, default=1.0, help="sampling step along the rows (um)")
     parser.add_argument("--beside", help="also give the distances without the rows beside instances of this master")
     args = parser.parse_args()
@@ -76,6 +78,30 @@ def main():
     if not clusters:
         fail(f"no spare cells in {args.odb}")
 
+    plan_path = pathlib.Path(args.plan)
+    if not plan_path.exists():
+        fail(f"no spare plan {plan_path}")
+    plan = {}
+    for line in plan_path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"unreadable line in {plan_path}: {line}")
+        plan[fields[0]] = (fields[1], int(fields[2]), int(fields[3]), fields[4])
+    if not plan:
+        fail(f"empty spare plan {plan_path}")
+    found = {inst.getName(): inst for _, members in clusters.items() for _, inst in members}
+    for name, (master, x, y, orient) in sorted(plan.items()):
+        inst = found.get(name)
+        if inst is None:
+            errors.append(f"{name}: in the plan, missing from the database")
+            continue
+        if inst.getMaster().getName() != master:
+            errors.append(f"{name}: master {inst.getMaster().getName()}, planned {master}")
+        if tuple(inst.getLocation()) != (x, y) or inst.getOrient() != orient:
+            errors.append(f"{name}: at {tuple(inst.getLocation())} {inst.getOrient()}, planned ({x}, {y}) {orient}")
+    for name in sorted(found.keys() - plan.keys()):
+        errors.append(f"{name}: not in the plan")
+
     positions = {kind: [] for kind in expected}
     corners = {}
     for cluster, members in sorted(clusters.items()):
@@ -99,6 +125,11 @@ def main():
                 errors.append(f"{name}: master {inst.getMaster().getName()}, not {kind + SUFFIX}")
             if inst.getPlacementStatus() != "FIRM":
                 errors.append(f"{name}: placement {inst.getPlacementStatus()}, not FIRM")
+            if not kind.startswith("DFF") and not inst.isDoNotTouch():
+                errors.append(f"{name}: not dont_touch")
+            for iterm in inst.getITerms():
+                if is_supply(iterm) and iterm.getNet() is None:
+                    errors.append(f"{name}/{iterm.getMTerm().getName()}: supply pin open")
             box = inst.getBBox()
             positions[kind].append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
             lower = corners.setdefault(cluster, [box.xMin(), box.yMin()])
@@ -118,8 +149,6 @@ def main():
                 want = nets.get("tie_high" if pin in HIGH_PINS else "tie_low")
                 if net is None or want is None or net.getName() != want.getName():
                     errors.append(f"{name}/{pin}: on {net.getName() if net else 'no net'}, not its cluster's tie")
-                elif net.getSigType() == "CLOCK":
-                    errors.append(f"{name}/{pin}: on clock net {net.getName()}")
         for net in nets.values():
             for iterm in net.getITerms():
                 owner = iterm.getInst().getName()

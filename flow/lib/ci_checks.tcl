@@ -34,8 +34,15 @@ foreach command $queries {
 # Unconstrained endpoints, unclocked registers, inputs and outputs without a
 # delay, loops and registers on several clocks all count.
 estimate_parasitics -placement
+# A register whose clock pin a tie cell holds is a spare, as sign-off
+# judges a constant clock pin.
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  lappend failures "timing: [lindex $problem 0] [lrange $problem 1 10]"
+  set pins [lrange $problem 1 end]
+  if {[string match "*unclocked*" [lindex $problem 0]]} {
+    set pins [lmap name $pins {expr {[sta::pin_sim_logic_value [get_pins $name]] in {0 1} ? [continue] : $name}}]
+    if {![llength $pins]} continue
+  }
+  lappend failures "timing: [lindex $problem 0] [lrange $pins 0 9]"
 }
 
 # Macros

@@ -2,7 +2,10 @@
 
 # Registers that a group of ports reaches or is reached from, by name
 proc port_registers {patterns} {
-  set ports [get_ports $patterns]
+  return [port_path_registers [get_ports $patterns]]
+}
+
+proc port_path_registers {ports} {
   set inputs [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
   set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
   set cells {}
@@ -90,19 +93,140 @@ proc clock_branch {source clock_pins x y} {
   return $changed
 }
 
+# Figures by corner, as "slow +1.0 ps, fast +2.0 ps", from {corner seconds}
+proc corner_picoseconds {times {style %+.1f}} {
+  return [join [lmap {corner value} $times {format "%s $style ps" $corner [expr {$value * 1e12}]}] {, }]
+}
+
+# Spread of register offsets at one corner and how many exceed the limit
+proc offset_spread {offsets corner limit} {
+  set values [lmap {name corners} $offsets {dict get $corners $corner}]
+  set over [llength [lmap value $values {expr {abs($value) > $limit ? 1 : [continue]}}]]
+  return [format "%s %+.1f to %+.1f ps, %d over %.0f ps" $corner \
+    [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}] \
+    $over [expr {$limit * 1e12}]]
+}
+
 # Earliest and latest register of each port group, at each corner
 proc report_port_skew {clock groups limit} {
   dict for {group patterns} $groups {
     set offsets [port_register_offsets $clock [port_registers $patterns]]
-    set lines {}
-    foreach corner [lsort -unique [concat {*}[lmap {name corners} $offsets {dict keys $corners}]]] {
-      set values [lmap {name corners} $offsets {dict get $corners $corner}]
-      set over [llength [lmap value $values {expr {abs($value) > $limit ? 1 : [continue]}}]]
-      lappend lines [format "%s %+.1f to %+.1f ps, %d over %.0f ps" $corner \
-        [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}] \
-        $over [expr {$limit * 1e12}]]
-    }
+    set corners [lsort -unique [concat {*}[lmap {name corners} $offsets {dict keys $corners}]]]
+    set lines [lmap corner $corners {offset_spread $offsets $corner $limit}]
     puts "Port skew: $group ([dict size $offsets] registers on $clock): [join $lines {; }]"
+  }
+}
+
+# The register that the SDC's port budgets count from, against the mean
+proc report_reference_pin {clock} {
+  set means [clock_means $clock]
+  set names [array names ::clock_arrival::chosen $clock,*]
+  if {![llength $names]} {
+    error "port budgets: the SDC chose no reference pin for $clock"
+  }
+  foreach name $names {
+    set pin $::clock_arrival::chosen($name)
+    set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set offsets [dict map {corner time} $times {expr {$time - [dict get $means $corner]}}]
+    puts "Port budgets: reference pin [get_full_name $pin] of $clock, [corner_picoseconds $offsets] from the mean"
+  }
+}
+
+# Ports that carry a late arrival of a clock
+# These are the ports whose setup is timed against the clock. The test
+# controls drop out, because the flow leaves their setup false and sign-off
+# holds them constant.
+proc clock_ports {clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        if {[regexp {^\S+ \S+ \S+ (\S+) } [[$paths next] tag] -> name] && $name eq $clock} {
+          dict set found [get_full_name $port] $port
+        }
+      }
+      $paths finish
+    }
+  }
+  return [dict values $found]
+}
+
+# Every register on a port path of a clock, at each corner
+# The registers are found with the held ports at 0, as in sign-off's
+# functional mode. Left free, the reset synchroniser's test bypass carries
+# the reset port to every register that it resets. The registers are ranked
+# by the size of their offset, early or late. Those outside the plan's port
+# groups are listed, since the port skew lines leave them out.
+proc report_port_registers {clock groups limit count held} {
+  set_case_analysis 0 [get_ports $held]
+  set ports [clock_ports $clock]
+  set registers [port_path_registers $ports]
+  unset_case_analysis [get_ports $held]
+  set offsets [port_register_offsets $clock $registers]
+  if {![dict size $offsets]} {
+    error "port registers: no $clock register on a port path"
+  }
+  set grouped [port_registers [concat {*}[dict values $groups]]]
+  set outside [lmap name [dict keys $offsets] {expr {[dict exists $grouped $name] ? [continue] : $name}}]
+  set corners [dict keys [lindex [dict values $offsets] 0]]
+  set lines [lmap corner $corners {offset_spread $offsets $corner $limit}]
+  puts "Port registers: [dict size $offsets] on $clock from [llength $ports] ports, [join $lines {; }]"
+
+  set ranked [lsort -real -decreasing -index 0 [lmap {name times} $offsets {
+    list [tcl::mathfunc::max {*}[lmap value [dict values $times] {expr {abs($value)}}]] $name
+  }]]
+  foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+    set name [lindex $entry 1]
+    puts "Port registers: largest $name [corner_picoseconds [dict get $offsets $name]]"
+  }
+  puts "Port registers: [llength $outside] outside the port groups"
+  foreach name $outside {
+    puts "Port registers: outside $name [corner_picoseconds [dict get $offsets $name]]"
+  }
+}
+
+# Slew at register and macro clock pins, at each corner
+# The worst pins at the first corner are listed with their slew at every
+# corner.
+proc report_clock_slew {limit count} {
+  sta::worst_slack_cmd max
+  set pins [sta::all_registers -clock_pins]
+  if {![llength $pins]} {
+    error "clock slew: no register clock pin"
+  }
+  set slews {}
+  foreach corner [sta::scenes] {
+    set scene [list [sta::find_scene $corner]]
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      set edges [lmap edge {rise fall} {$vertex slew_scenes_string $edge $scene max 0 6}]
+      foreach slew $edges {
+        if {![string is double -strict $slew]} {
+          error "clock slew: no slew at [get_full_name $pin] at $corner ($edges)"
+        }
+      }
+      dict set slews [get_full_name $pin] $corner [sta::time_ui_sta [tcl::mathfunc::max {*}$edges]]
+    }
+  }
+
+  set lines {}
+  foreach corner [sta::scenes] {
+    set values [lmap {name times} $slews {dict get $times $corner}]
+    set over [llength [lmap value $values {expr {$value > $limit ? 1 : [continue]}}]]
+    lappend lines [format "%s worst %.1f ps, %d over %.0f ps" $corner \
+      [expr {[tcl::mathfunc::max {*}$values] * 1e12}] $over [expr {$limit * 1e12}]]
+  }
+  puts "Clock slew: [dict size $slews] register and macro clock pins, [join $lines {; }]\
+    (the limit is sign-off's at the typical corner, which the flow does not load)"
+
+  set first [lindex [sta::scenes] 0]
+  set ranked [lsort -real -decreasing -index 0 [lmap {name times} $slews {list [dict get $times $first] $name}]]
+  foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+    set name [lindex $entry 1]
+    puts "Clock slew: $name [corner_picoseconds [dict get $slews $name] %.1f]"
   }
 }
 

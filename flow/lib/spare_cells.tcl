@@ -182,11 +182,22 @@ proc place_spare_clusters {points reach} {
     dict set spans $row [lsort -integer -index 0 [concat [dict get $spans $row] [list [list $at [expr {$at + $width}]]]]]
     incr placed
   }
+  # Plan of every spare, which the spare-cell check compares with the final
+  # database
+  set plan [open $::env(REPORTS_DIR)/spare_plan.txt w]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      puts $plan "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
+    }
+  }
+  close $plan
+
+  # Supplies first, since global_connect skips dont_touch cells (ODB-0383)
+  global_connect
   if {$placed} {
     set_dont_touch [get_cells $names]
     set_dont_touch [get_nets {spare_*_tie_low spare_*_tie_high}]
   }
-  global_connect
   puts "Spare cells: $placed clusters of [expr {[llength $cells] - 2}] cells and two ties,\
     [format %.1f [expr {$width / double($dbu)}]] um wide"
   if {[llength $missed]} {

@@ -39,3 +39,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock slew and port registers after repair
+# Sign-off's clock slew limit holds at the typical corner, which the flow
+# does not load, so both of the flow's corners are set against it.
+report_clock_slew [expr {$::env(CLOCK_SLEW_LIMIT) * 1e-12}] 5
+report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}

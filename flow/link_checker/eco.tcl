@@ -17,7 +17,10 @@ report_worst_slack -min
 # ended more than 40 ps after the mean get a leaf buffer of their own.
 source $::env(FLOW_LIB)/port_registers.tcl
 source $::env(BLOCK_DIR)/setup.tcl
+report_reference_pin clk
+report_reference_pin ring_clk
 report_port_skew clk $::plan(port_groups) 50e-12
+report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
 set ::eco_nets [buffer_late_registers clk [port_registers [concat {*}[dict values $::plan(port_groups)]]] 40e-12 10e-12 slow]
 
 # Slew, capacitance and timing at both corners
@@ -29,5 +32,27 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min
 report_port_skew clk $::plan(port_groups) 50e-12
+report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
 
 source $::env(FLOW_LIB)/eco_route.tcl
+
+# Timing on the new wires
+# The edits above were judged on the old routing, so the new wires are
+# extracted as in the flow's final report. The port budgets still count from
+# the reference pin that the SDC chose on the old wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(OBJECTS_DIR)/7_eco.spef
+write_spef $eco_spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+report_parasitic_annotation
+report_reference_pin clk
+report_port_skew clk $::plan(port_groups) 50e-12
+report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
+foreach corner $::env(CORNERS) {
+  puts [format "ECO slack: %s worst setup %.1f ps, worst hold %.1f ps on the new wires" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
