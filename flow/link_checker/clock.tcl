@@ -32,8 +32,10 @@ estimate_parasitics -placement
 report_port_skew clk $::plan(port_groups) 50e-12
 report_sram_clocks clk $sram_branches 40e-12
 
-# Repair at both corners
+# Repair at both corners, then the port paths to their own margin
 repair_timing_helper
+source $::env(FLOW_LIB)/port_hold.tcl
+repair_port_hold $::env(PORT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -92,6 +92,9 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export ECO_HOLD_MARGIN = 5
+# Functional port paths keep 45 ps, the flow's 15 and the 25 to 30 ps that
+# the top's clock branches cost them in flat timing (flow/lib/port_hold.tcl)
+export PORT_HOLD_MARGIN = 45
 
 # Routing
 export MIN_ROUTING_LAYER = M2

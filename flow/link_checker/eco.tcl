@@ -29,6 +29,8 @@ set ::eco_nets [buffer_late_registers clk [port_registers [concat {*}[dict value
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(FLOW_LIB)/port_hold.tcl
+repair_port_hold $::env(PORT_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min
 report_port_skew clk $::plan(port_groups) 50e-12
