@@ -77,6 +77,61 @@ counter mutant, and the burst and the other two fail on broken copies of the RTL
 uncounted fail the burst's count, the error log left uncleared after a reset fails the read-back, and a register file
 that leaves reset two cycles after the crossing fails the sweep with an access that gets no reply.
 
+New top test
+============
+
+``+test=core_reset`` of the top now reads the event history back after its core reset (row 8 of the design review).
+The history has wrapped before the reset, so every word then holds an entry. About 120 cycles after the clear ends we
+pause the receivers, hold the transmitters and read all 256 words through the ring. ``HIST_WPTR`` must equal the number
+of errored flits taken since the reset, with ``wrapped`` and ``STATUS.history_wrapped`` clear. The words from 0 must
+hold those flits, each once and in order for each link, and every later word must read zero. With seed 1 there are
+48 entries and 208 zero words. The run stays in the list of runs, so the design's list is unchanged. Its 768 ring
+accesses take the run from 22 to 130 us of simulated time.
+
+The top was run again with its bench, coverage and mutants:
+
+.. code-block:: text
+
+    signoff run signoff/holme_lbc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/benchhist/signoff
+    PASS  bench        13 of 13 items passed, 93 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  mutants      2 of 2 items passed, 772 s
+    SIGNOFF PARTIAL holme_lbc (not signed off): 5 passed
+
+Run benchhist took 12 min 53 s with four threads. It drew the same 52 mutants as gatesim.mut and gave every one the
+same verdict, except that ``request_seen`` of ``u_link0``'s crossing stuck at 1 now hangs a run instead of failing
+it. Both count as caught, so the scores in the table stand. Coverage is unchanged at 98.6% of lines and 97.1% of
+branches. The bench takes 16.4 s on the RTL (``rtl_simulation_s``), against 10.0 s in gatesim.mut, and the core
+reset run alone takes 7.4 s of that.
+
+No mutant of the draw touches the clear of the history. The one in ``event_history`` (``wrapped`` stuck at 0) was
+caught before by other runs, so the draw does not test the new read-back. We ran ``+test=core_reset`` (seed 1) on
+broken copies of the RTL outside the repository instead, with the bench before the change and with the new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - fault in the copy
+     - bench before
+     - bench now
+   * - the clear never writes the history
+     - passes
+     - fails, words 48 to 255 hold entries from before the reset
+   * - the clear writes only words 0 to 127 of the history
+     - not run
+     - fails, words 128 to 255 hold entries from before the reset
+   * - reset and clear leave ``wrapped`` set
+     - passes
+     - fails, ``HIST_WPTR`` reads 130 and ``STATUS`` reads 200 (hex)
+   * - entries of link 3 are never written
+     - not run
+     - fails, ``HIST_WPTR``, words 36 to 47 and the count of link 3
+
+The checks on the bench's own stimulus (a history that has not wrapped before the reset, more than 192 entries before
+the read-back) and on repeated entries were seen to fail in a copy of the bench with no errors before the reset, a
+later read-back and word 4 read in place of word 5.
+
 Survivors
 =========
 
@@ -107,8 +162,10 @@ The report names each survivor. Next to it is why no port-level test catches it,
        ring's timing leaves open. The sweep in ``+test=reset_core`` reads in the first cycles after the reset and does
        not show it.
    * - partition: ``u_mbist.fail`` never set on a mismatch (``mbist_controller.sv``, line 212)
-     - No run has a faulty SRAM. Nothing at the ports can disturb a macro, so the fail path needs a fault planted in
-       the SRAM model, which the bench may not do.
+     - No run of the bench has a faulty SRAM. Nothing at the ports can disturb a macro, so the fail path needs a fault
+       planted in the SRAM model, which the bench may not do. ``make check-bist-faults`` plants such faults outside
+       sign-off, and ``make check-bist-faults-case`` runs it on a copy of the controller with this mutant: all 27
+       planted faults then pass on the ring and the check fails (run record *Memory BIST with planted faults*).
    * - top: ``pair`` of ``u_link1``'s record queue needs three records instead of two (``record_queue.sv``, line 98)
      - At one record a beat the queue gets at most one record a cycle and drains one word a cycle. It can hold two only
        when a record arrives while the memory controller owns the error log, and no port sequence makes that happen.
@@ -148,6 +205,7 @@ Not checked
 ===========
 
 The survivors' explanations come from reading the RTL, and none of these survivors was run with a test of its own beyond
-those above. The top's bench does not read the event history back after a core reset. A BIST failure is not exercised by
-any run. ``make check-records-per-beat`` runs outside sign-off, so its runs count for neither the coverage nor the
-mutant check.
+those above. A BIST failure is exercised only by ``make check-bist-faults``. That check and
+``make check-records-per-beat`` run outside sign-off, so their runs count for neither the coverage nor the mutant
+check. Run benchhist did not include the netlist simulations, so the history read-back has not yet run on the
+netlists.

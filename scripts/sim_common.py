@@ -70,15 +70,18 @@ def macro_models(rtl_dir):
     return models
 
 
-def cell_library(netlists, folder):
+def cell_library(netlists, folder, simulator="icarus"):
     """One copy of the kit's RVT models for each flavour that the netlists use.
 
     The kit has models for RVT only, so the LVT and SLVT copies are the same
-    models renamed. Register outputs get 10 ps of delay, because with
-    zero-delay cells a register on a deeper branch of the clock tree sees its
-    data change in the same time step as its clock edge, and the result
-    depends on the order of events.
+    models renamed. For Icarus, register outputs get 10 ps of delay, because
+    with zero-delay cells a register on a deeper branch of the clock tree sees
+    its data change in the same time step as its clock edge, and the result
+    depends on the order of events. For Verilator, the kit's state tables are
+    replaced (see verilator_cells).
     """
+    if simulator not in ("icarus", "verilator"):
+        fail(f"no cell library for simulator {simulator}")
     used = set()
     for path in netlists:
         used |= set(re.findall(r"_ASAP7_75t_(R|L|SL)\b", pathlib.Path(path).read_text()))
@@ -90,10 +93,12 @@ def cell_library(netlists, folder):
         if len(found) != 1:
             fail(f"expected one {group} model file in {STDCELL}, found {len(found)}")
         text = found[0].read_text()
-        if group == "SEQ":
+        if group == "SEQ" and simulator == "icarus":
             text, count = re.subn(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", text)
             if count < 20:
                 fail(f"register outputs not found in {found[0]}")
+        if simulator == "verilator":
+            text = verilator_cells(text, found[0])
         models.append(text)
     empty = STDCELL / "empty.v"
     if not empty.exists():
@@ -101,8 +106,51 @@ def cell_library(netlists, folder):
     models.append(empty.read_text())
     body = "\n".join(models)
     path = pathlib.Path(folder) / "asap7_cells.v"
-    path.write_text("\n".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", body) for flavour in sorted(used)))
+    cells = "\n".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", body) for flavour in sorted(used))
+    path.write_text(cells + (STATE_MODULES if simulator == "verilator" else ""))
     return path
+
+
+# Verilator runs a sequential state table as blocking code, so a register on a
+# later branch of the clock tree takes the new value of a register before it
+# in the same edge. These modules stand in for the kit's tables with
+# nonblocking assignments and give the tables' results for 0 and 1.
+STATE_MODULES = """
+module altos_dff (output reg q, input v, clk, d, xcr);
+  always @(posedge clk) q <= d;
+endmodule
+
+module altos_dff_err (output q, input clk, d);
+  assign q = 1'b0;
+endmodule
+
+module altos_dff_sr_0 (output reg q, input v, clk, d, s, r, xcr);
+  always @(posedge clk or posedge s or posedge r)
+    if (r) q <= 1'b0;
+    else if (s) q <= 1'b1;
+    else q <= d;
+endmodule
+
+module altos_dff_sr_err (output q, input clk, d, s, r);
+  assign q = 1'b0;
+endmodule
+
+module altos_latch (output reg q, input v, clk, d);
+  always_latch if (clk) q = d;
+endmodule
+"""
+
+
+def verilator_cells(text, source):
+    """A kit model file with its state tables taken out and their instances named."""
+    text = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+    used = set(re.findall(r"^\s*(altos_\w+)\s*\(", text, flags=re.M))
+    unknown = used - set(re.findall(r"module (altos_\w+)", STATE_MODULES))
+    if unknown:
+        fail(f"{source} uses state tables without a Verilator model: {', '.join(sorted(unknown))}")
+    count = iter(range(1, 1 << 20))
+    return re.sub(r"^(\s*)(altos_\w+)\s*\(", lambda match: f"{match[1]}{match[2]} state{next(count)} (", text,
+                  flags=re.M)
 
 
 # Harmless Icarus notices
@@ -134,6 +182,28 @@ def compile_and_run(sources, top, folder, timeout):
         print(result.stderr[-4000:])
         fail("vvp wrote to standard error")
     return result.stdout.splitlines()
+
+
+# Lint warnings stop nothing; the kit's timing checks are left out
+VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-SPECIFYIGN"]
+
+
+def verilator_build(sources, top, folder, threads, timeout, options=()):
+    """Build a Verilator binary of top in folder/obj; returns its path."""
+    folder = pathlib.Path(folder)
+    command = VERILATOR + list(options) + ["-j", str(threads), "--Mdir", str(folder / "obj"), "-o", top,
+                                           "--top-module", top] + [str(path) for path in sources]
+    (folder / "build.cmd").write_text(" ".join(command) + "\n")
+    result = run(command, timeout, "verilator")
+    (folder / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode:
+        print(result.stderr[-4000:])
+        fail(f"verilator could not build {top} (exit {result.returncode}), see {folder / 'build.log'}")
+    binary = folder / "obj" / top
+    if not binary.is_file():
+        fail(f"verilator ended without {binary}")
+    return binary
 
 
 def run(command, timeout, name):

@@ -181,6 +181,7 @@ module holme_lbc_tb;
   int stray_after [LINKS];
   bit follower_stop [LINKS];
   bit stall [LINKS];
+  bit tx_hold [LINKS];
   int accept_rule [LINKS];
 
   // Follower state
@@ -300,6 +301,8 @@ module holme_lbc_tb;
   int window_start = -1;
   int window_end = -1;
   int window_beats [LINKS];
+  int link_latency [LINKS];
+  int link_flits [LINKS];
   int stamp_offset;
   bit stamp_offset_set = 1'b0;
 
@@ -361,6 +364,7 @@ module holme_lbc_tb;
       stray_after[k] = -1;
       follower_stop[k] = 1'b0;
       stall[k] = 1'b0;
+      tx_hold[k] = 1'b0;
       accept_rule[k] = EITHER;
       fifo_head[k] = 0;
       fifo_count[k] = 0;
@@ -374,6 +378,8 @@ module holme_lbc_tb;
       flit_count[k] = 0;
       next_match[k] = 0;
       window_beats[k] = 0;
+      link_latency[k] = -1;
+      link_flits[k] = 0;
       for (int i = 0; i < LOG_SLOTS; i++)
         rx_log_cycle[k][i] = -1;
     end
@@ -498,10 +504,13 @@ module holme_lbc_tb;
     flit_mismatch[k][id] = mismatch;
   endtask
 
+  function automatic bit flit_is_errored(input int k, input int id);
+    return flit_framing[k][id] || flit_errored[k][id] != 0 || !flit_crc_ok[k][id] || flit_uncorrectable[k][id] != 3'b000;
+  endfunction
+
   task automatic observe_flit(input int k, input int id, input int sample);
     int distance;
     bit locked;
-    bit errored_flit;
     flit_lib_pkg::flit_t expected;
     bit [30:0] next_seed;
 
@@ -549,9 +558,7 @@ module holme_lbc_tb;
         expected_uncorrectable[k]++;
     end
 
-    errored_flit = flit_framing[k][id] || flit_errored[k][id] != 0 || !flit_crc_ok[k][id]
-                   || flit_uncorrectable[k][id] != 3'b000;
-    if (errored_flit)
+    if (flit_is_errored(k, id))
       expected_errored[k]++;
     if (locked && !flit_framing[k][id]) begin
       expected_updates[k]++;
@@ -963,6 +970,9 @@ module holme_lbc_tb;
         else if (latency != latency_first)
           fail($sformatf("link %0d: flit %0d latency %0d, earlier flits %0d", k, flit_number[k][id], latency, latency_first));
         latency_count++;
+        if (link_flits[k] == 0)
+          link_latency[k] = latency;
+        link_flits[k]++;
         next_match[k] = id + 1;
         return;
       end
@@ -1000,6 +1010,8 @@ module holme_lbc_tb;
       check_cor(k, cycle);
       if (stall[k])
         tx_ready[k] = next_random() % 3 != 0;
+      else
+        tx_ready[k] = !tx_hold[k];
       follow_tx(k, cycle);
     end
     for (int k = 0; k < LINKS; k++)
@@ -1338,6 +1350,75 @@ module holme_lbc_tb;
     end
   endtask
 
+  // A core reset clears every history word and restarts HIST_WPTR at 0 (Holme-LBC specification, Resets; Holme-LBC
+  // interface, Top registers). With the receivers paused, words from 0 hold the errored flits taken since the reset
+  // in order for each link, and every word after them reads zero. The transmitters are held during the 768 ring
+  // accesses, which keeps the run short.
+  task automatic check_history_cleared();
+    logic [31:0] pointer;
+    logic [31:0] status;
+    logic [63:0] entry;
+    int written;
+    int k;
+    int id;
+    int entries [LINKS];
+    int last_sequence [LINKS];
+
+    @(negedge clk);
+    for (int link = 0; link < LINKS; link++)
+      follower_stop[link] = 1'b1;
+    wait_cycles(60);
+    for (int link = 0; link < LINKS; link++)
+      tx_hold[link] = 1'b1;
+    written = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      flush_pending(link);
+      written += expected_errored[link];
+      entries[link] = 0;
+      last_sequence[link] = -1;
+    end
+    if (written == 0 || written > 192)
+      fail($sformatf("bench stimulus: %0d errored flits between the core reset and the history read-back", written));
+
+    ring_read(TOP_HOP, HIST_WPTR, pointer);
+    if (pointer !== 32'(written))
+      fail($sformatf("HIST_WPTR reads %h after a core reset and %0d errored flits", pointer, written));
+    ring_read(TOP_HOP, STATUS, status);
+    if (status[9] !== 1'b0)
+      fail($sformatf("top STATUS reads %h after a core reset and %0d errored flits", status, written));
+
+    for (int address = 0; address < 256; address++) begin
+      read_entry(address, entry);
+      if (address >= written) begin
+        if (entry !== 64'h0)
+          fail($sformatf("history word %0d holds %h after a core reset, with %0d entries written since", address,
+                         entry, written));
+        continue;
+      end
+      check_entry(entry, 1'b0);
+      k = int'(entry[31:30]);
+      id = history_flit[k][entry[29:16]];
+      if (id < 0)
+        continue;
+      if (!flit_is_errored(k, id) || flit_sequence[k][id] <= last_sequence[k])
+        fail($sformatf("history word %0d holds %h, a flit that is not errored, repeated or out of order", address,
+                       entry));
+      last_sequence[k] = flit_sequence[k][id];
+      entries[k]++;
+    end
+    for (int link = 0; link < LINKS; link++)
+      if (entries[link] != expected_errored[link])
+        fail($sformatf("history holds %0d entries of link %0d after a core reset, expected %0d", entries[link], link,
+                       expected_errored[link]));
+    $display("history after the core reset: words 0 to %0d checked as entries, %0d to 255 as zero", written - 1, written);
+
+    for (int link = 0; link < LINKS; link++)
+      tx_hold[link] = 1'b0;
+    wait_cycles(20);
+    for (int link = 0; link < LINKS; link++)
+      follower_stop[link] = 1'b0;
+  endtask
+
   // Error log: freeze it in mid-traffic, then find how many words went in before the freeze took hold
   task automatic freeze_log(input int k);
     freeze_begin[k] = cycle;
@@ -1465,6 +1546,12 @@ module holme_lbc_tb;
     if (lowest != window_end - window_start)
       fail($sformatf("lowest link carried %0d corrected beats in %0d cycles", lowest, window_end - window_start));
     final_checks(-1, 0);
+    for (int k = 0; k < LINKS; k++) begin
+      $display("link %0d latency %0d cycles over %0d flits, line rate %0d of %0d cycles", k, link_latency[k],
+               link_flits[k], window_beats[k], window_end - window_start);
+      if (link_flits[k] < 40)
+        fail($sformatf("only %0d flits of link %0d matched on cor_", link_flits[k], k));
+    end
     $display("FIGURE latency_cycles %0d", latency_first);
   endtask
 
@@ -1554,14 +1641,24 @@ module holme_lbc_tb;
   endtask
 
   task automatic run_core_reset();
+    logic [31:0] pointer;
     for (int k = 0; k < LINKS; k++)
       error_count[k] = -1;
     begin_run();
     wait_cycles(200);
     ring_write(1, LOG_ADDR, 32'h5A);
     ring_write(TOP_HOP, HISTO_ADDR, 32'h123);
+    ring_read(TOP_HOP, HIST_WPTR, pointer);
+    if (pointer[8] !== 1'b1)
+      fail($sformatf("bench stimulus: the history has not wrapped before the core reset (HIST_WPTR %h)", pointer));
     wait_cycles(next_random() % 8);
     core_reset_in_traffic(700);
+
+    // About 120 cycles of flits past the clear
+    while (cycle < reset_release + 380)
+      @(negedge clk);
+    check_history_cleared();
+
     expect_register(1, LOG_ADDR, 32'h0, "LOG_ADDR after core reset");
     expect_register(TOP_HOP, HISTO_ADDR, 32'h0, "HISTO_ADDR after core reset");
     expect_register(3, CTRL, 32'h7, "CTRL written during core reset");
@@ -1638,6 +1735,32 @@ module holme_lbc_tb;
     final_checks(-1, 0);
   endtask
 
+  // One line for each macro of a level. The march runs all three macros at once and keeps the first one
+  // that failed, so after a failure the other two are not known.
+  task automatic report_bist(input int hop, input logic [31:0] status);
+    string level;
+    string names [3];
+    string verdict;
+    if (hop == TOP_HOP) begin
+      level = "top";
+      names = '{"histogram bank 0", "histogram bank 1", "event history"};
+    end else begin
+      level = $sformatf("u_link%0d", hop);
+      names = '{"raw-beat bank 0", "raw-beat bank 1", "error log"};
+    end
+    for (int m = 0; m < 3; m++) begin
+      if (status[3:2] !== 2'b10)
+        verdict = "not finished";
+      else if (status[4] === 1'b0)
+        verdict = "pass";
+      else if (int'(status[6:5]) == m)
+        verdict = "fail";
+      else
+        verdict = "not known";
+      $display("BIST %s %s: %s", level, names[m], verdict);
+    end
+  endtask
+
   // Partition BIST on every link at once. Link 1 turns checking back on while its BIST runs, and its flits
   // stay ignored until the BIST ends. Link 3 runs a second BIST, whose start clears bist_done.
   task automatic run_bist();
@@ -1665,6 +1788,7 @@ module holme_lbc_tb;
     ring_write(TOP_HOP, CMD, 32'h2);
     wait_status(TOP_HOP, 3, 1'b1, 200);
     ring_read(TOP_HOP, STATUS, data);
+    report_bist(TOP_HOP, data);
     if (data[4] !== 1'b0 || data[2] !== 1'b0)
       fail($sformatf("top BIST failed or still busy (STATUS %h)", data));
     for (int k = 0; k < LINKS; k++) begin
@@ -1710,6 +1834,7 @@ module holme_lbc_tb;
     for (int k = 0; k < LINKS; k++) begin
       wait_status(k, 3, 1'b1, 200);
       ring_read(k, STATUS, data);
+      report_bist(k, data);
       // link 1 checks again as soon as its BIST ends, so it may have locked already
       if (data[4] !== 1'b0 || data[2] !== 1'b0 || (data[0] !== 1'b0 && k != 1) || data[7:5] !== 3'd0)
         fail($sformatf("partition BIST of link %0d failed, busy or locked after it (STATUS %h)", k, data));
