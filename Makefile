@@ -173,13 +173,35 @@ views: link_checker-views holme_lbc-views
 
 # Layout pictures
 # The README's picture of each level: the flow's own final image, scaled
-# down. The PNG files are committed with this rule as their generator.
+# down. The PNG files in doc/img are committed with this rule and the marked
+# views below as their generator.
 final_image = $(BUILD)/$(1)/reports/asap7/$(1)/base/final_all.webp.png
 
 .PHONY: pictures
 pictures: doc/img/link_checker.png doc/img/holme_lbc.png
 
 $(foreach b,$(BLOCKS),$(eval doc/img/$(b).png: $(call final_image,$(b)) ; convert $$< -resize 400x600 -colors 64 PNG8:$$@))
+
+# Marked views of each level's final database (flow/lib/pictures.tcl): the
+# top without its power grid, with its channel repeaters, clock and ring
+# spines and spare clusters, a close-up of its strip, and the spare clusters
+# of both levels over the layers up to M4. The database holds the partition's
+# abstract as the top's flow read it from the views. PICTURE_ODB_<level> and
+# PICTURE_DIR take other inputs and another folder.
+picture_views_link_checker := spares
+picture_views_holme_lbc := column strip spares
+PICTURE_DIR ?= doc/img
+$(foreach b,$(BLOCKS),$(eval PICTURE_ODB_$(b) ?= $(call results,$(b))/6_final.odb))
+
+define picture_rule
+pictures: $(foreach v,$(picture_views_$(1)),$(PICTURE_DIR)/$(1)_$(v).png)
+
+$(foreach v,$(picture_views_$(1)),$(PICTURE_DIR)/$(1)_$(v).png) &: $$(PICTURE_ODB_$(1)) flow/lib/pictures.tcl
+	PICTURE_ODB=$$(PICTURE_ODB_$(1)) PICTURE_VIEWS="$(picture_views_$(1))" PICTURE_DIR=$(PICTURE_DIR) \
+	  PICTURE_WORK=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 2 -exit $(CURDIR)/flow/lib/pictures.tcl
+endef
+$(foreach b,$(BLOCKS),$(eval $(call picture_rule,$(b))))
 
 # Sign-off
 # Every level from a clean checkout to GDS and views, then the command on each
@@ -209,10 +231,10 @@ final_netlist = $(call results,$(1))/6_final.v
 chain_report = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
 
 .PHONY: checks check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances \
-  check-channels check-channels-case check-spares check-spares-case
+  check-channels check-channels-case check-spares check-spares-case check-bist-faults check-bist-faults-case
 
 checks: check-xstate check-xstate-netlist check-scan check-vt check-flat-timing check-ir-instances check-channels \
-  check-spares
+  check-spares check-bist-faults check-chip-netlist
 
 check-xstate:
 	$(PYTHON) scripts/xstate_sim.py --level link_checker
@@ -249,15 +271,17 @@ check-channels-case:
 
 # Spare cells
 # The report of each level's final database goes beside the flow's reports.
-# The case damages three spares of the partition's database, and the check
+# The case damages seven spares of the partition's database, and the check
 # must fail on each.
-spare_report = openroad -python -exit scripts/spare_report.py --config flow/$(1)/config.mk
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+spare_report = openroad -python -exit scripts/spare_report.py --config flow/$(1)/config.mk \
+  --plan $(call reports,$(1))/spare_plan.txt
 
 check-spares:
 	$(call spare_report,link_checker) --odb $(call results,link_checker)/6_final.odb \
-	  --report $(BUILD)/link_checker/reports/asap7/link_checker/base/spare_cells.rpt
+	  --report $(call reports,link_checker)/spare_cells.rpt
 	$(call spare_report,holme_lbc) --odb $(call results,holme_lbc)/6_final.odb --beside link_checker \
-	  --report $(BUILD)/holme_lbc/reports/asap7/holme_lbc/base/spare_cells.rpt
+	  --report $(call reports,holme_lbc)/spare_cells.rpt
 
 SPARE_CASE := $(BUILD)/spares_case
 check-spares-case:
@@ -266,15 +290,63 @@ check-spares-case:
 	  openroad -exit tests/cases/spares/damage.tcl
 	! $(call spare_report,link_checker) --odb $(SPARE_CASE)/damaged.odb --report $(SPARE_CASE)/spare_cells.rpt \
 	  >$(SPARE_CASE)/check.log
+	cat $(SPARE_CASE)/check.log
 	grep -q "spare_00_nand2x1_1: placement PLACED, not FIRM" $(SPARE_CASE)/check.log
 	grep -q "spare_01_invx2_1: master INVx3_ASAP7_75t_R" $(SPARE_CASE)/check.log
 	grep -q "spare_02_bufx4_1/Y: output on net" $(SPARE_CASE)/check.log
+	grep -q "spare_03_nor2x1_1: at .* planned" $(SPARE_CASE)/check.log
+	grep -q "spare_04_xnor2x1_1: in the plan, missing" $(SPARE_CASE)/check.log
+	grep -q "spare_05_xor2x1_1: not dont_touch" $(SPARE_CASE)/check.log
+	grep -q "spare_06_invx2_1/VSS: supply pin open" $(SPARE_CASE)/check.log
+
+# Memory BIST with planted SRAM faults
+# A stuck-at, a transition, a coupling and an address decoder fault in each
+# macro type, one at a time, through both benches' bist runs on the RTL and
+# on the final netlists. Each must fail on the ring for its own macro alone.
+# The case builds the RTL on a controller whose fail bit is never set, and
+# the check must then fail because the planted faults pass.
+BIST_FAULTS := $(BUILD)/bistfaults
+bist_fault_sim = $(PYTHON) scripts/bist_fault_sim.py --threads 3
+
+check-bist-faults:
+	$(bist_fault_sim) --partition-netlist $(call final_netlist,link_checker) \
+	  --top-netlist $(call final_netlist,holme_lbc) --work $(BIST_FAULTS)/check
+
+check-bist-faults-case:
+	mkdir -p $(BIST_FAULTS)/case
+	sed "s/fail <= 1'b1;/fail <= 1'b0;/" rtl/mbist_controller.sv >$(BIST_FAULTS)/case/mbist_controller.sv
+	test $$(diff rtl/mbist_controller.sv $(BIST_FAULTS)/case/mbist_controller.sv | grep -c '^>') -eq 1
+	! $(bist_fault_sim) --views rtl --controller $(BIST_FAULTS)/case/mbist_controller.sv --work $(BIST_FAULTS)/case \
+	  >$(BIST_FAULTS)/case/check.log
+	cat $(BIST_FAULTS)/case/check.log
+	grep -q "BIST passed on the ring with a" $(BIST_FAULTS)/case/check.log
 
 # The partition bench at 3 and 4 records a beat, built on a copy of the
 # package with only RECORDS_PER_BEAT changed; every run must pass
 .PHONY: check-records-per-beat
 check-records-per-beat:
 	$(PYTHON) scripts/records_per_beat_sim.py --records 3 4 --threads 3 --work $(BUILD)/records_per_beat
+
+# The top bench on the final netlists of both levels, with the partition's
+# netlist in all four places, from sign-off's gate-level starts. The case
+# runs the workload on a copy of the partition netlist with an inverter after
+# the driver of cor_data[5], and must fail on the corrected data.
+CHIP_TOP_NETLIST ?= $(call final_netlist,holme_lbc)
+CHIP_PARTITION_NETLIST ?= $(call final_netlist,link_checker)
+CHIP_SIM := $(BUILD)/chipsim
+chip_sim = $(PYTHON) scripts/chip_netlist_sim.py --top-netlist $(CHIP_TOP_NETLIST) \
+  --partition-netlist $(CHIP_PARTITION_NETLIST) --threads 3
+
+.PHONY: check-chip-netlist check-chip-netlist-case
+
+check-chip-netlist:
+	$(chip_sim) --work $(CHIP_SIM)/check
+
+check-chip-netlist-case:
+	mkdir -p $(CHIP_SIM)
+	! $(chip_sim) --work $(CHIP_SIM)/case --tests workload --starts seed1 --invert-cor-data 5 >$(CHIP_SIM)/case.log
+	cat $(CHIP_SIM)/case.log
+	grep -q "cor_data of flit [0-9]* differs" $(CHIP_SIM)/case.log
 
 # Top level
 # The top reads the partition's views from LINK_VIEWS. Before the partition

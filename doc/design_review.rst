@@ -232,10 +232,15 @@ whose spares were placed by the first version of the plan, and from a trial plac
      - high
      - Set the target at both corners from the views' ``.clock`` files and stop the clock stage when either corner
        ends more than 5 ps off. Report the routed offset at both corners in the final stage, since 02:19 moved by about
-       7 ps at FF between placement and routing. Open.
+       7 ps at FF between placement and routing. Fixed: the clock stage takes both targets from the views'
+       ``.clock`` files, tries the trunk nets and delay cells of both flavours and sizes, keeps the trial whose worse
+       corner is closest, and stops beyond ``CLOCK_BALANCE_LIMIT`` (5 ps). ``flow/holme_lbc/clock_report.tcl`` reports
+       the routed offsets in ``clock_balance.rpt``. The flat hold of the cross-level paths also rested on the
+       partition's own port margin, which the top's clock branches cut by 25 to 30 ps, so the partition now repairs
+       its port paths to 45 ps (``flow/lib/port_hold.tcl``).
      - The flat timing on the sign-off of run 02:19 (``scripts/flat_timing.py``): hold at FF +2.0 ps, PASS, and
-       +2.1 ps on run "holme_lbc 04:53", the same path. The fast-corner check in the clock stage and the routed
-       report are open.
+       +2.1 ps on run "holme_lbc 04:53", the same path. The trial run "holme_lbc 15:51", on the views of release 1.0,
+       ended its clock stage within 3.0 ps at both corners and routed within 4.3 ps (``clock_balance.rpt``).
    * - 22
      - The top's figures for run 02:19 overstate its margins. The run record *Top closure* quotes hold +13.5 ps at FF
        and ``PASS`` for slack and clocks, while the flat timing of the same run passes hold at FF by 2.0 ps
@@ -247,7 +252,9 @@ whose spares were placed by the first version of the plan, and from a trial plac
        script and 14 to 28 ps of slew on the spine's buffers.
      - medium
      - Quote the flat hold and setup at both corners beside sign-off's figures for every top run, take the verdicts
-       from the run's log, and state the delay cells of the current run. Open.
+       from the run's log, and state the delay cells of the current run. Fixed: ``scripts/flat_timing.py`` prints the
+       worst setup and hold of each path group at each corner, the routed clock report lists the delay cells, and the
+       run records quote both.
      - The run record and the implementation, against the sign-off log and the flat timing of run 02:19.
    * - 23
      - The balance can only be moved later. ``clk`` can only gain delay cells, while ``ring_clk`` joins the trunk at a
@@ -260,9 +267,12 @@ whose spares were placed by the first version of the plan, and from a trial plac
        whereas ``ring_clk`` stops.
      - low
      - Choose the join net on the trunk by arrival, as the SRAM branches are chosen, so that delay cells settle less
-       than one spine segment. Make the missing ``.clock`` file an error for both clocks. Open.
+       than one spine segment. Make the missing ``.clock`` file an error for both clocks. Fixed: each clock joins the
+       latest trunk net from which its registers are not late at SS, and a missing view of either corner stops the
+       stage for both clocks. ``LINK_INSERTION`` is gone.
      - Sign-off's ``slack`` check of the top, which times ring paths through the partitions' views, and the flat
-       timing. No run has been made with a lower insertion.
+       timing. In run "holme_lbc 15:51" ``ring_clk`` joined one buffer short of the root by this rule (+60.0 ps at
+       SS from the root, +3.0 ps from there). No run has been made with a lower insertion.
    * - 24
      - The spares have no supply. ``place_spare_clusters`` set dont_touch on the gates and ties and only then ran
        ``global_connect``, which skips every dont_touch cell (540 lines of ODB-0383 in ``3_3_place_gp.log``). Every

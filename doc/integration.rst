@@ -207,8 +207,8 @@ step   partition (hop 0 to 3)                  top (hop 4)
 2      write ``CMD`` = 0x2 (``start_bist``)    write ``CMD`` = 0x2
 3      read ``STATUS`` until ``bist_done``     the same
        [3] is set
-4      ``bist_fail`` [4], failing macro [7:5]  ``bist_fail`` [4], failing macro [6:5] (0 and 1 histogram
-       (0 and 1 raw-beat banks, 2 error log)   banks, 2 event history)
+4      ``bist_fail`` [4], failing macro [7:5]  ``bist_fail`` [4], failing macro [6:5] (0 event history, 1
+       (0 and 1 raw-beat banks, 2 error log)   and 2 histogram banks)
 5      write ``CTRL`` back                     write ``CTRL`` = 0x1
 =====  ======================================  ==============================================================
 

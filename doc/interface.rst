@@ -186,7 +186,7 @@ addr   name               access  reset       fields
 0x01A  receiver_drops     RO                  records lost at the top's receivers, 0 by design
 =====  =================  ======  ==========  ==========================================================================================================================
 
-The failing macro in the top's ``STATUS`` is 0 for histogram bank 0, 1 for bank 1 and 2 for the event history.
+The failing macro in the top's ``STATUS`` is 0 for the event history, 1 for histogram bank 0 and 2 for bank 1.
 ``accept_enable`` gates ``log_ready``. ``log_ready`` is low in reset, while the top clears its SRAMs, during BIST, while
 ``accept_enable`` is 0, and while fewer than two entries of the link's receive queue are free. ``records_received``
 counts every record taken from a port. ``STAMP`` reads the live cycle count and is not cleared by ``CMD.clear_counters``.

@@ -18,6 +18,8 @@ script                                 result                                   
 ``vt_share.py``                        SLVT 8.5% of 51,625 (partition), 5.8% of 14,782 (top)                           PASS
 ``check_floorplan.py``                 placement of CI's partition run, every item                                     PASS
 ``ir_instances.py``                    0.58 to 0.69% at 1.25 x power at the four instances                             PASS
+``chip_netlist_sim.py``, both levels   36 runs on release 1.0 netlists, latency 14 cycles on each link, BIST 15 of 15  PASS
+``bist_fault_sim.py``, both levels     54 faults on RTL and release 1.0 caught, top's 24 with codes not as specified   FAIL
 ``flat_timing.py``                     setup -112 ps (func), -681 ps (shift) at SS; hold -21 ps (SS), -72 ps (FF)      FAIL
 =====================================  ==============================================================================  =======
 

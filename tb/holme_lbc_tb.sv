@@ -1743,7 +1743,7 @@ module holme_lbc_tb;
     string verdict;
     if (hop == TOP_HOP) begin
       level = "top";
-      names = '{"histogram bank 0", "histogram bank 1", "event history"};
+      names = '{"event history", "histogram bank 0", "histogram bank 1"};
     end else begin
       level = $sformatf("u_link%0d", hop);
       names = '{"raw-beat bank 0", "raw-beat bank 1", "error log"};

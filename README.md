@@ -14,6 +14,18 @@ event history and per-link histograms. A register ring on its own 100 MHz clock 
 raw-beat banks stand in the centre with their pins facing east, the error log in the south-west corner, and receive
 enters on the west.*
 
+![holme_lbc column](doc/img/holme_lbc_column.png) ![holme_lbc strip](doc/img/holme_lbc_strip.png)
+
+*`holme_lbc` from its final database with the power grid and wiring hidden, whole and as a close-up of the south
+60 um (made by `make pictures`). The four partitions stand in their column over the strip and its three SRAMs. Orange
+dots are channel repeaters, yellow the core clock spine and its taps (east margin), magenta the ring spine and its taps
+(west margin), and cyan boxes the spare clusters.*
+
+![link_checker spares](doc/img/link_checker_spares.png) ![holme_lbc spares](doc/img/holme_lbc_spares.png)
+
+*The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over their final layouts up to M4, dimmed (made by
+`make pictures`).*
+
 ## Release 1.0
 
 Both levels are signed off. Release 1.0 is the clean rebuild of commit 167625b: a fresh clone, built by `make signoff`
@@ -109,6 +121,8 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make checks` | the own checks alone: four-state simulation, scan shift, SLVT share, flat timing, IR at each instance |
 | `make check-records-per-beat` | the partition bench with 3 and 4 records a beat |
+| `make check-chip-netlist` | the top bench on the final netlists of both levels (the partition's in all four places) in Verilator, every run from sign-off's four starts; `make check-chip-netlist-case` must fail on a partition netlist with one `cor_data` bit inverted |
+| `make check-bist-faults` | memory BIST from the ring with one planted fault at a time (stuck-at, transition, coupling, address decoder) in each SRAM type, on the RTL and the final netlists; `make check-bist-faults-case` must fail it on a controller whose fail bit is never set |
 
 Every partition run uses eight threads and every top run six (`NUM_CORES`, `TOP_CORES`), so results repeat exactly;
 the release rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by the build and is not
