@@ -276,12 +276,26 @@ neighbouring M5 tracks, and the coupling slowed the south half, which runs besid
 with equal wire lengths and buffers on both sides.
 
 The top's registers are clocked at the partitions' leaf arrival, that is the arrival at a partition's clock pin plus
-its insertion from the views. The port budgets then hold at both levels, because the partition's budgets are the top's,
-tightened by the top's port buffers and wires (50 ps on the west and east edges). The register tree of ``clk`` hangs on
-the spine's root and returns down the east margin, so that the trunk is common to the top's and the partitions'
-registers, and delay cells make up any shortfall (run "holme_lbc 02:19" needed one, a BUFx4 of 62 ps at SS, after the partition's insertion rose from 312.3 to 333.9 ps). ``ring_clk``'s insertion in the partition is
-only 139 ps at SS against 312 ps for ``clk``, so from the root its top registers came out 53 ps late. They join the
-trunk one buffer short of the root instead, which takes that buffer and one segment of the return path off their tree.
+its insertion from the views, at both corners. The port budgets then hold at both levels, because the partition's
+budgets are the top's, tightened by the top's port buffers and wires (50 ps on the west and east edges). Each clock's
+register tree returns down its margin from a net of the spine's trunk, so that the trunk is common to the top's and
+the partitions' registers (``flow/holme_lbc/clock.tcl``). The stage picks that net by arrival: the latest one from
+which the top's registers are not late at SS. Delay cells then make up the shortfall, and the one that drives the
+register tree takes whichever ``BUFx`` size and flavour leaves the smaller offset at the worse corner, with at most
+60 ps of output slew at SS. The stage stops when either corner ends more than ``CLOCK_BALANCE_LIMIT`` (5 ps) off, or
+when a view's ``.clock`` file is missing. ``ring_clk``'s insertion in the partition is 141 ps at SS against 334 ps for
+``clk``, so its registers join one buffer short of the root. After routing, ``clock_report.tcl`` writes the offsets at
+both corners and the delay cells to ``clock_balance.rpt``. In the trial run "holme_lbc 15:51", on the views of
+release 1.0, ``clk`` took one ``BUFx5`` (R) and ended at +3.0 ps (SS) and -2.7 ps (FF), and ``ring_clk`` took none and
+ended at +3.0 and +0.7 ps. Routed, the offsets were +4.3 and -2.9 ps for ``clk`` and +1.1 and -3.3 ps for ``ring_clk``.
+
+Balance alone does not give the paths across the partition's edge their hold at flat timing. The derate takes 5% of
+the top's clock branches on each side of such a path, which share only the trunk, and an input delay counted from a
+reference pin gets no reconvergence credit, so flat timing reads 22 to 28 ps less hold on them than the partition's own
+timing does. In release 1.0, ``rx_data[126]`` into ``u_rx.beat_data[126]`` held by 31.2 ps in the partition and by
+3.0 ps flat. The partition therefore repairs the paths of its functional ports to 45 ps in its clock stage and again
+in its ECO (``flow/lib/port_hold.tcl``, ``PORT_HOLD_MARGIN``), the flow's 15 ps and that loss. In run
+"link_checker 16:46" the clock stage put 964 buffers on 1,038 port path endpoints for this.
 
 =============================  ===============  ===============  ================================================
 figure at SS, run "F14"        ``clk``          ``ring_clk``     source

@@ -26,6 +26,9 @@ $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y
 $moved setPlacementStatus FIRM
 
+foreach net {spare_04_tie_low spare_04_tie_high} {
+  [$block findNet $net] setDoNotTouch false
+}
 foreach inst [$block getInsts] {
   if {[string match spare_04_* [$inst getName]]} {
     $inst setDoNotTouch false

@@ -97,8 +97,11 @@ The build needs these tools on the path, as installed on the implementation mach
 - `signoff`, the sign-off command. Only its `SIGNOFF PASS` counts as signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`) with its ASAP7 platform, OpenROAD and Yosys with
   the slang front end.
-- Icarus Verilog 13 for the own four-state and scan simulations, and OpenSTA (`sta`) for flat timing.
-- Python 3.11 with pytest for the model's tests, and KLayout's Python module for the layout picture.
+- Icarus Verilog 13 for the own four-state and scan simulations, Verilator 5 for the whole-chip netlist simulation and
+  the BIST fault runs, and OpenSTA (`sta`) for flat timing.
+- Python 3.11 with pytest for the model's tests. OpenROAD's Python (`openroad -python`, with NumPy) runs the spare-cell
+  check, and OpenROAD's GUI without a display (`QT_QPA_PLATFORM=offscreen`) and ImageMagick's `convert` make the
+  layout pictures.
 
 ## Test command
 
