@@ -31,6 +31,11 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source $::env(FLOW_LIB)/port_hold.tcl
 repair_port_hold $::env(PORT_HOLD_MARGIN)
+
+# The port round's delay cells can be weak drivers on long input wires
+# (HB4xp67 on ring_in_data[2] at 0.334 ns of slew at SS, run
+# "link_checker 16:46"), so slew and capacitance are repaired once more.
+repair_design
 report_worst_slack -max
 report_worst_slack -min
 report_port_skew clk $::plan(port_groups) 50e-12
