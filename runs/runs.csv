@@ -26,3 +26,7 @@ holme_lbc 02:19,52c4a91,holme_lbc,sign-off,+44.7 (sign-off SS),0,+13.5 (sign-off
 holme_lbc 04:53,0f2c8a4,holme_lbc,sign-off,+60.1 (sign-off SS),0,+11.9 (sign-off FF),0,0 (router) / 0 (deck),1973.9,15298,twelve M8/M9 straps every 50 um (VSS 7; VDD 5) and 15% slew and capacitance margins; ir (VSS 1.38%; VDD 1.48%) and electrical (worst 0.309 ns) pass; verdict FAIL only on the two stale pending rows; own checks pass (flat hold +2.1 ps at FF)
 link_checker 04:33,167625b,link_checker,sign-off,+46.6 (sign-off SS),0,+5.1 (sign-off FF),0,0 (router) / 0 (deck),7364.1,50945,release 1.0 clean rebuild (started from 8f63d0c with the same partition inputs); SIGNOFF PASS with --record (27 checks) and --release (29 checks); figures equal to run 23:37
 holme_lbc 06:37,167625b,holme_lbc,sign-off,+60.1 (sign-off SS),0,+11.9 (sign-off FF),0,0 (router) / 0 (deck),1973.9,15298,release 1.0 clean rebuild on the views of run 04:33; SIGNOFF PASS with --record (28 checks) and --release (30 checks); figures equal to run 04:53; own checks pass
+link_checker 15:16,f866744,link_checker,detailed route (stopped in the ECO),,,,0,,,,first spare clusters; stopped: global_connect had skipped the 540 dont_touch spares (no supply) and the spare registers failed three own checks (review rows 24 to 27)
+link_checker 16:46,66a5169,link_checker,sign-off,+61.6 (sign-off SS),0,+6.4 (sign-off FF),0,0 (router) / 0 (deck),7521.5,52693,36 spare clusters (540 cells); port paths repaired to 45 ps of hold (964 buffers in the clock stage and 20 in the ECO); sign-off FAIL on electrical (2 slew pins at 0.334 ns behind an ECO delay cell; fixed in 1340172; not rerun) and record (release 1.0 figures); IR 0.71%
+holme_lbc 15:51,f866744,holme_lbc,GDS (trial),,,,0,,,,trial on the views of release 1.0; spares without supply; clock stage within 3.0 ps at both corners; routed clk +4.3/-2.9 ps and ring_clk +1.1/-3.3 ps
+holme_lbc 19:38,77bc20d,holme_lbc,sign-off,+54.9 (sign-off SS),0,+8.4 (sign-off FF),0,0 (router) / 0 (deck),1932.8,14581,on the views of run 16:46; 12 spare clusters (180 cells); clock stage clk -1.4/+0.2 ps and ring_clk +2.8/+0.9 ps; routed clk -6.7/-6.1 ps and ring_clk -0.9/-4.6 ps; sign-off FAIL only on levels (partition) and record; IR 1.38%; own checks pass; flat hold +1.1 ps at FF (scan_in into chain heads)

@@ -34,8 +34,7 @@ In the ECO the round added 20 more (worst 23.2 ps before it), and the ECO's slac
 in a folder of its own to try the spares, the two-corner balance and the routed clock report before the partition was
 ready. Its spares had no supply, as above, so it was not signed off.
 
-``holme_lbc 19:38`` (commit 1340172's flow for the top, which is that of 66a5169) is the top on the views of run
-"link_checker 16:46".
+``holme_lbc 19:38`` (commit 77bc20d) is the top on the views of run "link_checker 16:46".
 
 Sign-off of the partition
 =========================
@@ -68,3 +67,77 @@ spare clusters              none                  36 (540 cells, 72 ties)
 farthest row point          not applicable        27.6 um from a spare of each type
 DRC, LVS, router markers    pass, pass, 0         pass, pass, 0
 ==========================  ====================  ====================
+
+The top
+=======
+
+The clock stage balanced both clocks within the 5 ps limit at both corners, on placement parasitics::
+
+    Clock spine: clk top registers joined at clock_spine_trunk_net5447, -1.4 ps at slow and 0.2 ps at fast from the
+      partitions' leaf arrival (980.0 and 612.0 ps), delay cells clock_register_delay5504:BUFx12f_ASAP7_75t_R
+    Clock spine: ring_clk top registers joined at ring_spine_trunk_net5475, 2.8 ps at slow and 0.9 ps at fast from the
+      partitions' leaf arrival (804.4 and 507.5 ps), delay cells
+
+Routed, ``clk`` moved by about 6 ps at both corners (``clock_balance.rpt``), past the stage's limit, which the stage
+cannot see::
+
+    Clock balance routed: clk top registers 852.0 ps at slow, -6.7 ps from the leaves (858.7); top registers 530.7 ps at fast, -6.1 ps from the leaves (536.8)
+    Clock balance routed: ring_clk top registers 688.6 ps at slow, -0.9 ps from the leaves (689.5); top registers 434.1 ps at fast, -4.6 ps from the leaves (438.7)
+
+Sign-off passed every check but ``levels``, which needs the partition's run to pass, and ``record``, which still holds
+release 1.0's figures; both stand in ``signoff/pending``. The own checks all passed (run record *Own checks*), the
+whole-chip netlist simulation and the BIST fault runs among them, but the flat hold at FF is +1.1 ps, short of the
+flow's 15 ps, on ``scan_in`` paths that the port round left out.
+
+===========================  ====================  ====================
+figure, top                  release 1.0 (06:37)   run 19:38
+===========================  ====================  ====================
+setup slack, SS              +60.1 ps              +54.9 ps
+hold slack, FF               +11.9 ps              +8.4 ps
+flat setup, func SS          +37.8 ps              +16.7 ps
+flat hold, FF (clk)          +3.0 ps               +1.1 ps
+flat hold, FF (ring_clk)     +2.1 ps               +7.6 ps
+cell area (own)              1,973.9 um2           1,932.8 um2
+placed cells (own)           15,298                14,581
+IR drop, worst rail          1.48%                 1.38% (estimate)
+clock slew                   38.4 ps               38.1 ps
+port skew                    16.0 ps               14.2 ps
+spare clusters               none                  12 (180 cells, 24 ties)
+DRC, LVS, router markers     pass, pass, 0         pass, pass, 0
+===========================  ====================  ====================
+
+Spare-cell reports
+==================
+
+``make check-spares`` passed on both final databases, every spare where the placement put it. Excerpts of
+``spare_cells.rpt``::
+
+    Spare cells of link_checker in build/link_checker/results/asap7/link_checker/base/6_final.odb
+    36 clusters, 612 cells
+    type            count  farthest um  at
+    NAND2x1            72         26.9  (45.0, 121.6)
+    XNOR2x1            36         24.4  (80.6, 121.6)
+    DFFASRHQNx1        36         26.6  (80.6, 121.6)
+    TIEHIx1            36         27.6  (80.6, 121.6)
+    56405 row points every 1.0 um; farthest from a spare of any type 27.6 um
+
+    Spare cells of holme_lbc in build/holme_lbc/results/asap7/holme_lbc/base/6_final.odb
+    12 clusters, 204 cells
+    type            count  farthest um  at                     not beside link_checker  at
+    NAND2x1            24        124.6  (144.3, 121.9)                            54.4  (144.3, 51.7)
+    DFFHQNx1           12        119.6  (1.1, 126.2)                              52.1  (75.1, 742.4)
+    76026 row points every 1.0 um; farthest from a spare of any type 124.6 um
+
+The clusters are marked in ``doc/img/link_checker_spares.png`` and ``doc/img/holme_lbc_spares.png``.
+
+What is left
+============
+
+* The partition's two slew pins: the ECO's new ``repair_design`` (commit 1340172) has not run.
+* The flat hold of the cross-level paths: the port round now takes the scan ports, and no run has used it. The ECO's
+  round judges the wires from before its own routing, which moved ``ring_in_data[10]`` from over 45 ps to 28.9 ps in
+  the partition, and a round on the ECO's new wires is not written.
+* The routed ``clk`` offset of about 6 ps at both corners, which the clock stage, on placement parasitics, does not
+  foresee.
+* Release 1.1, the clean rebuild with both levels at SIGNOFF PASS.
+

@@ -10,21 +10,21 @@ event history and per-link histograms. A register ring on its own 100 MHz clock 
 
 ![link_checker routed](doc/img/link_checker.png)
 
-*`link_checker` routed, run "link_checker 04:33" of release 1.0 (125.93 x 163.11 um, made by `make pictures`). The two
+*`link_checker` routed, run "link_checker 16:46" (125.93 x 163.11 um, made by `make pictures`). The two
 raw-beat banks stand in the centre with their pins facing east, the error log in the south-west corner, and receive
 enters on the west.*
 
 ![holme_lbc column](doc/img/holme_lbc_column.png) ![holme_lbc strip](doc/img/holme_lbc_strip.png)
 
-*`holme_lbc` from its final database with the power grid and wiring hidden, whole and as a close-up of the south
-60 um (made by `make pictures`). The four partitions stand in their column over the strip and its three SRAMs. Orange
+*`holme_lbc` from the final database of run "holme_lbc 19:38" with the power grid and wiring hidden, whole and as a
+close-up of the south 60 um (made by `make pictures`). The four partitions stand in their column over the strip and its three SRAMs. Orange
 dots are channel repeaters, yellow the core clock spine and its taps (east margin), magenta the ring spine and its taps
 (west margin), and cyan boxes the spare clusters.*
 
 ![link_checker spares](doc/img/link_checker_spares.png) ![holme_lbc spares](doc/img/holme_lbc_spares.png)
 
-*The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over their final layouts up to M4, dimmed (made by
-`make pictures`).*
+*The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over the final layouts of runs "link_checker
+16:46" and "holme_lbc 19:38" up to M4, dimmed (made by `make pictures`).*
 
 ## Release 1.0
 
@@ -35,6 +35,18 @@ those views). The partition's inputs did not change between commit 8f63d0c, from
 to which the clone was brought forward before the top started. `runs/release_1.0.rst` records the rebuild, and
 `runs/signoff.csv` the figures that sign-off compares a release with. SRAM views are typical only, so every figure that
 touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an estimate.
+
+## Since release 1.0
+
+Main has moved on toward release 1.1 and is not signed off as it stands. Both levels now carry spare cells for
+metal-only changes, the top's registers are balanced to the partitions at both corners, and the partition repairs its
+port paths to 45 ps of hold for the sake of flat timing (`doc/implementation.rst`, *Spare cells* and *Clock trees*).
+New own checks cover the spares, the whole chip as netlists, and memory BIST with planted SRAM faults. The runs
+"link_checker 16:46" and "holme_lbc 19:38" (`runs/spares_and_port_hold.rst`) passed every sign-off check but three:
+the partition's `electrical` (two slew pins at 0.334 ns against 0.32, fixed in the ECO since and not yet rerun), the
+top's `levels`, which follows from it, and `record` at both levels, which still holds release 1.0's figures. They
+stand in `signoff/pending`. Every own check passed on those runs, but the flat hold at FF is +1.1 ps, on scan inputs
+that the port round left out. The table below is release 1.0's.
 
 ## Targets and results
 
@@ -61,9 +73,8 @@ touches an SRAM (slack into and out of the banks and the log, power, IR drop) is
 The own checks (`make checks`: four-state simulation of RTL and both netlists, scan shift through 9 and 39 chains,
 SLVT share, flat timing, IR at each instance, channels) pass on these runs. `signoff/pending` is empty.
 
-Still open, though no limit is missed: the flat hold at FF passes by only 2.1 ps, on a ring input into `u_link0`,
-because the top's registers are balanced to the partitions at the slow corner alone (review row 21 in
-`doc/design_review.rst`). The review's rows 17 to 23 list further flow-side reports that are not written yet.
+In release 1.0 the flat hold at FF passed by only 2.1 ps, on a ring input into `u_link0`, because the top's registers
+were balanced to the partitions at the slow corner alone (review row 21 in `doc/design_review.rst`).
 
 ## RTL freeze
 
