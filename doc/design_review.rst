@@ -174,9 +174,9 @@ whose spares were placed by the first version of the plan, and from a trial plac
      - Fixed: the late registers' branch has a second buffer beside them. The clock stage now ends with a clock slew
        report (lines ``Clock slew: ...``): the worst slew at register and SRAM clock pins at SS and FF, how many pins
        exceed sign-off's 60 ps (a typical-corner limit, set against the flow's two corners), and the five worst pins.
-       Run on the clock-stage database of run "link_checker 23:37", it read 40.7 ps at SS and 34.2 ps at FF, none over.
-       No flow run has printed it yet.
-     - Sign-off of run "link_checker 23:37": clock slew 37.3 ps, PASS.
+       Run on the clock-stage database of run "link_checker 23:37", it read 40.7 ps at SS and 34.2 ps at FF, none over,
+       and in the clock stage of run "link_checker 16:46" 39.5 and 34.3 ps.
+     - Sign-off of run "link_checker 23:37": clock slew 37.3 ps, PASS, and 35.1 ps on run "link_checker 16:46".
    * - 18
      - The ECO reads the constraints before the parasitics, so the budgets' reference pin is chosen from arrivals without
        wire delay. On the routed database of run "link_checker 22:10" it picks ``flit_number[0]``, 8.8 ps before the mean
@@ -187,7 +187,7 @@ whose spares were placed by the first version of the plan, and from a trial plac
      - Fixed: the ECO reads the parasitics first, and then prints the chosen pin with its arrival against the mean
        at both corners (line ``Port budgets: reference pin ...``). On the final database of run "link_checker 23:37"
        with its extracted parasitics, this is ``u_recorder.g_entry[3].stored[35]``, 0.3 ps before the mean at both
-       corners.
+       corners. The ECO of run "link_checker 16:46" chose ``u_recorder.totals[1][5]``, +1.6 ps at SS and -1.1 ps at FF.
      - Sign-off of run "link_checker 23:37": slack PASS on the ECO's database.
    * - 19
      - The ECO judges its edits on the previous routing and then routes every net again, the clock tree included (51,886
@@ -201,7 +201,8 @@ whose spares were placed by the first version of the plan, and from a trial plac
        the flow's final report does, and reports port skew, the port registers and the worst setup and hold slack at
        both corners on them (lines ``ECO slack: ...``). The edits are still judged on the old wires. This part was run
        on the final database of run "link_checker 23:37", which holds that ECO's wires. It took 98 s and gave setup
-       +46.6 ps at SS and hold +5.1 ps at FF, the figures of sign-off. No ECO has run with it yet.
+       +46.6 ps at SS and hold +5.1 ps at FF, the figures of sign-off. The ECO of run "link_checker 16:46" read setup
+       +58.9 ps and hold +5.9 ps at FF on its new wires, and its sign-off +61.6 and +6.4 ps.
      - Sign-off of run "link_checker 23:37": slack and clocks PASS on the ECO's database.
    * - 20
      - The move and the port skew report cover only the west, east and south groups (881 registers), and registers are
