@@ -4,6 +4,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "6_final.odb"}]
 read_db $::env(RESULTS_DIR)/$source
+# The flow's stage scripts bar DONT_USE_CELLS each for itself, and so does
+# the ECO: without it, hold repair took the HB*xp67 delay cells, one of which
+# drove ring_in_data[2]'s long input wire at 0.334 ns of slew (run
+# "link_checker 16:46").
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 foreach corner $::env(CORNERS) {

@@ -32,10 +32,13 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source $::env(FLOW_LIB)/port_hold.tcl
 repair_port_hold $::env(PORT_HOLD_MARGIN)
 
-# The port round's delay cells can be weak drivers on long input wires
-# (HB4xp67 on ring_in_data[2] at 0.334 ns of slew at SS, run
-# "link_checker 16:46"), so slew and capacitance are repaired once more.
-repair_design
+# The port round's cells are the flow's own buffers, since eco_load.tcl bars
+# the weak HB*xp67 delay cells. A second repair_design after the round is
+# not possible here: with the edited nets' parasitics invalid, it builds
+# every net's tree from the global routes, and stopped on an unchanged net
+# whose route reached one of its two pins (RSZ-0074, run
+# "link_checker 22:08"). Slew and capacitance are reported on the new wires
+# below, and sign-off's electrical check judges them.
 report_worst_slack -max
 report_worst_slack -min
 report_port_skew clk $::plan(port_groups) 50e-12
@@ -59,6 +62,7 @@ report_parasitic_annotation
 report_reference_pin clk
 report_port_skew clk $::plan(port_groups) 50e-12
 report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
+report_check_types -max_slew -max_capacitance -violators
 foreach corner $::env(CORNERS) {
   puts [format "ECO slack: %s worst setup %.1f ps, worst hold %.1f ps on the new wires" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
