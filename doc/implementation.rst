@@ -451,8 +451,9 @@ final        fill, parasitic extraction and the final database, then the input s
              their ports (``port_net_names.tcl``), since the netlist writer joins an input port only to a net of its
              own name
 ECO          partition only: late port registers, slew and timing repaired at both corners on the routed database
-             with its extracted parasitics, every signal net and each changed clock net routed again, then the final
-             report and GDS made again from ``6_1_fill.odb`` (``eco.tcl``)
+             with its extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, every
+             signal net and each changed clock net routed again, then the final report and GDS made again from
+             ``6_1_fill.odb`` (``eco.tcl``)
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,
