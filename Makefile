@@ -87,16 +87,30 @@ port_net_names = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/port_net_na
   RUN_LOG_NAME_STEM=7_port_net_names && $(call orfs,$(1)) do-6_report do-gds
 
 names_stamp = $(call results,holme_lbc)/port_net_names.done
+top_eco_stamp = $(call results,holme_lbc)/eco.done
 
 holme_lbc-names: $(names_stamp)
 
-$(names_stamp): $(call results,holme_lbc)/6_final.odb
+$(names_stamp): $(top_eco_stamp)
 	$(call port_net_names,holme_lbc)
 	$(call orfs,holme_lbc) run RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_report
 	touch $@
 
-$(call results,holme_lbc)/6_final.odb:
+# ECO on the routed top
+# As the partition's: 5_route.odb with the parasitics of its first final
+# report, slew repaired on the extracted wires, written as 6_1_fill.odb, and
+# the final report and GDS made again from it.
+holme_lbc-eco: $(top_eco_stamp)
+
+$(top_eco_stamp): $(call results,holme_lbc)/5_route.odb
 	$(call orfs,holme_lbc) finish
+	$(call orfs,holme_lbc) run RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=5_route.odb ECO_OUT=6_1_fill
+	$(call orfs,holme_lbc) do-6_report do-gds
+	touch $@
+
+$(call results,holme_lbc)/5_route.odb:
+	$(call orfs,holme_lbc) route
 
 # ECO on the routed partition
 # The ECO script reads 5_route.odb with the parasitics of its first final
@@ -118,8 +132,6 @@ $(eco_stamp): $(call results,link_checker)/5_route.odb
 $(call results,link_checker)/5_route.odb:
 	$(call orfs,link_checker) route
 
-holme_lbc-eco: holme_lbc-final
-	$(call orfs,holme_lbc) run RUN_SCRIPT=$(CURDIR)/flow/holme_lbc/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # The top needs the partition's views
 holme_lbc-synth: link_checker-views
@@ -360,7 +372,8 @@ TOP_VIEWS ?= $(EARLY_VIEWS)
 TOP_CORES := 6
 LINK_DATABASE ?= $(lastword $(wildcard $(foreach s,3_place 4_cts 5_route 6_final,$(call results,link_checker)/$(s).odb)))
 
-$(foreach s,$(STAGES) eco views clean,holme_lbc-$(s)) $(names_stamp) $(call results,holme_lbc)/6_final.odb: private NUM_CORES := $(TOP_CORES)
+$(foreach s,$(STAGES) eco views clean,holme_lbc-$(s)) $(names_stamp) $(top_eco_stamp) \
+  $(call results,holme_lbc)/5_route.odb: private NUM_CORES := $(TOP_CORES)
 
 # Insertion of the partition's tree at the slow corner, for a database that has none yet
 EARLY_INSERTION := 300

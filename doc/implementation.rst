@@ -450,10 +450,11 @@ route        global and detailed routing as in the stock flow, on the layers giv
 final        fill, parasitic extraction and the final database, then the input scan ports' nets renamed after
              their ports (``port_net_names.tcl``), since the netlist writer joins an input port only to a net of its
              own name
-ECO          partition only: late port registers, slew and timing repaired at both corners on the routed database
+ECO          partition: late port registers, slew and timing repaired at both corners on the routed database
              with its extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, every
              signal net and each changed clock net routed again, then the final report and GDS made again from
-             ``6_1_fill.odb`` (``eco.tcl``)
+             ``6_1_fill.odb`` (``eco.tcl``); top: slew and capacitance repaired on the extracted wires with the
+             flow's 15% margins, then setup and hold to 5 ps, routed and finished in the same way
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,

@@ -96,6 +96,8 @@ export HOLD_SLACK_MARGIN = 15
 # (run "holme_lbc 02:19"), which the flow's repair had passed on estimates.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# Hold margin of the ECO round on the routed database (flow/holme_lbc/eco.tcl)
+export ECO_HOLD_MARGIN = 5
 # The top's registers must end within this of the partitions' leaf arrival
 # at both corners (ps)
 export CLOCK_BALANCE_LIMIT = 5
