@@ -17,17 +17,17 @@ holme_lbc,timed_endpoints,15866
 holme_lbc,wire_length_um,160938
 link_checker,bench_latency_cycles,14
 link_checker,bench_line_rate_pct,100
-link_checker,cell_area_um2,7364.12
+link_checker,cell_area_um2,7567.69
 link_checker,core_area_um2,19934.1
 link_checker,die_area_um2,20540.3
 link_checker,excepted_endpoints,4078
 link_checker,exceptions,16
-link_checker,hold_slack_ns,0.005105
+link_checker,hold_slack_ns,0.003935
 link_checker,latency_spread_cycles,0
 link_checker,max_delays_ns,1
 link_checker,period_ns,1
-link_checker,power_mw,41.9565
-link_checker,setup_slack_ns,0.0466
+link_checker,power_mw,42.5443
+link_checker,setup_slack_ns,0.037751
 link_checker,synth_cells,42708
 link_checker,timed_endpoints,30872
-link_checker,wire_length_um,364025
+link_checker,wire_length_um,375151
