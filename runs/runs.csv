@@ -30,3 +30,5 @@ link_checker 15:16,f866744,link_checker,detailed route (stopped in the ECO),,,,0
 link_checker 16:46,66a5169,link_checker,sign-off,+61.6 (sign-off SS),0,+6.4 (sign-off FF),0,0 (router) / 0 (deck),7521.5,52693,36 spare clusters (540 cells); port paths repaired to 45 ps of hold (964 buffers in the clock stage and 20 in the ECO); sign-off FAIL on electrical (2 slew pins at 0.334 ns behind an ECO delay cell; fixed in 1340172; not rerun) and record (release 1.0 figures); IR 0.71%
 holme_lbc 15:51,f866744,holme_lbc,GDS (trial),,,,0,,,,trial on the views of release 1.0; spares without supply; clock stage within 3.0 ps at both corners; routed clk +4.3/-2.9 ps and ring_clk +1.1/-3.3 ps
 holme_lbc 19:38,77bc20d,holme_lbc,sign-off,+54.9 (sign-off SS),0,+8.4 (sign-off FF),0,0 (router) / 0 (deck),1932.8,14581,on the views of run 16:46; 12 spare clusters (180 cells); clock stage clk -1.4/+0.2 ps and ring_clk +2.8/+0.9 ps; routed clk -6.7/-6.1 ps and ring_clk -0.9/-4.6 ps; sign-off FAIL only on levels (partition) and record; IR 1.38%; own checks pass; flat hold +1.1 ps at FF (scan_in into chain heads)
+link_checker 22:08,7ae1e57 then ed7753a,link_checker,sign-off,+61.9 (sign-off func SS; +37.8 shift),0,+3.9 (sign-off FF),0,0 (router) / 0 (deck),7567.7,53335,release 1.1 clean rebuild; ECO first stopped with RSZ-0074 (second repair_design) and was run again at ed7753a with DONT_USE_CELLS barred (51 port hold buffers; port paths to 45.0 ps before rerouting); SIGNOFF PASS with --record (27 checks); IR 0.70%
+holme_lbc 00:59,ed7753a then b804445,holme_lbc,sign-off,+51.7 (sign-off SS),0,+7.4 (sign-off FF),0,0 (router) / 0 (deck),1944.7,14689,release 1.1 clean rebuild on the views of run 22:08; clock stage clk +0.9/+1.0 ps and ring_clk +2.7/+1.0 ps; first sign-off FAIL on electrical (44 slew pins up to 0.363 ns); top ECO at b804445 (11 buffers on 8 nets); routed clk -1.9/-3.9 ps and ring_clk -0.4/-4.0 ps; SIGNOFF PASS with --record (28 checks); IR 1.39%

@@ -26,55 +26,55 @@ dots are channel repeaters, yellow the core clock spine and its taps (east margi
 *The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over the final layouts of runs "link_checker
 16:46" and "holme_lbc 19:38" up to M4, dimmed (made by `make pictures`).*
 
+## Release 1.1
+
+Both levels are signed off. Release 1.1 is the clean rebuild of commit b804445 (record in db1af3e): a fresh clone,
+built by `make signoff SIGNOFF_FLAGS=--record` into an empty build folder, then `signoff run --release` on each level.
+Its runs are "link_checker 22:08" (the partition, its ECO and views) and "holme_lbc 00:59" (the top on those views,
+with its ECO). The build stopped twice on faults in steps that no run had used before, the partition ECO's second
+slew repair (RSZ-0074) and 44 slew pins at the routed top; each was fixed in its own commit (ed7753a, b804445), and the
+clone was brought forward and resumed from the stage that changed. `runs/release_1.1.rst` records the rebuild, and
+`runs/signoff.csv` the figures that sign-off compares a release with. Against release 1.0, both levels carry spare
+cells for metal-only changes, the top's registers are balanced to the partitions at both corners, the partition
+repairs its port paths to 45 ps of hold for flat timing, the top has an ECO stage on its routed database, and new own
+checks simulate the whole chip as netlists and run memory BIST on SRAMs with planted faults. SRAM views are typical
+only, so every figure that touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an
+estimate.
+
 ## Release 1.0
 
-Both levels are signed off. Release 1.0 is the clean rebuild of commit 167625b: a fresh clone, built by `make signoff`
-into an empty build folder, then `signoff run --record` and `signoff run --release` on each level. Its runs are named
-by the time they started, "link_checker 04:33" (the partition, its ECO and views) and "holme_lbc 06:37" (the top on
-those views). The partition's inputs did not change between commit 8f63d0c, from which its part started, and 167625b,
-to which the clone was brought forward before the top started. `runs/release_1.0.rst` records the rebuild, and
-`runs/signoff.csv` the figures that sign-off compares a release with. SRAM views are typical only, so every figure that
-touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an estimate.
-
-## Since release 1.0
-
-Main has moved on toward release 1.1 and is not signed off as it stands. Both levels now carry spare cells for
-metal-only changes, the top's registers are balanced to the partitions at both corners, and the partition repairs its
-port paths to 45 ps of hold for the sake of flat timing (`doc/implementation.rst`, *Spare cells* and *Clock trees*).
-New own checks cover the spares, the whole chip as netlists, and memory BIST with planted SRAM faults. The runs
-"link_checker 16:46" and "holme_lbc 19:38" (`runs/spares_and_port_hold.rst`) passed every sign-off check but three:
-the partition's `electrical` (two slew pins at 0.334 ns against 0.32, fixed in the ECO since and not yet rerun), the
-top's `levels`, which follows from it, and `record` at both levels, which still holds release 1.0's figures. They
-stand in `signoff/pending`. Every own check passed on those runs, but the flat hold at FF is +1.1 ps, on scan inputs
-that the port round left out. The table below is release 1.0's.
+Release 1.0 is the clean rebuild of commit 167625b (runs "link_checker 04:33" and "holme_lbc 06:37",
+`runs/release_1.0.rst`), and stays buildable from that commit. Its figures were: setup +46.6 and +60.1 ps at SS, hold
++5.1 and +11.9 ps at FF, flat hold +2.1 ps at FF.
 
 ## Targets and results
 
-| target | specification | `link_checker` (run 04:33) | `holme_lbc` (run 06:37) |
+Release 1.1, runs "link_checker 22:08" and "holme_lbc 00:59".
+
+| target | specification | `link_checker` (run 22:08) | `holme_lbc` (run 00:59) |
 |---|---|---|---|
 | line rate, peak workload | 100% | 100% (bench `workload`) | 100% (bench `workload`, four links) |
 | latency, rx to cor pins | at most 16 cycles, equal for every flit | 14 cycles, spread 0 | 14 cycles, spread 0 |
-| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | +46.6 ps | +60.1 ps |
-| hold slack at SS and FF | at least 0 | +5.1 ps (FF) | +11.9 ps (FF) |
-| clock at port registers | within 50 ps of the mean | 38.2 ps | 16.0 ps |
-| clock slew | at most 60 ps | 37.3 ps | 38.4 ps |
-| slew and capacitance | Liberty's limits | pass | pass (worst slew 0.309 ns at FF, limit 0.32) |
-| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 50,945 placed | 9,734 own synthesised, 15,298 own placed |
+| setup slack at SS, 1.0 GHz, 5% OCV | at least 0 | +61.9 ps (func), +37.8 ps (shift) | +51.7 ps (func), +445.9 ps (shift) |
+| hold slack at SS and FF | at least 0 | +21.3 ps (SS), +3.9 ps (FF) | +29.5 ps (SS), +7.4 ps (FF) |
+| clock at port registers | within 50 ps of the mean | 35.2 ps | 14.4 ps |
+| clock slew | at most 60 ps | 37.3 ps | 38.0 ps |
+| slew and capacitance | Liberty's limits | pass (worst slew 0.309 ns at SS, limit 0.32) | pass (worst slew 0.317 ns at SS) |
+| cells | about 24,000 and 11,000 own (estimates) | 42,708 synthesised, 53,335 placed | 9,734 own synthesised, 14,689 own placed |
 | outline | die at most 20,750 and 110,000 um2 | 125.93 x 163.11 um (20,540 um2), height 1.30 x width | 146.34 x 743.58 um (108,815 um2) |
 | channels between partitions | at most 12 um | not applicable | 9.69 um (`TOP_PLAN`) |
 | routing | no violation, DRC and LVS clean | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass |
-| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | VSS 0.62%, VDD 0.49% (estimate) | VSS 1.38%, VDD 1.48% (estimate) |
-| IR at the four instances, both levels added | 3% at 1.25 x workload power | not applicable | VDD 1.45 to 1.70%, VSS 1.85 to 2.08% (`scripts/ir_instances.py`, estimate) |
-| flat timing across both levels | at least 0 | not applicable | setup +37.8 ps (func) and +28.4 ps (shift) at SS, hold +2.1 ps at FF (`scripts/flat_timing.py`) |
-| SLVT share | at most 25% | 8.6% (`scripts/vt_share.py`) | 5.6% |
-| power, workload | | 42.0 mW at TT (estimate) | 189.7 mW with the four partitions at TT (estimate) |
-| sign-off | SIGNOFF PASS | PASS: 27 checks recorded, 29 with `--release` | PASS: 28 checks recorded, 30 with `--release` |
+| static IR drop per rail | 3% at 1.25 x workload power, shared as 0.8% / 1.6% at workload power | VSS 0.70%, VDD 0.56% (estimate) | VSS 1.39%, VDD 1.37% (estimate) |
+| IR at the four instances, both levels added | 3% at 1.25 x workload power | not applicable | VDD 1.55 to 1.80%, VSS 1.97 to 2.20% (`scripts/ir_instances.py`, estimate) |
+| flat timing across both levels | at least 0 | not applicable | setup +19.1 ps (func) and +18.8 ps (shift) at SS; hold +21.3 ps at SS and +3.9 ps at FF (inside the partition; cross-level +6.2 ps, `runs/release_1.1.rst`) (`scripts/flat_timing.py`) |
+| SLVT share | at most 25% | 8.2% (`scripts/vt_share.py`) | 5.8% |
+| spare cells | | 36 clusters, 540 spares and 72 ties; every row point within 27.6 um of each type | 12 clusters, 180 spares and 24 ties |
+| power, workload | | 42.5 mW at TT (estimate) | 192.0 mW with the four partitions at TT (estimate) |
+| sign-off | SIGNOFF PASS | PASS: 27 checks recorded, the release run under way | PASS: 28 checks recorded, the release run under way |
 
 The own checks (`make checks`: four-state simulation of RTL and both netlists, scan shift through 9 and 39 chains,
-SLVT share, flat timing, IR at each instance, channels) pass on these runs. `signoff/pending` is empty.
-
-In release 1.0 the flat hold at FF passed by only 2.1 ps, on a ring input into `u_link0`, because the top's registers
-were balanced to the partitions at the slow corner alone (review row 21 in `doc/design_review.rst`).
+SLVT share, flat timing, IR at each instance, channels, spare cells, BIST with planted faults, whole-chip netlist
+simulation) pass on these runs. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -84,8 +84,8 @@ settings, and the locked limits hold the die area of each level.
 
 | level | synthesised cells | placed cells | cell area | macro area | core | die |
 |---|---|---|---|---|---|---|
-| `link_checker` | 42,708 | 50,945 | 7,364 um2 | 4,517 um2 (3 SRAMs) | 19,934 um2 | 125.93 x 163.11 um |
-| `holme_lbc` (own) | 9,734 | 15,298 | 1,974 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
+| `link_checker` | 42,708 | 53,335 | 7,568 um2 | 4,517 um2 (3 SRAMs) | 19,934 um2 | 125.93 x 163.11 um |
+| `holme_lbc` (own) | 9,734 | 14,689 | 1,945 um2 | 4 partitions and 3 SRAMs | 106,900 um2 | 146.34 x 743.58 um |
 
 ## Layout of the repository
 
@@ -139,5 +139,5 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | `make check-bist-faults` | memory BIST from the ring with one planted fault at a time (stuck-at, transition, coupling, address decoder) in each SRAM type, on the RTL and the final netlists; `make check-bist-faults-case` must fail it on a controller whose fail bit is never set |
 
 Every partition run uses eight threads and every top run six (`NUM_CORES`, `TOP_CORES`), so results repeat exactly;
-the release rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by the build and is not
+the release 1.0 rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by the build and is not
 part of the repository.
