@@ -439,7 +439,7 @@ check-ir-instances-case:
 # records it, with its commit. The package stops on any missing input before
 # it runs anything. handoff-case must fail on a partition run without its
 # fast-corner parasitics.
-HANDOFF_RUNS := --run "link_checker=link_checker 04:33@167625b" --run "holme_lbc=holme_lbc 06:37@167625b"
+HANDOFF_RUNS := --run "link_checker=link_checker 22:08@b804445" --run "holme_lbc=holme_lbc 00:59@b804445"
 HANDOFF_JOBS := 2
 HANDOFF_CASE := $(BUILD)/handoff_case
 

@@ -28,7 +28,7 @@ start     step (commit)                               result
 03:35     ``signoff run --record``, top (b804445)     ``SIGNOFF PASS``, 28 checks, in 32 min
 03:35     the own checks (b804445), flat timing and   all pass; flat timing and the instance IR after the
           the instance IR from 04:07                  top's record
-04:05     ``signoff run --release``, partition        running
+04:05     ``signoff run --release``, partition        ``SIGNOFF PASS``, 29 checks, in 15 min
           (904cf01)
 04:07     ``signoff run --release``, top (db1af3e)    running
 ========  ==========================================  =========================================================

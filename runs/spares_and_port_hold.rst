@@ -141,3 +141,8 @@ What is left
   foresee.
 * Release 1.1, the clean rebuild with both levels at SIGNOFF PASS.
 
+
+Release 1.1 (run record *Release 1.1*) took these up: the ECO's second ``repair_design`` stopped with RSZ-0074 and was
+replaced by barring the flow's ``DONT_USE_CELLS`` in the ECO, which left no slew pin; the scan ports' flat hold is no
+longer among the worst paths; the routed ``clk`` offset came to -1.9 and -3.9 ps. The cross-level ring input into
+``u_link0`` still holds by only +6.2 ps at FF in flat timing.

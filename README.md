@@ -16,7 +16,7 @@ enters on the west.*
 
 ![holme_lbc column](doc/img/holme_lbc_column.png) ![holme_lbc strip](doc/img/holme_lbc_strip.png)
 
-*`holme_lbc` from the final database of run "holme_lbc 19:38" with the power grid and wiring hidden, whole and as a
+*`holme_lbc` from the final database of run "holme_lbc 00:59" (release 1.1) with the power grid and wiring hidden, whole and as a
 close-up of the south 60 um (made by `make pictures`). The four partitions stand in their column over the strip and its three SRAMs. Orange
 dots are channel repeaters, yellow the core clock spine and its taps (east margin), magenta the ring spine and its taps
 (west margin), and cyan boxes the spare clusters.*
@@ -24,7 +24,7 @@ dots are channel repeaters, yellow the core clock spine and its taps (east margi
 ![link_checker spares](doc/img/link_checker_spares.png) ![holme_lbc spares](doc/img/holme_lbc_spares.png)
 
 *The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over the final layouts of runs "link_checker
-16:46" and "holme_lbc 19:38" up to M4, dimmed (made by `make pictures`).*
+22:08" and "holme_lbc 00:59" (release 1.1) up to M4, dimmed (made by `make pictures`).*
 
 ## Release 1.1
 
