@@ -7,8 +7,8 @@ inside. The chip needs only the top's views. The partition's views come along fo
 power landing inside the macro. Ports and registers are in :doc:`interface`, the floorplan in :doc:`implementation` and
 the grid in :doc:`power`.
 
-Every figure on this page comes from the final databases of release 1.0, run "link_checker 04:33" (partition) and run
-"holme_lbc 06:37" (top), at commit 167625b, or from their sign-off runs. Both levels are signed off. What remains open
+Every figure on this page comes from the final databases of release 1.1, run "link_checker 22:08" (partition) and run
+"holme_lbc 00:59" (top), built at commit b804445, or from their sign-off runs. Both levels are signed off. What remains open
 for an integrator is listed at the end.
 
 Views
@@ -97,16 +97,16 @@ derates. The chip's registers on the macro's ports must be balanced to the macro
 =========  ============  ==========================  ==========================  ==========================
 level      clock         SS (ps)                     TT (ps)                     FF (ps)
 =========  ============  ==========================  ==========================  ==========================
-top        ``clk``       861.2 / 874.6               656.0 / 663.7               538.0 / 542.8
-top        ``ring_clk``  683.8 / 696.7               526.3 / 533.8               435.1 / 439.9
-partition  ``clk``       333.9 / 356.6               253.1 / 265.8               206.8 / 214.8
-partition  ``ring_clk``  140.8 / 158.3               110.5 / 119.9               92.8 / 98.7
+top        ``clk``       846.7 / 860.5               646.4 / 654.3               531.8 / 536.8
+top        ``ring_clk``  677.8 / 693.1               520.5 / 529.9               429.6 / 435.8
+partition  ``clk``       320.9 / 344.2               243.4 / 256.5               199.1 / 207.3
+partition  ``ring_clk``  141.1 / 158.4               110.5 / 119.7               92.6 / 98.4
 =========  ============  ==========================  ==========================  ==========================
 
 The first figure of each pair is the mean insertion written into the view's ``.clock`` file on the flow's own
 extraction, the second sign-off's mean arrival on its extraction (``clock_arrival`` figures of the runs named above).
 The top's insertion includes a partition's: its own registers are clocked at the partitions' leaf arrival, which is
-the arrival at a partition's ``clk`` pin (about 521 ps at SS, the difference between the two sign-off means) plus the
+the arrival at a partition's ``clk`` pin (about 516 ps at SS, the difference between the two sign-off means) plus the
 partition's own insertion. That is why the top's
 insertion is close to one core cycle at SS.
 
@@ -138,16 +138,16 @@ top at the workload's power:
 =====================================  =========  =========  ======================================================
 figure                                 VDD        VSS        run
 =====================================  =========  =========  ======================================================
-partition, worst cell                  3.42 mV    4.34 mV    sign-off of "link_checker 04:33", 41.96 mW (passes)
-                                       0.49%      0.62%
-top, worst node                        10.3 mV    9.69 mV    sign-off of "holme_lbc 06:37", with the partitions'
-                                       1.48%      1.38%      power drawn through it (passes its 1.6% share)
-both levels at each instance,          1.45 to    1.85 to    ``scripts/ir_instances.py`` on both runs (passes)
-1.25 times the power                   1.70%      2.08%
+partition, worst cell                  3.89 mV    4.90 mV    sign-off of "link_checker 22:08", 42.54 mW (passes)
+                                       0.56%      0.70%
+top, worst node                        9.62 mV    9.70 mV    sign-off of "holme_lbc 00:59", with the partitions'
+                                       1.37%      1.39%      power drawn through it (passes its 1.6% share)
+both levels at each instance,          1.55 to    1.97 to    ``scripts/ir_instances.py`` on both runs (passes)
+1.25 times the power                   1.80%      2.20%
 =====================================  =========  =========  ======================================================
 
 The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um), and its worst ``VDD`` node at
-the clock buffer ``clkbuf_regs_0_clk`` (73.4, 26.2 um), also in the strip. The sums at the instances are largest at
+the clock buffer ``clkbuf_0_clk_regs`` (73.4, 26.7 um), also in the strip. The sums at the instances are largest at
 ``u_link1`` for ``VDD`` and at ``u_link3`` for ``VSS``. The drop maps are in ``power/``.
 
 Resets
@@ -181,9 +181,9 @@ between chains of different clocks.
 ====================  ============  ======  =======================  ============================================
 scan port bits        clock         chains  flops a chain            source
 ====================  ============  ======  =======================  ============================================
-``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 04:33"
+``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 22:08"
 ``9k+8``              ``ring_clk``  4       79                       the same
-36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 06:37"
+36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 00:59"
 38                    ``ring_clk``  1       79                       the same
 ====================  ============  ======  =======================  ============================================
 
@@ -222,8 +222,7 @@ Estimates
 The SRAMs (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``) have typical-only abstract views. The
 constraints give them twice the cell derate (10%), but the following figures rest on those views and are estimates:
 
-* every setup and hold slack into and out of an SRAM, at every corner, among them the top's worst hold at FF, into the
-  event-history SRAM
+* every setup and hold slack into and out of an SRAM, at every corner
 * the minimum period of every SRAM
 * power of both levels, which adds the specification's SRAM figures to the views' own
 * every IR drop figure above, since the SRAMs' current comes from that power, and the top's worst ``VSS`` node sits at
@@ -234,8 +233,9 @@ Open at hand-off
 
 Both levels are signed off and ``signoff/pending`` is empty. Two margins are thin, though within their limits:
 
-* Flat hold at FF passes by 2.1 ps on ``ring_in_data[3]`` into ``u_link0/access_write_data[3]``. The top's registers
-  are balanced to the partitions at the slow corner alone, and sign-off at the top, which times the partitions through
-  their views, reads +11.9 ps.
-* The partition's own hold at FF passes by 5.1 ps at its sign-off. In the flat timing of both levels no path inside a
-  partition is worse than the ring input above.
+* Flat hold at FF passes by 6.2 ps on ``ring_in_data[10]`` into ``u_link0/access_write_data[10]``, short of the
+  flow's 15 ps. The input delay counts from the top's reference pin, 25 ps ahead of the top's ``ring_clk`` registers,
+  and ``u_link0``'s register is clocked 32 ps after the partitions' mean leaf. Sign-off at the top, which times the
+  partitions through their views, reads +7.4 ps at FF on a scan hop of its own (run record *Release 1.1*).
+* The partition's own hold at FF passes by 3.9 ps at its sign-off, inside ``u_rx``, and flat timing reads the same
+  path as the worst of all ``clk`` paths.

@@ -28,10 +28,16 @@ start     step (commit)                               result
 03:35     ``signoff run --record``, top (b804445)     ``SIGNOFF PASS``, 28 checks, in 32 min
 03:35     the own checks (b804445), flat timing and   all pass; flat timing and the instance IR after the
           the instance IR from 04:07                  top's record
-04:05     ``signoff run --release``, partition        ``SIGNOFF PASS``, 29 checks, in 15 min
+04:03     ``signoff run --release``, partition        ``SIGNOFF PASS``, 29 checks, in 17 min
           (904cf01)
-04:07     ``signoff run --release``, top (db1af3e)    running
+04:07     ``signoff run --release``, top (db1af3e)    ``SIGNOFF PASS``, 30 checks, in 34 min
 ========  ==========================================  =========================================================
+
+The lock check reads the specification's limits beside the clone. They were not beside it for the record runs,
+where the check was not applicable, and were put there for the release runs, where it passed. The release runs end::
+
+    SIGNOFF PASS link_checker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS holme_lbc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The first stop came from the second ``repair_design`` that commit 1340172 had put at the end of the partition ECO's
 timing rounds, after the port hold round. With the edited nets' parasitics invalid, it built the tree of every net

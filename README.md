@@ -16,10 +16,10 @@ enters on the west.*
 
 ![holme_lbc column](doc/img/holme_lbc_column.png) ![holme_lbc strip](doc/img/holme_lbc_strip.png)
 
-*`holme_lbc` from the final database of run "holme_lbc 00:59" (release 1.1) with the power grid and wiring hidden, whole and as a
-close-up of the south 60 um (made by `make pictures`). The four partitions stand in their column over the strip and its three SRAMs. Orange
-dots are channel repeaters, yellow the core clock spine and its taps (east margin), magenta the ring spine and its taps
-(west margin), and cyan boxes the spare clusters.*
+*`holme_lbc` from the final database of run "holme_lbc 00:59" (release 1.1) with the power grid and wiring hidden, whole
+and as a close-up of the south 60 um (made by `make pictures`). The four partitions stand in their column over the strip
+and its three SRAMs. Orange dots are channel repeaters, yellow the core clock spine and its taps (east margin), magenta
+the ring spine and its taps (west margin), and cyan boxes the spare clusters.*
 
 ![link_checker spares](doc/img/link_checker_spares.png) ![holme_lbc spares](doc/img/holme_lbc_spares.png)
 
@@ -28,18 +28,17 @@ dots are channel repeaters, yellow the core clock spine and its taps (east margi
 
 ## Release 1.1
 
-Both levels are signed off. Release 1.1 is the clean rebuild of commit b804445 (record in db1af3e): a fresh clone,
-built by `make signoff SIGNOFF_FLAGS=--record` into an empty build folder, then `signoff run --release` on each level.
-Its runs are "link_checker 22:08" (the partition, its ECO and views) and "holme_lbc 00:59" (the top on those views,
-with its ECO). The build stopped twice on faults in steps that no run had used before, the partition ECO's second
+Both levels are signed off. Release 1.1 is the clean rebuild of commit b804445 (records in 904cf01 and db1af3e): a fresh
+clone, built by `make signoff SIGNOFF_FLAGS=--record` into an empty build folder, then `signoff run --release` on each
+level. Its runs are "link_checker 22:08" (the partition, its ECO and views) and "holme_lbc 00:59" (the top on those
+views, with its ECO). The build stopped twice on faults in steps that no run had used before, the partition ECO's second
 slew repair (RSZ-0074) and 44 slew pins at the routed top; each was fixed in its own commit (ed7753a, b804445), and the
 clone was brought forward and resumed from the stage that changed. `runs/release_1.1.rst` records the rebuild, and
-`runs/signoff.csv` the figures that sign-off compares a release with. Against release 1.0, both levels carry spare
-cells for metal-only changes, the top's registers are balanced to the partitions at both corners, the partition
-repairs its port paths to 45 ps of hold for flat timing, the top has an ECO stage on its routed database, and new own
-checks simulate the whole chip as netlists and run memory BIST on SRAMs with planted faults. SRAM views are typical
-only, so every figure that touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an
-estimate.
+`runs/signoff.csv` the figures that sign-off compares a release with. Against release 1.0, both levels carry spare cells
+for metal-only changes, the top's registers are balanced to the partitions at both corners, the partition repairs its
+port paths to 45 ps of hold for flat timing, the top has an ECO stage on its routed database, and new own checks
+simulate the whole chip as netlists and run memory BIST on SRAMs with planted faults. SRAM views are typical only, so
+every figure that touches an SRAM (slack into and out of the banks and the log, power, IR drop) is an estimate.
 
 ## Release 1.0
 
@@ -70,7 +69,7 @@ Release 1.1, runs "link_checker 22:08" and "holme_lbc 00:59".
 | SLVT share | at most 25% | 8.2% (`scripts/vt_share.py`) | 5.8% |
 | spare cells | | 36 clusters, 540 spares and 72 ties; every row point within 27.6 um of each type | 12 clusters, 180 spares and 24 ties |
 | power, workload | | 42.5 mW at TT (estimate) | 192.0 mW with the four partitions at TT (estimate) |
-| sign-off | SIGNOFF PASS | PASS: 27 checks recorded, the release run under way | PASS: 28 checks recorded, the release run under way |
+| sign-off | SIGNOFF PASS | PASS: 27 checks recorded, 29 with `--release` | PASS: 28 checks recorded, 30 with `--release` |
 
 The own checks (`make checks`: four-state simulation of RTL and both netlists, scan shift through 9 and 39 chains,
 SLVT share, flat timing, IR at each instance, channels, spare cells, BIST with planted faults, whole-chip netlist
@@ -138,6 +137,6 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | `make check-chip-netlist` | the top bench on the final netlists of both levels (the partition's in all four places) in Verilator, every run from sign-off's four starts; `make check-chip-netlist-case` must fail on a partition netlist with one `cor_data` bit inverted |
 | `make check-bist-faults` | memory BIST from the ring with one planted fault at a time (stuck-at, transition, coupling, address decoder) in each SRAM type, on the RTL and the final netlists; `make check-bist-faults-case` must fail it on a controller whose fail bit is never set |
 
-Every partition run uses eight threads and every top run six (`NUM_CORES`, `TOP_CORES`), so results repeat exactly;
-the release 1.0 rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by the build and is not
-part of the repository.
+Every partition run uses eight threads and every top run six (`NUM_CORES`, `TOP_CORES`), so results repeat exactly; the
+release 1.0 rebuild repeated the partition's run 23:37 and the top's run 04:53 figure for figure. `build/` is created by
+the build and is not part of the repository.
