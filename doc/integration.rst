@@ -48,10 +48,10 @@ in their cell libraries only.
 
 The port-budget and port-clock reports come from our own ``sta`` sessions on sign-off's netlist, parasitics and
 constraints (``scripts/handoff_timing.tcl``). Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and
-corner, are the ones that count. In the package of release 1.0 the two agree within 0.6 ps on the worst port paths at
-SS. The partition's worst output, at ``cor_data[243]``, reads +91.4 ps in both. At the top, ``scan_out[16]`` reads
-+59.5 ps in ours against sign-off's +60.1 ps, and ``scan_in[37]`` +63.6 against +63.0 ps. Sign-off reads the top's
-worst hold at FF as +11.9 ps, into the event-history SRAM (estimate).
+corner, are the ones that count. In the package of release 1.1 the two agree within 0.7 ps on the worst port paths at
+SS. The partition's worst output, at ``cor_data[227]``, reads +107.0 ps in both. At the top, ``scan_out[5]`` reads
++66.2 ps in ours against sign-off's +66.8 ps, and ``rx_data[182]`` into ``u_link0`` +52.4 against +51.7 ps. Sign-off
+reads the top's worst hold at FF as +7.4 ps, on a scan hop between two receiver entries.
 
 Placement
 =========

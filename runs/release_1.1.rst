@@ -169,6 +169,23 @@ bench on the top's final netlist with the partition's final netlist in all four 
 
 The runs use unit delays; timing rests on static timing alone. The SRAM models and timing views are typical only.
 
+Hand-off package
+================
+
+``make handoff`` in the rebuilt clone, at commit 874e749 (``HANDOFF_RUNS`` names the two runs at b804445), wrote the
+package from the two record runs and their final databases and views::
+
+    link_checker: run 'link_checker 22:08' at b804445d8f01, sign-off verdict PASS, modes func, shift
+    holme_lbc: run 'holme_lbc 00:59' at b804445d8f01, sign-off verdict PASS, modes func, shift
+    12 sta sessions, 2 at once
+    157 files, 547.5 MB, in /var/cache/release11/src/build/handoff; manifest /var/cache/release11/src/build/handoff/manifest.tsv
+    HANDOFF DONE
+
+Its own ``sta`` reports agree with sign-off within 0.7 ps on the worst port paths at SS: ``cor_data[227]`` of the
+partition +107.0 ps in both, ``scan_out[5]`` of the top +66.2 against +66.8 ps, and ``rx_data[182]`` into
+``u_link0`` +52.4 against +51.7 ps. ``make handoff-case`` was not run again; the package script has not changed since
+release 1.0, where it failed that case as it must.
+
 Open
 ====
 
