@@ -9,7 +9,7 @@ and transmit SerDes sit on opposite sides of the die. The control ring runs from
 each partition's flit records leave on its south edge toward the strip.
 
 The flow is OpenROAD-flow-scripts, driven by the project's Makefile, with a small library of Tcl scripts for the steps
-that we do differently from the stock flow: macro and pin placement, scan, the SRAM clock pins and the clock stage. The
+that differ from the stock flow: macro and pin placement, scan, the SRAM clock pins and the clock stage. The
 power grid is described in :doc:`power`, and the ports and their budgets in :doc:`interface`.
 
 Partition floorplan
@@ -243,7 +243,7 @@ mean insertion of ``clk`` at the slow and fast corners, and reports the earliest
 against the mean at both corners. Registers more than 30 ps late get a two-buffer branch of their own from a higher net
 of their branch, which leaves 20 ps of the 50 ps limit for routing. The script then repairs setup and hold at both
 corners with 15 ps of hold margin. The run record *Partition clock stage* compares the ways of moving the late
-registers that we tried. In run "link_checker 23:37" the clock stage printed:
+registers that were tried. In run "link_checker 23:37" the clock stage printed:
 
 =============  =====================  =====================
 port group     before the branches    after (SS, ps)

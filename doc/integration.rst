@@ -46,7 +46,7 @@ with the shift-mode SDC.
 The ASAP7 kit has one set of RC rules, so the three SPEF files of a level carry the same parasitics. The corners differ
 in their cell libraries only.
 
-The port-budget and port-clock reports come from our own ``sta`` sessions on sign-off's netlist, parasitics and
+The port-budget and port-clock reports come from separate ``sta`` sessions on sign-off's netlist, parasitics and
 constraints (``scripts/handoff_timing.tcl``). Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and
 corner, are the ones that count. In the package of release 1.1 the two agree within 0.7 ps on the worst port paths at
 SS. The partition's worst output, at ``cor_data[227]``, reads +107.0 ps in both. At the top, ``scan_out[5]`` reads

@@ -84,7 +84,7 @@ die total                           189        four partitions and the top's own
 ==================================  =========  ============================================================================
 
 Sign-off counts the SRAMs' Liberty power and the specification's figure together, so the SRAMs stand at 1.6 times the
-specification's estimate. We keep that, since it is what the check judges. At the typical corner's 0.70 V the partition
+specification's estimate. That figure is kept, since it is what the check judges. At the typical corner's 0.70 V the partition
 draws 61 mA and the die 270 mA. Over the partition's core of 19,900 um2 with 4,500 um2 of SRAM, the cells draw
 1.85 uA/um2. The die averages 1.72 W/mm2, and a partition 2.08 W/mm2.
 
@@ -183,7 +183,7 @@ the script judges. It also prints the sum with the nearest feed point, as the li
 
 Where the top's map has nodes at the feed points, the script takes the drop at each one and fails if a feed point has no
 node within 0.5 um. An instance placed off the column fails there. Where the top's analysis draws the whole partition's
-current at one node, as our own analysis below does, the drop at that node stands for every feed point. That node takes
+current at one node, as the analysis below does, the drop at that node stands for every feed point. That node takes
 all 61 mA of a partition at one place, so it reads higher than the crossings would with the current spread over all of
 them.
 

@@ -117,7 +117,7 @@ cycle       stage
 ==========  ======================================================================================================
 
 The latency from ``rx_start`` at the pins to ``cor_start`` at the pins is 14 cycles for every flit, after every reset and
-in every instance. The requirement allows 16. We keep the two spare cycles unused, because the analyzer timestamps on the
+in every instance. The requirement allows 16. The two spare cycles are kept unused, because the analyzer timestamps on the
 latency and any added stage must keep it fixed.
 
 The raw-beat buffer is a fixed delay line of two single-port 64x256 banks. Even cycles write bank 0 and odd cycles write

@@ -4,7 +4,7 @@ Cell breakdown
 
 The flow synthesises each level flat, so its netlist says how many cells there are but not where they go. The first
 synthesis record put most of the partition's size on the three-way compare without breaking it down. To give the
-specification a table by module, we ran the synthesis step of both levels once more on the frozen RTL (commit ead4819),
+specification a table by module, the synthesis step of both levels was run once more on the frozen RTL (commit ead4819),
 with every module kept.
 
 Runs

@@ -12,7 +12,7 @@ It fails on any bench error, a missing file, a failed build, a time-out, or a ru
 Netlists
 ========
 
-We ran it on the release 1.0 netlists, the clean rebuild of commit 167625b, which are kept read-only under
+It was run on the release 1.0 netlists, the clean rebuild of commit 167625b, which are kept read-only under
 ``/var/cache/release``:
 
 ================  ====================  ================================================================
@@ -122,4 +122,4 @@ Not checked
 The cells have no delay. Verilator is two-state, and the replaced state tables give their results for 0 and 1 only, so
 unknown values are not followed (the four-state check in Icarus covers the outputs after reset). Timing is covered by
 static timing alone. The SRAM models are typical and functional only. The check takes about 21 minutes, so it runs in
-``make checks`` and not in CI. We did not run it on the current build's netlists, only on those of the release.
+``make checks`` and not in CI. It was not run on the current build's netlists, only on those of the release.

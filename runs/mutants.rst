@@ -81,8 +81,8 @@ New top test
 ============
 
 ``+test=core_reset`` of the top now reads the event history back after its core reset (row 8 of the design review).
-The history has wrapped before the reset, so every word then holds an entry. About 120 cycles after the clear ends we
-pause the receivers, hold the transmitters and read all 256 words through the ring. ``HIST_WPTR`` must equal the number
+The history has wrapped before the reset, so every word then holds an entry. About 120 cycles after the clear ends the test
+pauses the receivers, holds the transmitters and reads all 256 words through the ring. ``HIST_WPTR`` must equal the number
 of errored flits taken since the reset, with ``wrapped`` and ``STATUS.history_wrapped`` clear. The words from 0 must
 hold those flits, each once and in order for each link, and every later word must read zero. With seed 1 there are
 48 entries and 208 zero words. The run stays in the list of runs, so the design's list is unchanged. Its 768 ring
@@ -105,7 +105,7 @@ branches. The bench takes 16.4 s on the RTL (``rtl_simulation_s``), against 10.0
 reset run alone takes 7.4 s of that.
 
 No mutant of the draw touches the clear of the history. The one in ``event_history`` (``wrapped`` stuck at 0) was
-caught before by other runs, so the draw does not test the new read-back. We ran ``+test=core_reset`` (seed 1) on
+caught before by other runs, so the draw does not test the new read-back. ``+test=core_reset`` (seed 1) was run on
 broken copies of the RTL outside the repository instead, with the bench before the change and with the new one:
 
 .. list-table::
@@ -187,7 +187,7 @@ The report names each survivor. Next to it is why no port-level test catches it,
    * - top: ``index_load`` of ``u_link2`` ignores ``valid_pipe`` (``rx_framing.sv``, line 162)
      - The index register is then also loaded for ignored flits. A flit starts at least eight cycles after the one
        before it, unless that one has a framing error and a zero mask, so the load comes after the accepted flit has
-       used the register. We read it as equivalent, but the proof did not finish in its time.
+       used the register. It was judged equivalent, but the proof did not finish in its time.
    * - top: bit 15 of ``u_link2``'s transmit flit number stuck at 0 (``flit_generator.sv``, line 34)
      - It matters from flit 32,768 on, far beyond any run.
 

@@ -34,24 +34,24 @@ were each seen to fail once: ``make check-spares-case`` (seven damaged spares), 
 ``cor_data`` bit inverted, on the release 1.0 netlists) and ``make check-bist-faults-case`` (a controller that never
 fails, on the RTL), in their run records.
 
-=====================================  ==============================================================================  =======
-script                                 result                                                                          verdict
-=====================================  ==============================================================================  =======
-``scan_shift_sim.py``, both levels     9 and 39 chains shifted through; 30,203 scan flops, 312 spare flops with a tied  PASS
+=====================================  ================================================================================  =======
+script                                 result                                                                            verdict
+=====================================  ================================================================================  =======
+``scan_shift_sim.py``, both levels     9 and 39 chains shifted through; 30,203 scan flops, 312 spare flops with a tied   PASS
                                        clock left out
-``xstate_sim.py``                      RTL and netlists of both levels, no control output unknown                      PASS
-``vt_share.py``                        SLVT 8.35% (partition), 5.82% (top)                                             PASS
-``check_channels.py``                  three channels of 9.691 um (at most 12)                                          PASS
-``ir_instances.py``                    VDD 1.55% at worst, VSS up to 2.21% (``u_link3``) at 1.25 x power              PASS
-``spare_report.py``                    36 clusters (partition, 27.6 um at farthest), 12 (top, 54.4 um outside the      PASS
+``xstate_sim.py``                      RTL and netlists of both levels, no control output unknown                        PASS
+``vt_share.py``                        SLVT 8.35% (partition), 5.82% (top)                                               PASS
+``check_channels.py``                  three channels of 9.691 um (at most 12)                                           PASS
+``ir_instances.py``                    VDD 1.55% at worst, VSS up to 2.21% (``u_link3``) at 1.25 x power                 PASS
+``spare_report.py``                    36 clusters (partition, 27.6 um at farthest), 12 (top, 54.4 um outside the        PASS
                                        margins, 124.6 um beside the partitions), every spare as placed
-``chip_netlist_sim.py``                36 runs; every link at 14 cycles over 426 flits, 2,000 beats in 2,000 cycles;   PASS
+``chip_netlist_sim.py``                36 runs; every link at 14 cycles over 426 flits, 2,000 beats in 2,000 cycles;     PASS
                                        BIST 15 of 15
-``bist_fault_sim.py``                  26 partition runs and 32 top runs, RTL and netlists, every planted fault found   PASS
+``bist_fault_sim.py``                  26 partition runs and 32 top runs, RTL and netlists, every planted fault found    PASS
                                        by its own controller, codes as documented
-``flat_timing.py``                     setup +16.7 ps (func) and +57.9 ps (shift) at SS; hold +14.1 ps (SS) and        PASS
+``flat_timing.py``                     setup +16.7 ps (func) and +57.9 ps (shift) at SS; hold +14.1 ps (SS) and          PASS
                                        +1.1 ps (FF)
-=====================================  ==============================================================================  =======
+=====================================  ================================================================================  =======
 
 The flat hold at FF by path group is +1.1 ps for ``clk`` and +7.6 ps for ``ring_clk``, so the cross-level paths did not
 reach the flow's 15 ps. The worst paths are ``scan_in[10]``, ``scan_in[1]`` and ``scan_in[20]`` into their chains'

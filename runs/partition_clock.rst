@@ -10,7 +10,7 @@ Port registers
 ==============
 
 ``flow/lib/port_registers.tcl`` reports each port group's spread against the mean arrival of all ``clk`` registers at
-both corners, and gives the late registers a tree buffer of their own. We tried four ways of moving them on the tree of
+both corners, and gives the late registers a tree buffer of their own. Four ways of moving them were tried on the tree of
 run "link_checker 16:32" (``4_cts.odb``, placement parasitics, slow corner, worst register of each group in ps):
 
 ====================================================  =======  =======  =======

@@ -53,7 +53,7 @@ On the database of run "link_checker 16:32" the detailed routing stopped in its 
 
     [ERROR DRT-1231] Pin u_counters.g_counter\[19\].low_value\[3\]$_SDFF_PP0_/SE does not have access point
 
-We then let the script also remove the wires of every net on a cell within a micron of a changed cell (7,217 more nets),
+The script was then set to also remove the wires of every net on a cell within a micron of a changed cell (7,217 more nets),
 so that the router would choose fresh access points next to the new buffers. The first pass went from 12,008 violations
 to 1,268 and stopped again, on the same pin and on ``u_tx.entries[0][91]$_DFFE_PP_/SI``.
 
@@ -72,12 +72,12 @@ at that flop's access points in the routed database before and after the ECO, ra
 The pin's access
 ================
 
-We read the flop in the routed database of run 16:32 (``5_route.odb``). It is an ``SDFHx1_ASAP7_75t_L`` with a
+The flop was inspected in the routed database of run 16:32 (``5_route.odb``). It is an ``SDFHx1_ASAP7_75t_L`` with a
 ``BUFx12`` clock buffer abutting on its west, and its SE pin has a single preferred access point, on M1 at (1.215,
 0.045) um in the cell, where its net ``net6072`` (a branch of the ``scan_en`` tree) came up on M3 through the pin's M2
 bar. Pin access at the start of each ECO route found an access point for every pin (``#stdCellPinNoAp = 0``), so the
-pin itself is reachable. We take it that the router could not reach that one point once the rebuffered net had to be
-routed between wires that the ECO kept, but we did not trace which wire blocked it.
+pin itself is reachable. The router most likely could not reach that one point once the rebuffered net had to be
+routed between wires that the ECO kept, but the wire that blocked it was not traced.
 
 Routing every signal net again
 ==============================

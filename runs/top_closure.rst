@@ -11,8 +11,8 @@ to F13 were stopped in detailed routing once their global route was read, and F8
 What the paths showed
 =====================
 
-We read the paths of the flat timing of F6 (``scripts/flat_timing.py`` on the sign-off runs of "link_checker 16:32"
-and "holme_lbc F6") before changing anything, grouped by start, end and partition:
+The paths of the flat timing of F6 (``scripts/flat_timing.py`` on the sign-off runs of "link_checker 16:32"
+and "holme_lbc F6") were read before changing anything, grouped by start, end and partition:
 
 ================================  =====  ===================  ===================================================
 group                             ends   worst                cause
@@ -100,8 +100,8 @@ Grid
 
 F7 and later add M8 and M9 straps midway between the bump rows and columns, and M5 straps at 2.7 um over the strip's
 SRAMs with vias up to M6. That took the top's worst ``VSS`` node from 18.7 to 13.8 mV in F8, still at ``u_history``,
-with ``VDD`` within its share. The strip's east end lies 50 um from the nearest ``VSS`` bump. We tried three more
-``VSS`` straps on F8's database, in our own sessions with sign-off's script and sources:
+with ``VDD`` within its share. The strip's east end lies 50 um from the nearest ``VSS`` bump. Three more
+``VSS`` straps were tried on F8's database, in separate sessions with sign-off's script and sources:
 
 ======================================================  ===========
 ``VSS`` straps added to F8's grid                       worst node
@@ -143,7 +143,7 @@ the channel repeaters serve nets with one partition pin only. In F14 the shift-m
 Figures
 =======
 
-Global route figures are our own sessions on the flow's databases (global route parasitics, one corner each). Sign-off
+Global route figures come from separate sessions on the flow's databases (global route parasitics, one corner each). Sign-off
 figures are sign-off's (``signoff run`` with ``--only`` on a scratch copy of the top's configuration that names the run's
 database; DRC, LVS and the logic and bench checks were not run).
 
@@ -225,7 +225,7 @@ IR. The drop map of 02:19 rose smoothly from each bump of a rail to the points f
 local step at the worst nodes, so the mesh between the bumps was the larger part. The old M8 and M9 set had ten straps in
 every 50 um, in same-rail pairs (``VDD`` four, ``VSS`` six), with gaps of 2.5 to 4.5 um. pdngen dropped a strap added
 in either wide gap (13.75 and 39.25 um, tried at 1.3 to 2 um wide) and kept only one that left 2 um to both neighbours.
-Twelve straps at a 4.1 um pitch fill the layer as far as that allows. We tried two assignments on the routed database
+Twelve straps at a 4.1 um pitch fill the layer as far as that allows. Two assignments were tried on the routed database
 of 02:19, with the grid built again and sign-off's ``ir`` check run on a scratch copy of the configuration:
 
 ================================  ====================  =====================

@@ -22,9 +22,9 @@ Cause
 The bench held ``rst_n`` low from time 0 but judged and followed ``tx_`` and ``cor_`` from the first sample. The reset
 synchroniser (``sync_reset``) has two stages and every register resets synchronously, so the port registers are cleared
 only at the third rising edge of ``clk``. Before that the outputs show the registers' power-up state, which the
-simulator fills at random or with ones. We printed the ports and ``u_link0``'s synchroniser at every clock change, with
-our own Verilator build of both synthesised netlists from seed 1 (``sync1`` is the first stage), and show the falling
-edges here:
+simulator fills at random or with ones. The ports and ``u_link0``'s synchroniser were printed at every clock change, with
+a separate Verilator build of both synthesised netlists from seed 1 (``sync1`` is the first stage), and the falling
+edges are shown here:
 
 .. code-block:: text
 
@@ -78,9 +78,9 @@ Sign-off, on the same two netlists as run "holme_lbc F6" (sign-off builds the pa
     FAIL  gatesim      18 of 19 items passed, 133 s
             fail pending/*: nothing fails under the pending row holme_lbc:gatesim: remove the row
 
-Our own Verilator builds put both levels at gate level: the top's ``1_2_yosys.v`` or ``6_final.v`` with the partition's
+Separate Verilator builds put both levels at gate level: the top's ``1_2_yosys.v`` or ``6_final.v`` with the partition's
 netlist of the same stage from ``build/link_checker/results/asap7/link_checker/base``. Cell functions come from the
-kit's typical Liberty files, read by Yosys, and the ICG cell is a latch model of our own, since its Liberty gives a
+kit's typical Liberty files, read by Yosys, and the ICG cell uses the project's own latch model, since its Liberty gives a
 state table. Every run uses the ``+verilator+rand+reset`` and ``+verilator+seed`` arguments that sign-off uses.
 
 ========================================  =========================  ==========================

@@ -92,8 +92,8 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every crossing ends in a synchroniser or
-# is handshake data held for several destination cycles, so we bound the
-# delay to one core cycle and drop the hold check.
+# is handshake data held for several destination cycles, so the delay
+# is bounded to one core cycle and the hold check is dropped.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
