@@ -460,3 +460,13 @@ handoff-case:
 	  --out $(HANDOFF_CASE)/package >$(HANDOFF_CASE)/handoff.log
 	cat $(HANDOFF_CASE)/handoff.log
 	grep -q "parasitics/FF.spef (extracted parasitics)" $(HANDOFF_CASE)/handoff.log
+
+# Purpose and area of every cell in both levels' final databases
+CELL_PURPOSE_DIR ?= $(BUILD)/cells
+
+.PHONY: cell-purpose
+cell-purpose:
+	$(foreach b,$(BLOCKS),openroad -python -no_splash -exit scripts/cell_purpose.py \
+	  --final $(call results,$(b))/6_final.odb --routed $(call results,$(b))/5_route.odb \
+	  --synth $(call results,$(b))/1_synth.odb --tsv $(CELL_PURPOSE_DIR)/$(b).tsv \
+	  --summary $(CELL_PURPOSE_DIR)/$(b).txt &&) true

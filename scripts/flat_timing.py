@@ -13,6 +13,9 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 CELL_FILES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
               ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
 MACROS = ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"]
+CROSSINGS = ["into_partitions", "out_of_partitions"]
+# The flow's hold repair margin, which paths across the hierarchy must keep
+CROSSING_HOLD_NS = 0.015
 
 
 def cell_libraries(kit_corner, macros, work):
@@ -91,6 +94,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     script = pathlib.Path(__file__).with_name("flat_timing.tcl")
     results = []
+    crossing_misses = []
     for corner in args.corners.split():
         if corner not in CORNERS:
             fail(f"unknown corner {corner}")
@@ -125,7 +129,9 @@ def main():
             log.write_text(result.stdout + result.stderr)
             figures = dict(re.findall(r"^FLAT (\w+) (\S+)$", result.stdout, re.M))
             errors = re.findall(r"^Error.*$", result.stdout + result.stderr, re.M)
-            if result.returncode or errors or sorted(figures) != ["hold_ns", "setup_ns", "unannotated"]:
+            expected = ["hold_ns", "setup_ns", "unannotated"] + [
+                f"cross_{kind}_{direction}_ns" for kind in ("max", "min") for direction in CROSSINGS]
+            if result.returncode or errors or sorted(figures) != sorted(expected):
                 print("\n".join(errors or (result.stdout + result.stderr).splitlines()[-20:]))
                 fail(f"sta failed on {mode} {corner} (exit {result.returncode}); see {log}")
             warnings = re.findall(r"^Warning.*$", result.stdout + result.stderr, re.M)
@@ -143,12 +149,23 @@ def main():
             for (kind, group), slack in sorted(group_slacks(environment["FLAT_REPORT"]).items()):
                 check = "setup" if kind == "max" else "hold"
                 print(f"FIGURE flat_{check}_slack_ns_{mode}_{corner}_{group} {slack:.4f}")
+            crossing_hold = min(float(figures[f"cross_min_{direction}_ns"]) for direction in CROSSINGS)
+            for kind in ("max", "min"):
+                check = "setup" if kind == "max" else "hold"
+                for direction in CROSSINGS:
+                    print(f"FIGURE flat_{check}_slack_ns_{mode}_{corner}_{direction} "
+                          f"{float(figures[f'cross_{kind}_{direction}_ns']):.4f}")
             results.append((mode, corner, setup, hold, unannotated))
+            if crossing_hold < CROSSING_HOLD_NS:
+                crossing_misses.append(f"{mode} {corner} ({crossing_hold * 1000:.1f} ps)")
 
     misses = [f"{mode} {corner}" for mode, corner, setup, hold, unannotated in results
               if setup < 0 or hold < 0 or unannotated]
     if misses:
         fail(f"negative slack or unannotated nets in {', '.join(misses)}; reports in {work}")
+    if crossing_misses:
+        fail(f"hold across the hierarchy under {CROSSING_HOLD_NS * 1000:.0f} ps in {', '.join(crossing_misses)}; "
+             f"paths in {work}/*.crossings")
     print("FLAT TIMING PASS")
 
 

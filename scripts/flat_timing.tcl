@@ -81,6 +81,40 @@ report_tns -digits 1 >> $report
 set summary [file rootname $report].summary
 report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format summary > $summary
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format summary >> $summary
+
+# Paths across the hierarchy
+# A path through a partition's data pins crosses it, into the partitions or
+# out of them. A path group with -through took sta over 15 minutes, so each
+# direction is filtered once.
+set inputs {}
+set outputs {}
+foreach instance $::env(FLAT_INSTANCES) {
+  foreach pin [get_pins $instance/*] {
+    if {[lindex [split [get_full_name $pin] /] end] in {clk ring_clk}} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+}
+set crossings [file rootname $report].crossings
+close [open $crossings w]
+foreach {name pins} [list into_partitions $inputs out_of_partitions $outputs] {
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "no $delay path $name"
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "FLAT cross_%s_%s_ns %.4f" $delay $name [expr {[sta::time_ui_sta $worst] * 1e9}]]
+    report_checks -path_delay $delay -through $pins -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $crossings
+  }
+}
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts "FLAT unannotated $unannotated"
