@@ -229,7 +229,7 @@ signoff: views
 	for block in $(BLOCKS); do \
 	  signoff run signoff/$$block.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks power-groups || status=1; \
 	exit $$status
 
 clean-flow:
@@ -470,3 +470,26 @@ cell-purpose:
 	  --final $(call results,$(b))/6_final.odb --routed $(call results,$(b))/5_route.odb \
 	  --synth $(call results,$(b))/1_synth.odb --tsv $(CELL_PURPOSE_DIR)/$(b).tsv \
 	  --summary $(CELL_PURPOSE_DIR)/$(b).txt &&) true
+
+# Power by group at three loads
+# The partition at the bench's workload over its whole run (sign-off's
+# window), over the line-rate window that the bench measures, and with idle
+# flits only (tests/activity); the top's own cells at the workload. The cell
+# purposes come first. Figures rest on the SRAMs' typical views and the
+# specification's SRAM power, so they are estimates.
+POWER_DIR ?= $(BUILD)/power
+power_groups = $(PYTHON) scripts/power_groups.py --results $(call results,$(1)) --design $(1) \
+  --limits signoff/$(1).limits.toml --cells $(CELL_PURPOSE_DIR)/$(1).tsv --out $(POWER_DIR)/$(1) --threads 4
+
+.PHONY: power-groups
+power-groups: cell-purpose
+	$(call power_groups,link_checker) --label workload --bench tb/flit_lib_pkg.sv tb/link_checker_tb.sv \
+	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --dump-from-start \
+	  --signoff $(BUILD)/signoff/link_checker/report.json
+	$(call power_groups,link_checker) --label peak --bench tb/flit_lib_pkg.sv tb/link_checker_tb.sv \
+	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --window-signal link_checker_tb.measure_on
+	$(call power_groups,link_checker) --label idle --bench tests/activity/link_checker_idle_tb.sv \
+	  --bench-top link_checker_idle_tb --plusargs +window_cycles=4000
+	$(call power_groups,holme_lbc) --label workload --bench tb/flit_lib_pkg.sv tb/holme_lbc_tb.sv \
+	  --bench-top holme_lbc_tb --below $(call results,link_checker)/6_final.v --plusargs +test=workload +period_ns=1 \
+	  --dump-from-start --signoff $(BUILD)/signoff/holme_lbc/report.json
