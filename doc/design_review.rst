@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it:
 line-rate traffic, limits and mode changes, and the timing, area and power budgets. A second reading later added cases
 12 to 15, a review of the partition's clock structure added cases 16 to 20, and a review of the top's clock structure
-added cases 21 to 23, and a review of the spare-cell plan added cases 24 to 27. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run
+added cases 21 to 23, a review of the spare-cell plan added cases 24 to 27, and a review of the power and area recovery
+plan of release 1.2 added cases 28 to 38. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs, for example ``link_checker_tb +test=workload``, and
 each one named fails when its case goes wrong.
 
@@ -311,3 +312,157 @@ whose spares were placed by the first version of the plan, and from a trial plac
      - low
      - Fixed in the implementation, which now says that the clusters miss the repeaters by position.
      - The implementation against ``synth_stat.txt`` of both levels and the top's trial placement.
+   * - 28
+     - The chain order breaks every synchroniser and delay-line segment. ``chain_segments`` (``scan_order.tcl``
+       line 95) calls ``only_register_load`` on a register's ``QN`` net after stitching, when that net also carries
+       the next register's ``SI``. It therefore sees two loads and finds no segment. On the clock-stage database of
+       run "link_checker 05:29" (``4_cts.odb``), 637 of the 644 registers whose output feeds only the ``D`` pin of
+       one register now feed the ``SI`` of another register as well. On release 1.1's clock-stage database the count
+       is 0 of 651. Among them are ``u_crossing.u_request_sync.first_stage`` (now followed by
+       ``u_log.read_returning``), ``u_acknowledge_sync.first_stage`` and ``u_core_reset_sync.first_stage``. Each
+       first stage now drives a second load and its wire, which the implementation rules out ("no first stage feeds
+       anything else"). ``scan_order.tcl`` also lacks the stitch's check that no chain ends on a first stage
+       (``scan_stitch.tcl`` line 162). No chain ends on one in this run, but nothing in the order prevents it.
+     - medium
+     - Fixed: segments are taken from the ``D`` loads alone, not counting ``SI`` pins, and only a synchroniser's
+       first stage (its ``D`` from a port or from a register of another clock) is kept ahead of its second stage.
+       Pipeline stages that feed one register are free to move. The order stops with an error on a chain that would
+       end on a first stage.
+     - The order's own check, which stops the clock stage when a first stage is not followed by its second stage or
+       ends a chain (added after run "link_checker 06:08"). On the clock-stage database of that run, the 4
+       synchroniser first stages feed no scan input but their second stage's, by a query of the database.
+   * - 29
+     - The reordered chain ends are late port registers. The new head and tail of each chain sit on the
+       ``scan_in`` and ``scan_out`` port paths. In the clock stage of run "link_checker 05:29" (``4_1_cts.log``
+       lines 4913 to 4926), ``report_port_registers`` reads ``898 on clk from 889 ports, slow -37.6 to +56.0 ps, 3
+       over 50 ps``. The three are tails of chains 7, 6 and 5: ``u_counters.g_counter[21].high_value[18]``
+       (+56.0 ps at SS), ``counter_read_data[25]`` (+55.7 ps) and ``counter_read_data[0]`` (+55.6 ps). Release 1.1's
+       clock stage read -42.9 to +25.9 ps with none over. The ECO moves only late registers of the west, east and
+       south groups (``eco.tcl`` line 24, row 20), so these three stay late unless routing moves them back, and
+       sign-off's ``port_skew`` takes every port path register against 50 ps.
+     - high
+     - Fixed: each chain's first and last segments stay at its ends, as stitched, and only the registers between them
+       are ordered.
+     - Sign-off's ``clocks`` check (``port_skew``) on the partition of the next run, and the ECO's ``Port
+       registers:`` lines. Run 05:29 had not reached routing when this was checked, so its routed figure is unknown.
+   * - 30
+     - The top's power recovery can resize the channel repeaters. ``held_cells`` (``power_recovery.tcl`` lines 100
+       to 119) holds cells with a pin on a clock net or on a net with a port. The ``log_`` repeaters join partition
+       pins, not ports. On release 1.1's top database, all 288 instances named ``*repeater*`` fall outside the list,
+       while every clock driver (282), ``clkload`` (192) and spine cell (50) is held. ``repair_timing -recover_power``
+       can therefore take a ``BUFx6f`` repeater back down on a path with over 20 ps of setup. ``global_place_done.tcl``
+       chose ``BUFx6f`` because ``BUFx4`` left 0.317 ns of slew, against the 0.310 ns target. Any slew restored by
+       the following ``repair_design`` is restored with new buffers outside the repeater columns.
+     - medium
+     - Fixed: the channel repeaters are held by name. The top's ECO takes a repeater to ``BUFx6f`` only where its hop
+       passes the 15% slew margin on the extracted wires, and the placement keeps ``BUFx4`` (row 35).
+     - Sign-off's ``electrical`` check at the top, and a count of repeater masters on the top's ECO database. No top
+       ECO has been run with recovery.
+   * - 31
+     - The held list covers the other cell kinds. Spares are held by name, ties by master and port buffers by their
+       port nets. The clock cells are held through their clock nets, which the flow's own branch nets also carry
+       (``port_registers.tcl`` line 78). On release 1.1's partition database, 10,183 cells are held, and none of
+       the 796 cells that drive a register, SRAM or gate clock pin is missing. This includes 27 ``delaybuf``, 549
+       ``clkload`` and 6 ``clkbuf_branch``. Dont_touch is cleared only on cells it set (line 125), and the spares'
+       own 540 stay set. Every register is held as well, since its ``CLK`` pin is on a clock net, so recovery
+       never swaps a flop. Recovery judges setup slack only. Functional hold that it reduces is then repaired by the
+       ECO to ``ECO_HOLD_MARGIN`` (7 ps), while the plan says functional paths keep the flow's 15 ps.
+     - low
+     - Fixed: only the cells that drive a clock net are held, so registers are free to recovery. The plan states the
+       ECO's 7 ps hold margin for every path on the routed database.
+     - ``make check-vt`` for the SLVT share, sign-off's ``slack`` check at FF, and ``make check-spares`` for the
+       spares' dont_touch. Recovery has not run on any database yet.
+   * - 32
+     - The shift-hop margin against sign-off's shift mode was checked. In sign-off's shift mode (``test_mode`` and
+       ``scan_en`` at 1), the clock passes the clock gates. Release 1.1's ``timing/shift/FF/hold.rpt`` shows a
+       rising edge through ``u_mbist.u_clock_gate.u_icg/GCLK`` and ``_73552_/GCLK``. Hold does not depend on the
+       100 MHz shift period. With the same corner, derate and 8 ps uncertainty, a hop is timed as in the flow's
+       functional constraints, so the case of a clock gate that blocks the edge in shift mode does not occur in
+       release 1.1. The first pass of ``repair_timing_helper`` (``scan_hold.tcl`` line 14) disables ``CLK`` to
+       ``SI`` for setup as well as hold, and the second pass repairs only hold, so ``SI`` setup is not repaired in
+       the clock stage or at global routing. Chain heads are held by the partition's 45 ps port round, which keeps
+       ``scan_in``.
+     - low
+     - None needed for hold. Shift-mode setup is checked by sign-off at the 100 MHz shift clock.
+     - Sign-off's ``slack`` check in shift mode at both levels.
+   * - 33
+     - Several figures in the plan have no source in the repository. The plan sends the reader to a run record
+       *Release 1.1 baseline*, but ``runs/`` holds no such record. ``scripts/power_groups.py`` and
+       ``tests/activity/`` are untracked. The partition's 50.0 mW at the peak workload "at the typical corner on the
+       routed netlist" does not match the 42.5 mW at TT that *Release 1.1* (Results) gives for the same database,
+       and the plan does not explain the difference. The split of 7,016 hops (1,137 below 5 ps, 1,131 from 5 to
+       15 ps), the gap percentiles (0.1, 5.8 and 32.5 ps) and the 2,876 scan-hop buffers cannot be recomputed from
+       anything committed.
+     - medium
+     - Fixed: the run record *Release 1.1 baseline* gives every figure with its source, and ``scripts/power_groups.py``,
+       its Tcl part and the idle-flit bench are committed. The 50.0 mW is the bench's line-rate window, the 42.5 mW
+       sign-off's whole-run average, which also holds set-up and ring accesses.
+     - The baseline run record, checked against ``make cell-purpose`` and ``scripts/power_groups.py`` on release
+       1.1's databases. Not rerun here.
+   * - 34
+     - The chain figures come from placement, not from routing. In ``scan_order.rpt`` of run "link_checker 05:29",
+       the "wire" is the sum of Manhattan distances between register origins (``order_cost``, line 164), and the
+       "late hops" use placement-parasitic arrivals at FF. The plan quotes these as "the chains' wire from 22,270 to
+       15,911 um" and 623 to 47 late hops. Both sums match the report, but neither is a routed figure. The hops that
+       matter after routing are those below 5 ps in sign-off. ``scan_chains.rpt`` still gives the stitch's head and
+       tail registers (for example chain 7 ending on ``g_counter[17].high_value[12]``), while the ordered database
+       ends chain 7 on ``g_counter[21].high_value[18]``. The implementation says that the report gives the end
+       registers.
+     - low
+     - Fixed: the implementation calls the figures distances at placement, and the order writes the new ends to
+       ``scan_chains.rpt``.
+     - The routed database of run "link_checker 05:29", once finished, and ``make check-scan``, which takes only
+       lengths from ``scan_chains.rpt``.
+   * - 35
+     - The top's balance trial handles only early trees at SS. The new join rule moves the join one trunk net
+       earlier when the tree is late at FF alone. Delay cells are then added only while SS is early by more than
+       the limit (``flow/holme_lbc/clock.tcl`` line 240). A tree within the limit at SS but more than 5 ps early at
+       FF gets no delay cell, and the stage stops at the final check. In trial run "holme_lbc 05:35" the rule gave
+       up a join at -0.0 ps (SS) and +6.9 ps (FF) for one at -57.0 and -31.4 ps (``4_1_cts.tmp.log`` lines 1467
+       and 1468). Every trial logged by 05:47, with one and two delay cells, is still outside 5 ps at one corner or
+       over the 60 ps slew. The trunk-to-cell ratio (about 1.8 from SS to FF) lies between those of the two delay
+       flavours. The chain also adds about 57 ps at SS of clock path outside the shared trunk, on which the 5% derate
+       comes off the paths across the partitions' edges.
+     - medium
+     - Fixed at the cause: the ``BUFx6f`` repeaters of the first trial moved the top's placement and slowed its
+       register tree, so the placement keeps ``BUFx4`` and the ECO takes slow hops to ``BUFx6f`` (row 30). The join
+       moves one net earlier when the tree is late at either corner, and the chain's other cells are tried in both
+       flavours. Trial run "holme_lbc 06:10" joined ``clk`` at the root with one ``BUFx8`` (+0.4 ps at SS, +0.6 ps
+       at FF) and ``ring_clk`` with none (+2.8 and +1.1 ps).
+     - The clock stage of run "holme_lbc 05:35" (in progress when checked, outcome unknown), ``clock_balance.rpt``,
+       and the flat timing across the hierarchy.
+   * - 36
+     - The crossing-hold round repairs every data pin of the partitions to 30 ps (``port_hold.tcl`` lines 184 to
+       208), including ``scan_en``, ``test_mode``, ``rst_n`` and the partitions' ``scan_in`` bits. The partition's
+       own round leaves the first four out because shift mode and the reset synchronisers time them. At the top, a
+       30 ps round on these nets puts hold buffers on the test-control and reset trees of all four partitions, if
+       the top's constraints leave them free. This could not be checked, because run "holme_lbc 05:35" had not
+       reached the round.
+     - low
+     - Fixed: ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are left out, as in ``repair_port_hold``.
+     - The ``Crossing hold:`` lines of the top's clock stage and ECO, and the flat timing at FF in each direction.
+   * - 37
+     - The repair wrapper and the stage hooks were checked for a clean rebuild. The rename is guarded (``scan_hold.tcl``
+       line 8) and runs once per OpenROAD process. It runs once in the clock stage and once in global routing (hook
+       ``PRE_GLOBAL_ROUTE_TCL``, sourced inside ``global_route_helper`` before its ``repair_timing_helper``). The
+       global-route log of run 05:29 shows the wrapper at work (``Scan hold: worst hold -13.2 ps``, 39 buffers).
+       ``SCAN_HOLD_MARGIN``, ``RECOVER_SETUP_MARGIN`` and ``CROSSING_HOLD_MARGIN`` are exported. ``clock_source``
+       and ``only_register_load`` are now defined only in ``scan_common.tcl``. Run 05:29 starts from release 1.1's
+       synthesis and placement (logs of 22:10 to 22:17), and the top's trial from release 1.1's partition views.
+       Neither has been repeated from a clean checkout. Because a stage follows files and not scripts, an existing
+       build must be cleaned before its clock stage can pick up the new scripts.
+     - low
+     - None needed in the scripts. Release 1.2 must be a clean rebuild, as planned.
+     - ``make signoff`` from a clean checkout (release 1.2).
+   * - 38
+     - The buffers that the order deletes were checked for functional loads. ``scan_order.tcl`` deletes a buffer only
+       when its output net keeps no load and no port once the ``SI`` pins are moved (line 253). The order runs before
+       the first hold repair of either level (``SKIP_CTS_REPAIR_TIMING``, ``clock.tcl`` lines 38 to 45), so no hold
+       buffer exists on a chain when it runs, and no buffer shared with a functional load can be removed. Run 05:29
+       removed 43. The first repair pass disables only ``CLK`` to ``SI``, so functional loads on a net shared with
+       an ``SI`` are repaired to 15 ps on their own. Release 1.1's buffers that served both kinds of load are not
+       carried over, because every stage inserts its own.
+     - low
+     - None needed.
+     - Sign-off's ``slack`` check at FF on the partition of run 05:29 once finished. The first pass of the clock stage
+       found 1,610 hold endpoints and inserted 3,426 buffers (``4_1_cts.log`` lines 4079 and 4296).

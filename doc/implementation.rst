@@ -342,10 +342,28 @@ top        ``ring_clk``  1       38
 At the top, bits ``9k`` to ``9k+8`` of the scan ports pass straight to the chains of ``u_link k``, so the macro has 39
 chains in all.
 
-Registers behind one clock gate, or on the free clock net, stay together, so that neighbours in a chain mostly share a
-branch of the tree and few shift paths need hold buffers. The groups are ordered from north to south, each runs in a
-serpentine over 5 um bands, and the registers are dealt out so that the chains of one domain differ in length by one
-segment at most. A register whose output feeds only the D pin of the next register, such as the first stage of a
+Registers behind one clock gate, or on the free clock net, stay together. The groups are ordered from north to south,
+each runs in a serpentine over 5 um bands, and the registers are dealt out so that the chains of one domain differ in
+length by one segment at most.
+
+Once the tree is built, each chain is ordered again by clock leaf (``flow/lib/scan_order.tcl``, in the clock stage of
+both levels). A chain keeps its registers, but those on one leaf net now follow each other. A hop within a leaf holds
+by about 15 ps at the fast corner without a buffer (clock-to-output 29 ps, scan input hold time 6 ps, uncertainty
+8 ps), and a hop between leaves loses about 8 ps of that to the derate below their common buffer. The leaves follow
+each other in one of two ways (``SCAN_ORDER``):
+
+- ``greedy`` (partition): the next leaf is the one with the least distance plus 10 um for every picosecond by which it
+  is clocked later than 2 ps ahead of the current one (``SCAN_ORDER_WEIGHT`` and ``SCAN_ORDER_TOLERANCE``).
+- ``tree`` (top): the leaves follow the clock tree down from the port, the children of each buffer from later to
+  earlier mean arrival, so that neighbouring leaves share the tree down to their common buffer.
+
+The top's chains cross about 240 leaves of nine registers or so, and the greedy order left 99 hops for the shift-hop
+repair at its clock stage, the tree order 10 (trial runs on the placement of run "holme_lbc 06:10"). The partition's
+development run used the greedy order (see *Shift hops*). The chain's first and last segments stay at its ends,
+since they are the scan ports' registers, and a synchroniser's first stage stays just ahead of its second. Buffers
+that only carried the old chain are removed. The order and the chains' lengths at placement (Manhattan distance
+between the cells) are written to ``scan_order.rpt``, and the new ends to ``scan_chains.rpt``. The decision and its
+paths are in *Shift hops* below. A register whose output feeds only the D pin of the next register, such as the first stage of a
 synchroniser or a delay line, is kept just ahead of that register. No chain can therefore end on a synchroniser's first
 stage, and the stitch stops with an error if one would.
 
@@ -424,6 +442,111 @@ or has an input off its own cluster's tie, when a gate or tie is no longer dont_
 outside its cluster. It holds the distances to no bound. ``make check-spares-case`` damages seven spares in a copy of
 the partition's database, one fault each, and passes only when the check reports all seven.
 
+Power and area recovery
+=======================
+
+Release 1.1 met every limit, and the figures below are its cost. They come from its databases (runs "link_checker
+22:08" and "holme_lbc 00:59") by ``make cell-purpose`` and ``scripts/power_groups.py``, and the run record *Release 1.1
+baseline* has them in full. Power is taken at the typical corner on the routed netlist, with the SRAMs at the
+specification's 14 mW for the partition's three, so every power figure is an estimate.
+
+==========================================  ================  ==================
+release 1.1                                 ``link_checker``  ``holme_lbc``
+==========================================  ================  ==================
+placed cells (taps and end caps aside)      53,335            14,689
+hold buffers, all                           9,158             936
+hold buffers on scan hops                   2,876             271
+scan flops                                  7,016             2,139
+SLVT share of cells                         8.21%             5.78%
+power over the workload run                 42.5 mW           21.8 mW, own cells
+power over the line-rate window             50.0 mW           not run
+power with idle flits only                  37.4 mW           not run
+==========================================  ================  ==================
+
+At the peak workload the partition's clock tree takes 5.6 mW, its registers 7.8 mW and the scan-hop hold buffers
+0.44 mW with the inputs they drive. With idle flits only, the tree and the registers still take 10.4 mW, because
+2,542 registers have no clock gate and 1,084 of them hold the same value every cycle. Leakage at the typical
+corner is 0.08 mW of standard cells, 62% of it in the SLVT cells.
+
+Levers and targets
+------------------
+
+=================================  ==============================================  =====================================
+lever                              flow step                                       target for release 1.2
+=================================  ==============================================  =====================================
+chains ordered by leaf and         clock stage of both levels, after the tree      scan-hop hold buffers at most a tenth
+arrival                            (``scan_order.tcl``)                            of release 1.1's: 287 in the
+                                                                                   partition, 27 at the top
+shift hops repaired apart          clock stage and global routing of both levels   every routed hop holds by 5 ps at
+                                   (``scan_hold.tcl``, ``SCAN_HOLD_MARGIN``)       the fast corner in sign-off
+power recovery on the routed       ECO of both levels, before its repairs          SLVT share under 7% in the partition
+slack                              (``power_recovery.tcl``)                        and 5% at the top, setup at least
+                                                                                   +20 ps at the slow corner
+hold of the partition              partition ECO, ``ECO_HOLD_MARGIN`` of 7 ps      at least 5 ps at the fast corner in
+                                                                                   sign-off
+paths across a partition's edge    top clock stage and ECO, 30 ps                  at least 15 ps at the fast corner in
+                                   (``repair_crossing_hold``)                      flat timing, in each direction
+slew                               ECO repair on extracted wires at both levels    worst routed slew at least 3% under
+                                   with the 15% margin, and ``BUFx6f`` for the     0.32 ns (0.310 ns) at each level
+                                   top's slow channel hops
+clock gates in the RTL             none                                            no change, see below
+=================================  ==============================================  =====================================
+
+Each lever is judged at the workload and with idle flits only, against release 1.1's figures. In the flow, functional
+and port paths keep their 15 ps and 45 ps of hold margin. The ECO repairs every path on the routed database to 7 ps,
+the partition's port paths to 45 ps and the top's paths across the partitions' edges to 30 ps. Power recovery holds
+spares, ties, port buffers, channel repeaters and every cell that drives a clock net, and leaves registers free.
+
+The partition's development run "link_checker 06:08" starts from release 1.1's placement and decides the chain order,
+the shift-hop margin, the ECO's hold margin and the power recovery. The top's trial runs from "holme_lbc 05:35", on
+release 1.1's partition views, decide the top's chain order and clock balance at placement and global routing. A top
+run on the new partition's views then decides the round across the partitions' edges and the repeaters. Release 1.2
+is a clean rebuild of the result.
+
+Shift hops
+----------
+
+A scan flop's shift hop runs from its ``QN`` to the next flop's ``SI`` and has no logic. At the fast corner the launch
+flop's clock-to-output is about 29 ps, the ``SI`` hold time about 6 ps and the hold uncertainty 8 ps, so a hop whose
+two flops share a leaf holds by about 15 ps, which the flow's 15 ps repair margin leaves no room above. Any skew
+against the hop then took a buffer. Of release 1.1's 7,016 hops, the routed slack without their hold buffers was
+below 5 ps on 1,137, 5 to 15 ps on 1,131, and 15 ps or more on the rest. Three hops that took buffers:
+
+==========================================================  ======  =======  ======  =======  ======================
+hop (release 1.1, routed, fast corner)                      launch  capture  skew    buffers  slack
+==========================================================  ======  =======  ======  =======  ======================
+``u_selector.raw_q[212]`` into ``result_raw[214]``          183.5   253.7    70.2    6        19.5 ps (-53.7 without)
+``u_rx.u_crc.status_seed[14]`` into ``flit_seed[14]``       200.1   228.1    28.0    1        18.7 ps (4.4 without)
+``cor_flags[28]`` into ``result_raw[219]``                  217.3   254.6    37.3    1        11.8 ps (-3.3 without)
+==========================================================  ======  =======  ======  =======  ======================
+
+In the first, the launch flop sits behind ``u_selector``'s capture clock gate and the capture flop on a leaf of the
+register tree whose buffer takes 74 ps to it. Stitched by location before the tree existed, neighbours in a
+chain sat on different leaves and different gates.
+
+Two changes follow. The chains are ordered by leaf and arrival after the tree, which removes most of the skew. And
+the repair treats the shift hops apart: each repair of the flow first runs with the scan inputs' checks disabled, at
+the flow's margins, and then repairs hold again at ``SCAN_HOLD_MARGIN`` of 10 ps, which only the shift hops can still
+miss. The 10 ps are the 5 ps that every routed hop must keep at the fast corner in sign-off, and 5 ps for the gap
+between the flow's estimate and the routed hop. On release 1.1 that gap, the hop's slack after the clock stage on
+placement parasitics less its routed slack, was 0.1 ps at the median, 5.8 ps at the 99th percentile and 32.5 ps at
+most, where routing moved a launch flop's clock by up to 47 ps. The ECO repairs what routing took beyond that on the
+extracted wires, to its 7 ps, of which its reroute takes up to 1.5 ps.
+
+Release 1.1's repair at a 20 ps margin stopped with RSZ-0060 after 9,382 buffers. Its worst endpoint was the shift hop
+into ``result_raw[253]``, on the register tree's late leaf, at 3 ps of slack for 900 iterations (run record
+*Release 1.1 baseline*).
+
+Clock gates
+-----------
+
+The registers that hold their value with idle flits are pipeline registers of the correction and compare path
+(``u_rx.mask``, ``u_rx.group_value``, ``result_class``, ``cor_flags``), the error counters' increments and the record
+path (``log_data``, ``record_data``, ``u_log.port_data``). Idle flits are valid beats, so each of these loads on every
+beat, and a gate would need an enable that depends on the data, such as an error located in this beat or the one
+before. Together they take about 1.3 mW of the partition's 37.4 mW with idle flits, and no gate can take all of it.
+The RTL therefore stays as frozen in release 1.2, and the list stands in the baseline record for a later change.
+
 Flow
 ====
 
@@ -443,18 +566,23 @@ placement    pin sides (``pins.tcl``), global placement at density 0.62 in the p
              every scan port, at the top the
              channel repeaters, and new buffers joined to the supplies (``global_place_done.tcl``)
 clock        SRAM clock pins held off, tree built, constraints read again, SRAM clocks and late port registers on
-             branches of their own (partition) or pins attached and spines (top), repair at both corners
-             (``clock.tcl``)
+             branches of their own (partition) or pins attached and spines (top), chains ordered by leaf and
+             arrival (``scan_order.tcl``), repair at both corners with the shift hops apart (``scan_hold.tcl``),
+             then the partition's port paths or the top's paths across the partitions' edges to their own hold
+             margin (``port_hold.tcl``) (``clock.tcl``)
 route        global and detailed routing as in the stock flow, on the layers given above (at the top, global
-             routing up to M9 with no capacity on M8 and M9)
+             routing up to M9 with no capacity on M8 and M9), the repair after global routing with the shift hops
+             apart
 final        fill, parasitic extraction and the final database, then the input scan ports' nets renamed after
              their ports (``port_net_names.tcl``), since the netlist writer joins an input port only to a net of its
              own name
-ECO          partition: late port registers, slew and timing repaired at both corners on the routed database
-             with its extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, every
-             signal net and each changed clock net routed again, then the final report and GDS made again from
-             ``6_1_fill.odb`` (``eco.tcl``); top: slew and capacitance repaired on the extracted wires with the
-             flow's 15% margins, then setup and hold to 5 ps, routed and finished in the same way
+ECO          partition: late port registers, power recovered on the extracted setup slack
+             (``power_recovery.tcl``), slew and timing repaired at both corners on the routed database with its
+             extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, every signal
+             net and each changed clock net routed again, then the final report and GDS made again from
+             ``6_1_fill.odb`` (``eco.tcl``); top: power recovery, slew and capacitance repaired on the extracted
+             wires with the flow's 15% margins, setup to 5 ps, hold to 7 ps and the paths across the partitions'
+             edges to 30 ps, routed and finished in the same way
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,

@@ -62,7 +62,10 @@ A first attempt raised ``HOLD_SLACK_MARGIN`` from 15 to 20 ps. Hold repair after
     [ERROR RSZ-0060] Max buffer count reached.
 
 At 15 ps it inserts about 6,900 buffers (7,136 in run "link_checker 16:32", 6,907 in run 22:10), so the margin stays
-at 15 ps. The stuck endpoint was not read further.
+at 15 ps. The stuck endpoint was not read further then. It is a shift hop into ``result_raw[220]``, a register of the
+register tree's late leaf, and the repair at 20 ps on release 1.1's placement stopped in the same way on the hop into
+``result_raw[253]`` (run record *Release 1.1 baseline*). Release 1.2 orders the chains by leaf and repairs the shift
+hops apart (implementation notes, *Shift hops*).
 
 Scan ports and slew
 ===================

@@ -172,11 +172,15 @@ proc remove_delay_cell {inst} {
 # buffers and wire lengths as their branches, which keeps the two in step
 # across corners. The target at each corner is the partition pins' mean
 # arrival plus the partition's mean insertion from its views. The join is
-# the latest trunk net from which the registers are not late at the slow
-# corner, and delay cells ahead of the register tree settle the rest: a
+# the latest trunk net from which the registers are late at neither corner
+# (a tree that is late at the fast corner alone is joined one net earlier,
+# run "holme_lbc 05:35"), and delay cells ahead of the register tree settle
+# the rest: a
 # chain of delay_cell, whose cell next to the tree takes the master from
-# trim_cells that leaves the smaller offset at the worse corner. The masters
-# of both flavours give steps of a few picoseconds. The stage stops if
+# trim_cells that leaves the smaller offset at the worse corner. The other
+# cells of the chain are tried in both flavours, since they differ in how
+# much more delay they add at the slow corner than at the fast one. The
+# masters give steps of a few picoseconds. The stage stops if
 # either corner ends more than CLOCK_BALANCE_LIMIT off. A trim cell may
 # drive the tree with up to trim_slew at the slow corner, where sign-off's
 # 60 ps clock slew limit holds at the typical corner.
@@ -187,6 +191,7 @@ foreach flavour {L R} {
   }
 }
 set ::trim_slew 60.0
+set ::rest_cells [lmap flavour {L R} {string map [list _L _$flavour] $delay_cell}]
 
 proc join_registers {clock register_pins root_net pins margin_x name insertion} {
   foreach key {block dbu strip_north spine_cell delay_cell segment} {
@@ -216,7 +221,7 @@ proc join_registers {clock register_pins root_net pins margin_x name insertion} 
   puts "Clock balance trial: $clock joined at $join_net, [format %+.1f [dict get $offsets slow]] ps at slow,\
     [format %+.1f [dict get $offsets fast]] ps at fast"
   foreach entry [lrange $trunk 1 end] {
-    if {[dict get $offsets slow] <= $limit} break
+    if {[dict get $offsets slow] <= $limit && [dict get $offsets fast] <= $limit} break
     $head disconnect
     $head connect [$block findNet [lindex $entry 0]]
     set join_net [lindex $entry 0]
@@ -240,30 +245,41 @@ proc join_registers {clock register_pins root_net pins margin_x name insertion} 
     set loads [list [$inst getName]/A]
     set driver [lindex $chain 0]
     set fastest ""
-    foreach master $::trim_cells {
-      $driver swapMaster [$db findMaster $master]
-      set trial [balance_offsets $clock $targets]
-      set slew [get_property [get_pins [$driver getName]/Y] slew_max]
-      puts "Clock balance trial: $clock [llength $chain] delay cells, $master at the tree, [format %+.1f [dict get $trial slow]] ps\
-        at slow, [format %+.1f [dict get $trial fast]] ps at fast, [format %.1f $slew] ps slew"
-      if {$slew <= $::trim_slew} {
-        lappend trials [list [llength $chain] $master [worst_offset $trial] $trial]
+    foreach rest [expr {[llength $chain] > 1 ? $::rest_cells : [list $delay_cell]}] {
+      foreach inst [lrange $chain 1 end] {
+        $inst swapMaster [$db findMaster $rest]
       }
-      if {$fastest eq "" || [dict get $trial slow] < [dict get $fastest slow]} {
-        set fastest $trial
+      foreach master $::trim_cells {
+        $driver swapMaster [$db findMaster $master]
+        set trial [balance_offsets $clock $targets]
+        set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+        puts "Clock balance trial: $clock [llength $chain] delay cells, $master at the tree, $rest before it,\
+          [format %+.1f [dict get $trial slow]] ps at slow, [format %+.1f [dict get $trial fast]] ps at fast,\
+          [format %.1f $slew] ps slew"
+        if {$slew <= $::trim_slew} {
+          lappend trials [list [llength $chain] $master [worst_offset $trial] $trial $rest]
+        }
+        if {$fastest eq "" || [dict get $trial slow] < [dict get $fastest slow]} {
+          set fastest $trial
+        }
       }
     }
-    $driver swapMaster [$db findMaster $delay_cell]
+    foreach inst $chain {
+      $inst swapMaster [$db findMaster $delay_cell]
+    }
     set offsets [balance_offsets $clock $targets]
     if {[dict get $fastest slow] > $limit} break
   }
 
   # The best trial, the chain cut back to it
-  lassign [lindex [lsort -real -index 2 $trials] 0] count master worst offsets
+  lassign [lindex [lsort -real -index 2 $trials] 0] count master worst offsets rest
   foreach inst [lreverse [lrange $chain $count end]] {
     remove_delay_cell $inst
   }
   set chain [lrange $chain 0 [expr {$count - 1}]]
+  foreach inst [lrange $chain 1 end] {
+    $inst swapMaster [$db findMaster $rest]
+  }
   if {$count} {
     [lindex $chain 0] swapMaster [$db findMaster $master]
   }
@@ -351,8 +367,17 @@ dict for {clock targets} $::balance_targets {
     [format %+.1f [dict get $offsets fast]] ps at fast"
 }
 
-# Repair at both corners
+# Scan chains by leaf and arrival, as in the partition
+source $::env(FLOW_LIB)/scan_order.tcl
+order_scan_chains fast $::env(SCAN_ORDER_TOLERANCE) $::env(SCAN_ORDER_WEIGHT)
+estimate_parasitics -placement
+
+# Repair at both corners, the shift hops apart, then the paths across the
+# partitions' edges to their own margin
+source $::env(FLOW_LIB)/scan_hold.tcl
 repair_timing_helper
+source $::env(FLOW_LIB)/port_hold.tcl
+repair_crossing_hold link_checker $::env(CROSSING_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -81,6 +81,9 @@ export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21
   DFFHQNx1:1 DFFASRHQNx1:1
 export SPARE_PITCH = 36
 export SCAN_CHAINS = clk:36-37 ring_clk:38
+export SCAN_ORDER = tree
+export SCAN_ORDER_TOLERANCE = -2.0
+export SCAN_ORDER_WEIGHT = 10.0
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
@@ -90,6 +93,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_start.tcl
 export SRAM_MASTERS = fakeram_256x64
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
+# The shift hops apart, as in the partition (flow/link_checker/config.mk)
+export SCAN_HOLD_MARGIN = 10
 # Electrical repair with the partition's margins: without them the routed
 # top had 47 pins up to 9% over the 0.32 ns slew limit at SS, on test_mode's
 # fanout, its clock gates' SE pins and a scan hop in g_receiver[2]
@@ -97,7 +102,15 @@ export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 # Hold margin of the ECO round on the routed database (flow/holme_lbc/eco.tcl)
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 7
+# Cells are swapped to a higher Vt or sized down in the ECO only where the
+# extracted setup slack stays above this (ps), which leaves room for the
+# reroute (flow/lib/power_recovery.tcl)
+export RECOVER_SETUP_MARGIN = 20
+# Paths across a partition's edge: the flow's 15 ps and the 13 ps by which
+# the partitions' views read hold better than flat timing
+# (flow/lib/port_hold.tcl)
+export CROSSING_HOLD_MARGIN = 30
 # The top's registers must end within this of the partitions' leaf arrival
 # at both corners (ps)
 export CLOCK_BALANCE_LIMIT = 5

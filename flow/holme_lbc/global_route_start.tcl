@@ -15,3 +15,6 @@ set_global_routing_layer_adjustment M8-M9 1.0
 # Over the column M7 is the only routing layer, its straps take about a third
 # of it, and only the long north-south nets use it there.
 set_global_routing_layer_adjustment M7 0.0
+
+# Repair at global route with the shift hops apart
+source $::env(FLOW_LIB)/scan_hold.tcl

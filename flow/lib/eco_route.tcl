@@ -7,11 +7,12 @@ set block [ord::get_db_block]
 set held {}
 set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $::eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $::eco_before $name]} {
+    lappend added $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $::eco_before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
-  } elseif {![dict exists $::eco_before [$inst getName]]} {
-    lappend added [$inst getName]
   }
 }
 

@@ -31,11 +31,60 @@ proc repair_port_hold {margin} {
   foreach port [all_outputs] {
     dict set kept [get_full_name $port] 1
   }
-  set others [lmap pin [sta::endpoints] {expr {[dict exists $kept [get_full_name $pin]] ? [continue] : $pin}}]
+  repair_hold_at $kept $margin "Port hold"
+}
+
+# Hold of the paths across the hierarchy at the top
+#
+# The partitions' timing views read hold 11 to 13 ps better than flat timing
+# on the paths that cross a partition's edge: ring_in_data[10] into u_link0
+# held by 17.4 ps on the views and 6.2 ps flat, log_data[39] of u_link3 into
+# its receiver by 26.0 and 13.3 ps (run "holme_lbc 00:59"). The flat clock
+# path into a partition takes the 5% derate down to its leaf, which the view
+# holds as a fixed hold time, and a partition's leaves spread about its mean.
+# So the endpoints at the partitions' data pins, and those that the
+# partitions' outputs reach, are repaired to their own margin. The test
+# controls and resets are left out, as in the partition's own port round.
+proc repair_crossing_hold {master margin} {
+  set inputs {}
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[[$iterm getMTerm] getName] in {scan_en test_mode rst_n ring_rst_n}} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $pin
+      }
+    }
+  }
+  set kept {}
+  foreach pin $inputs {
+    dict set kept [get_full_name $pin] 1
+  }
+  foreach pin [sta::get_fanout -from $outputs -endpoints_only] {
+    dict set kept [get_full_name $pin] 1
+  }
+  repair_hold_at $kept $margin "Crossing hold"
+}
+
+# Hold repair of some endpoints, with every other hold check set aside
+proc repair_hold_at {kept margin label} {
+  # A macro's output pins are endpoints to sta but no place for an exception
+  set others {}
+  foreach pin [sta::endpoints] {
+    if {[dict exists $kept [get_full_name $pin]]} continue
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} continue
+    lappend others $pin
+  }
   set_false_path -hold -to $others
-  puts "Port hold: [dict size $kept] port path endpoints, worst\
+  puts "$label: [dict size $kept] endpoints, worst\
     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before the round to $margin ps"
   repair_timing -hold -hold_margin $margin
-  puts "Port hold: worst port path [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after it"
+  puts "$label: worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after it"
   unset_path_exceptions -hold -to $others
 }

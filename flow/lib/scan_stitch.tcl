@@ -10,64 +10,7 @@
 
 set block [ord::get_db_block]
 
-# Clock port and edge of a clock pin, through clock gates, buffers and inverters
-proc clock_source {iterm} {
-  set inverted 0
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      error "[[$iterm getInst] getName] has an open clock pin"
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted]
-      }
-    }
-    set drivers [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-    if {[llength $drivers] != 1} {
-      error "clock net [$net getName] has [llength $drivers] drivers"
-    }
-    set inst [[lindex $drivers 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    if {[llength $inputs] != 1} {
-      error "clock of [[$iterm getInst] getName] passes through $master [$inst getName]"
-    }
-    if {[string match INV* $master] || [string match CKINV* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  error "clock of [[$iterm getInst] getName] is deeper than 32 cells"
-}
-
-# The register whose D pin is the only load of a net, through single-load buffers and inverters
-proc only_register_load {net} {
-  for {set depth 0} {$depth < 4} {incr depth} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      return ""
-    }
-    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    if {[llength $loads] != 1} {
-      return ""
-    }
-    set load [lindex $loads 0]
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return [expr {[[$load getMTerm] getName] eq "D" ? $inst : ""}]
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return ""
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-  return ""
-}
+source $::env(FLOW_LIB)/scan_common.tcl
 
 # A buffer between a scan port and its chain, placed at the port
 # Stitching joins a port to a net that may also feed logic (a chain's last

@@ -32,7 +32,14 @@ estimate_parasitics -placement
 report_port_skew clk $::plan(port_groups) 50e-12
 report_sram_clocks clk $sram_branches 40e-12
 
-# Repair at both corners, then the port paths to their own margin
+# Scan chains by leaf and arrival
+source $::env(FLOW_LIB)/scan_order.tcl
+order_scan_chains fast $::env(SCAN_ORDER_TOLERANCE) $::env(SCAN_ORDER_WEIGHT)
+estimate_parasitics -placement
+
+# Repair at both corners, the shift hops apart, then the port paths to their
+# own margin
+source $::env(FLOW_LIB)/scan_hold.tcl
 repair_timing_helper
 source $::env(FLOW_LIB)/port_hold.tcl
 repair_port_hold $::env(PORT_HOLD_MARGIN)

@@ -68,6 +68,16 @@ export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21
   DFFHQNx1:1 DFFASRHQNx1:1
 export SPARE_PITCH = 20
 export SCAN_CHAINS = clk:0-7 ring_clk:8
+# Chains are ordered again after the tree (flow/lib/scan_order.tcl): the next
+# leaf costs its distance plus SCAN_ORDER_WEIGHT um for each ps by which it is
+# clocked more than SCAN_ORDER_TOLERANCE ps after the current one. A hop
+# between leaves loses about 8 ps to the derate on the launch and capture
+# branches below their common buffer, so the next leaf should be 2 ps early:
+# with a tolerance of +3 ps the clock stage of run "link_checker 05:59"
+# repaired 186 hops to the 10 ps margin, with -2 ps 119.
+export SCAN_ORDER = greedy
+export SCAN_ORDER_TOLERANCE = -2.0
+export SCAN_ORDER_WEIGHT = 10.0
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
@@ -81,17 +91,26 @@ export SRAM_CLOCK_BRANCHES = 1
 export CLOCK_SLEW_LIMIT = 60
 
 # Repair
-# Hold repair after the tree inserts about 7,100 buffers at a margin of
-# 15 ps, and at 20 ps it ran out of buffers (RSZ-0060). The SRAM inputs,
-# whose hold moved most after routing, get their clock from a branch of
-# their own instead (SRAM_CLOCK_BRANCHES). Slew and capacitance are
-# repaired 15% below their limits, since routing added up to 5% to the worst
-# pins.
+# Functional paths are repaired to 15 ps of hold, and the shift hops apart to
+# SCAN_HOLD_MARGIN (flow/lib/scan_hold.tcl): 5 ps that every hop keeps at
+# sign-off, and 5 ps for the gap between the flow's estimate and the routed
+# hop (99th percentile 5.8 ps in run "link_checker 22:08"). The ECO repairs
+# what routing took beyond that on the extracted wires, to ECO_HOLD_MARGIN,
+# of which its reroute takes up to 1.5 ps. The SRAM inputs, whose hold
+# moved most after routing, get their clock from a branch of their own
+# (SRAM_CLOCK_BRANCHES). Slew and capacitance are repaired 15% below their
+# limits, since routing added up to 5% to the worst pins.
 export HOLD_SLACK_MARGIN = 15
+export SCAN_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 7
+# Cells are swapped to a higher Vt or sized down in the ECO only where the
+# extracted setup slack stays above this (ps), which leaves room for the
+# reroute (flow/lib/power_recovery.tcl)
+export RECOVER_SETUP_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/scan_hold.tcl
 # Functional port paths keep 45 ps, the flow's 15 and the 25 to 30 ps that
 # the top's clock branches cost them in flat timing (flow/lib/port_hold.tcl)
 export PORT_HOLD_MARGIN = 45

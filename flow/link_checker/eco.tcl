@@ -23,10 +23,17 @@ report_port_skew clk $::plan(port_groups) 50e-12
 report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
 set ::eco_nets [buffer_late_registers clk [port_registers [concat {*}[dict values $::plan(port_groups)]]] 40e-12 10e-12 slow]
 
+# Power recovery on the routed slack
+# Before any repair, so that the repairs below see the slower cells and
+# none of their own cells is touched.
+source $::env(FLOW_LIB)/power_recovery.tcl
+recover_power_routed $::env(RECOVER_SETUP_MARGIN)
+
 # Slew, capacitance and timing at both corners
-# Hold is repaired with a smaller margin than in the flow, which already gave
-# every path 20 ps, so that few new cells join the routed rows.
-repair_design
+# Hold is repaired with a smaller margin than in the flow, so that few new
+# cells join the routed rows. The reroute below costs up to 1.5 ps of it
+# (5.4 ps repaired, 3.9 ps on the new wires in run "link_checker 22:08").
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source $::env(FLOW_LIB)/port_hold.tcl
