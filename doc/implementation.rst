@@ -347,19 +347,13 @@ each runs in a serpentine over 5 um bands, and the registers are dealt out so th
 length by one segment at most.
 
 Once the tree is built, each chain is ordered again by clock leaf (``flow/lib/scan_order.tcl``, in the clock stage of
-both levels). A chain keeps its registers, but those on one leaf net now follow each other. A hop within a leaf holds
-by about 15 ps at the fast corner without a buffer (clock-to-output 29 ps, scan input hold time 6 ps, uncertainty
-8 ps), and a hop between leaves loses about 8 ps of that to the derate below their common buffer. The leaves follow
-each other in one of two ways (``SCAN_ORDER``):
-
-- ``greedy`` (partition): the next leaf is the one with the least distance plus 10 um for every picosecond by which it
-  is clocked later than 2 ps ahead of the current one (``SCAN_ORDER_WEIGHT`` and ``SCAN_ORDER_TOLERANCE``).
-- ``tree`` (top): the leaves follow the clock tree down from the port, the children of each buffer from later to
-  earlier mean arrival, so that neighbouring leaves share the tree down to their common buffer.
-
-The top's chains cross about 240 leaves of nine registers or so, and the greedy order left 99 hops for the shift-hop
-repair at its clock stage, the tree order 10 (trial runs on the placement of run "holme_lbc 06:10"). The partition's
-development run used the greedy order (see *Shift hops*). The chain's first and last segments stay at its ends,
+both levels). A chain keeps its registers, but those on one leaf net now follow each other, and the leaves follow the
+clock tree down from the port, the children of each buffer from later to earlier mean arrival. A hop within a leaf
+holds by about 15 ps at the fast corner without a buffer (clock-to-output 29 ps, scan input hold time 6 ps,
+uncertainty 8 ps), and a hop between leaves loses about 8 ps of that to the derate on the branches below their common
+buffer, which the tree order keeps short. On release 1.1's placements, the shift-hop repair of the clock stage took 42
+buffers for 22 hops in the partition and 24 for 10 at the top with the tree order, against 141 for 119 and 113 for 99
+with an order by distance and arrival (run record *Release 1.2 development runs*). The chain's first and last segments stay at its ends,
 since they are the scan ports' registers, and a synchroniser's first stage stays just ahead of its second. Buffers
 that only carried the old chain are removed. The order and the chains' lengths at placement (Manhattan distance
 between the cells) are written to ``scan_order.rpt``, and the new ends to ``scan_chains.rpt``. The decision and its
@@ -474,8 +468,8 @@ Levers and targets
 =================================  ==============================================  =====================================
 lever                              flow step                                       target for release 1.2
 =================================  ==============================================  =====================================
-chains ordered by leaf and         clock stage of both levels, after the tree      scan-hop hold buffers at most a tenth
-arrival                            (``scan_order.tcl``)                            of release 1.1's: 287 in the
+chains ordered by leaf, down the   clock stage of both levels, after the tree      scan-hop hold buffers at most a tenth
+clock tree                         (``scan_order.tcl``)                            of release 1.1's: 287 in the
                                                                                    partition, 27 at the top
 shift hops repaired apart          clock stage and global routing of both levels   every routed hop holds by 5 ps at
                                    (``scan_hold.tcl``, ``SCAN_HOLD_MARGIN``)       the fast corner in sign-off
@@ -497,11 +491,12 @@ and port paths keep their 15 ps and 45 ps of hold margin. The ECO repairs every 
 the partition's port paths to 45 ps and the top's paths across the partitions' edges to 30 ps. Power recovery holds
 spares, ties, port buffers, channel repeaters and every cell that drives a clock net, and leaves registers free.
 
-The partition's development run "link_checker 06:08" starts from release 1.1's placement and decides the chain order,
-the shift-hop margin, the ECO's hold margin and the power recovery. The top's trial runs from "holme_lbc 05:35", on
-release 1.1's partition views, decide the top's chain order and clock balance at placement and global routing. A top
-run on the new partition's views then decides the round across the partitions' edges and the repeaters. Release 1.2
-is a clean rebuild of the result.
+The partition's development run "link_checker 06:08" starts from release 1.1's placement and decides the shift-hop
+margin, the ECO's hold margin and the power recovery, with the chains in the order by distance and arrival that came
+first (commit f5bedca). The order down the clock tree was judged on the clock stage of both levels afterwards. The
+top's trial runs from "holme_lbc 05:35", on release 1.1's partition views, decide the top's clock balance at
+placement and global routing. A top run on the new partition's views then decides the round across the partitions'
+edges and the repeaters. Release 1.2 is a clean rebuild of the result.
 
 Shift hops
 ----------
@@ -524,7 +519,7 @@ In the first, the launch flop sits behind ``u_selector``'s capture clock gate an
 register tree whose buffer takes 74 ps to it. Stitched by location before the tree existed, neighbours in a
 chain sat on different leaves and different gates.
 
-Two changes follow. The chains are ordered by leaf and arrival after the tree, which removes most of the skew. And
+Two changes follow. The chains are ordered by leaf down the clock tree, which removes most of the skew. And
 the repair treats the shift hops apart: each repair of the flow first runs with the scan inputs' checks disabled, at
 the flow's margins, and then repairs hold again at ``SCAN_HOLD_MARGIN`` of 10 ps, which only the shift hops can still
 miss. The 10 ps are the 5 ps that every routed hop must keep at the fast corner in sign-off, and 5 ps for the gap

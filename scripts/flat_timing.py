@@ -14,6 +14,7 @@ CELL_FILES = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "2111
               ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
 MACROS = ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"]
 CROSSINGS = ["into_partitions", "out_of_partitions"]
+CROSSING_CHECKS = {"slow": ["max"], "fast": ["min"]}
 # The flow's hold repair margin, which paths across the hierarchy must keep
 CROSSING_HOLD_NS = 0.015
 
@@ -117,6 +118,7 @@ def main():
                 "FLAT_LIBRARIES": " ".join(map(str, library_paths)), "FLAT_TOP": args.top,
                 "FLAT_INSTANCES": args.instances, "FLAT_TYPICAL_MACROS": " ".join(MACROS),
                 "FLAT_REPORT": str(work / f"{mode}_{corner}.rpt"),
+                "FLAT_CROSS_DELAYS": " ".join(CROSSING_CHECKS[corner]),
             })
             log = work / f"{mode}_{corner}.log"
             try:
@@ -129,8 +131,9 @@ def main():
             log.write_text(result.stdout + result.stderr)
             figures = dict(re.findall(r"^FLAT (\w+) (\S+)$", result.stdout, re.M))
             errors = re.findall(r"^Error.*$", result.stdout + result.stderr, re.M)
+            kinds = CROSSING_CHECKS[corner]
             expected = ["hold_ns", "setup_ns", "unannotated"] + [
-                f"cross_{kind}_{direction}_ns" for kind in ("max", "min") for direction in CROSSINGS]
+                f"cross_{kind}_{direction}_ns" for kind in kinds for direction in CROSSINGS]
             if result.returncode or errors or sorted(figures) != sorted(expected):
                 print("\n".join(errors or (result.stdout + result.stderr).splitlines()[-20:]))
                 fail(f"sta failed on {mode} {corner} (exit {result.returncode}); see {log}")
@@ -149,15 +152,16 @@ def main():
             for (kind, group), slack in sorted(group_slacks(environment["FLAT_REPORT"]).items()):
                 check = "setup" if kind == "max" else "hold"
                 print(f"FIGURE flat_{check}_slack_ns_{mode}_{corner}_{group} {slack:.4f}")
-            crossing_hold = min(float(figures[f"cross_min_{direction}_ns"]) for direction in CROSSINGS)
-            for kind in ("max", "min"):
+            for kind in kinds:
                 check = "setup" if kind == "max" else "hold"
                 for direction in CROSSINGS:
                     print(f"FIGURE flat_{check}_slack_ns_{mode}_{corner}_{direction} "
                           f"{float(figures[f'cross_{kind}_{direction}_ns']):.4f}")
             results.append((mode, corner, setup, hold, unannotated))
-            if crossing_hold < CROSSING_HOLD_NS:
-                crossing_misses.append(f"{mode} {corner} ({crossing_hold * 1000:.1f} ps)")
+            if "min" in kinds:
+                crossing_hold = min(float(figures[f"cross_min_{direction}_ns"]) for direction in CROSSINGS)
+                if crossing_hold < CROSSING_HOLD_NS:
+                    crossing_misses.append(f"{mode} {corner} ({crossing_hold * 1000:.1f} ps)")
 
     misses = [f"{mode} {corner}" for mode, corner, setup, hold, unannotated in results
               if setup < 0 or hold < 0 or unannotated]

@@ -85,7 +85,8 @@ report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sla
 # Paths across the hierarchy
 # A path through a partition's data pins crosses it, into the partitions or
 # out of them. A path group with -through took sta over 15 minutes, so each
-# direction is filtered once.
+# direction is filtered once, for setup at the slow corner and for hold at
+# the fast one.
 set inputs {}
 set outputs {}
 foreach instance $::env(FLAT_INSTANCES) {
@@ -101,7 +102,7 @@ foreach instance $::env(FLAT_INSTANCES) {
 set crossings [file rootname $report].crossings
 close [open $crossings w]
 foreach {name pins} [list into_partitions $inputs out_of_partitions $outputs] {
-  foreach delay {max min} {
+  foreach delay $::env(FLAT_CROSS_DELAYS) {
     set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
       error "no $delay path $name"

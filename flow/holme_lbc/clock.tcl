@@ -367,9 +367,9 @@ dict for {clock targets} $::balance_targets {
     [format %+.1f [dict get $offsets fast]] ps at fast"
 }
 
-# Scan chains by leaf and arrival, as in the partition
+# Scan chains down the clock tree, as in the partition
 source $::env(FLOW_LIB)/scan_order.tcl
-order_scan_chains fast $::env(SCAN_ORDER_TOLERANCE) $::env(SCAN_ORDER_WEIGHT)
+order_scan_chains fast
 estimate_parasitics -placement
 
 # Repair at both corners, the shift hops apart, then the paths across the

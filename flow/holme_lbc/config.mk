@@ -81,9 +81,6 @@ export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21
   DFFHQNx1:1 DFFASRHQNx1:1
 export SPARE_PITCH = 36
 export SCAN_CHAINS = clk:36-37 ring_clk:38
-export SCAN_ORDER = tree
-export SCAN_ORDER_TOLERANCE = -2.0
-export SCAN_ORDER_WEIGHT = 10.0
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl

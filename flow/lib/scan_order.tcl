@@ -1,12 +1,12 @@
-# Scan chains ordered by clock leaf and arrival once the tree is built
+# Scan chains ordered down the clock tree once it is built
 #
 # Stitching follows placement, before the tree exists, so that neighbours in
 # a chain often sit on different leaves, and a shift hop into a register
 # clocked later than its launch register needs hold buffers for the skew.
 # Each chain keeps its registers, in runs that share a leaf net, and the
-# leaves follow each other from later to earlier arrival wherever a near one
-# allows. Falling-edge registers stay ahead of the rising ones, and a
-# synchroniser's first stage stays just ahead of its second.
+# leaves follow the clock tree. Falling-edge registers stay ahead of the
+# rising ones, and a synchroniser's first stage stays just ahead of its
+# second.
 
 source $::env(FLOW_LIB)/scan_common.tcl
 
@@ -150,52 +150,6 @@ proc chain_segments {members domain} {
   return $segments
 }
 
-# Greedy order of leaf groups
-# The cost of the next group is its distance plus a penalty for each
-# picosecond by which it is clocked later than the current one, beyond a
-# tolerance that the hop holds without buffers.
-proc order_groups {groups start tolerance weight} {
-  set ordered {}
-  set position $start
-  set arrival ""
-  while {[dict size $groups]} {
-    set best ""
-    dict for {key group} $groups {
-      set cost [distance_um $position [dict get $group centre]]
-      if {$arrival ne ""} {
-        set late [expr {[dict get $group arrival] - $arrival - $tolerance}]
-        set cost [expr {$cost + $weight * max(0.0, $late)}]
-      }
-      if {$best eq "" || $cost < $best_cost} {
-        set best $key
-        set best_cost $cost
-      }
-    }
-    set group [dict get $groups $best]
-    dict unset groups $best
-
-    # Segments of the group by nearest neighbour from where the chain stands
-    set segments [dict get $group segments]
-    while {[llength $segments]} {
-      set pick 0
-      set pick_distance ""
-      for {set index 0} {$index < [llength $segments]} {incr index} {
-        set d [distance_um $position [location_um [lindex $segments $index 0]]]
-        if {$pick_distance eq "" || $d < $pick_distance} {
-          set pick $index
-          set pick_distance $d
-        }
-      }
-      set segment [lindex $segments $pick]
-      set segments [lreplace $segments $pick $pick]
-      lappend ordered {*}$segment
-      set position [location_um [lindex $segment end]]
-    }
-    set arrival [dict get $group arrival]
-  }
-  return $ordered
-}
-
 # Clock cells from the port down to a register's leaf net, by name
 proc tree_path {inst} {
   set path {}
@@ -254,26 +208,28 @@ proc tree_visit {subtrees node groups} {
   return $ordered
 }
 
-# Hops between leaves into a later clock, and wire length, of an order
-proc order_cost {order arrivals tolerance} {
+# Hops between leaves, those into a later clock, and wire length, of an order
+proc order_cost {order arrivals} {
+  set between 0
   set late 0
   set length 0.0
   set previous ""
   foreach inst $order {
     if {$previous ne ""} {
-      set skew [expr {[dict get $arrivals $inst] - [dict get $arrivals $previous]}]
-      set leaf [[[$inst findITerm CLK] getNet] getName]
-      if {$skew > $tolerance && $leaf ne [[[$previous findITerm CLK] getNet] getName]} {
-        incr late
+      if {[[[$inst findITerm CLK] getNet] getName] ne [[[$previous findITerm CLK] getNet] getName]} {
+        incr between
+        if {[dict get $arrivals $inst] > [dict get $arrivals $previous]} {
+          incr late
+        }
       }
       set length [expr {$length + [distance_um [location_um $previous] [location_um $inst]]}]
     }
     set previous $inst
   }
-  return [list $late $length]
+  return [list $between $late $length]
 }
 
-proc order_scan_chains {corner tolerance weight} {
+proc order_scan_chains {corner} {
   set block [ord::get_db_block]
 
   # Clock arrival of every scan register at the corner, in picoseconds
@@ -286,8 +242,8 @@ proc order_scan_chains {corner tolerance weight} {
 
   set chains [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   set report [open $::env(REPORTS_DIR)/scan_order.rpt w]
-  puts $report [format "%-6s %8s %7s %14s %14s %12s %12s" chain registers leaves \
-    "late hops" "late after" "wire um" "wire after"]
+  puts $report [format "%-6s %9s %7s %17s %17s %10s %10s" chain registers leaves \
+    "between, later" "after" "length um" "after"]
   set removed 0
   foreach chain_spec $::env(SCAN_CHAINS) {
     lassign [split $chain_spec :] port bits
@@ -324,26 +280,15 @@ proc order_scan_chains {corner tolerance weight} {
       set by_edge {0 {} 1 {}}
       dict for {key segments} $groups {
         set insts [concat {*}$segments]
-        set x 0.0
-        set y 0.0
         set sum 0.0
         foreach inst $insts {
-          lassign [location_um $inst] ix iy
-          set x [expr {$x + $ix}]
-          set y [expr {$y + $iy}]
           set sum [expr {$sum + [dict get $registers $inst]}]
         }
-        set count [llength $insts]
-        dict set by_edge [lindex $key 0] $key [dict create segments $segments \
-          centre [list [expr {$x / $count}] [expr {$y / $count}]] arrival [expr {$sum / $count}]]
+        dict set by_edge [lindex $key 0] $key [dict create segments $segments arrival [expr {$sum / [llength $insts]}]]
       }
       set order $head_segment
       foreach edge {1 0} {
-        if {$::env(SCAN_ORDER) eq "tree"} {
-          lappend order {*}[tree_order [dict get $by_edge $edge]]
-        } else {
-          lappend order {*}[order_groups [dict get $by_edge $edge] [location_um [lindex $order end]] $tolerance $weight]
-        }
+        lappend order {*}[tree_order [dict get $by_edge $edge]]
       }
       lappend order {*}$tail_segment
       if {[lsort $order] ne [lsort $members]} {
@@ -381,14 +326,14 @@ proc order_scan_chains {corner tolerance weight} {
         }
       }
 
-      lassign [order_cost $members $registers $tolerance] late_before wire_before
-      lassign [order_cost $order $registers $tolerance] late_after wire_after
-      puts $report [format "%-6s %8d %7d %14d %14d %12.0f %12.0f" $bit [llength $members] [dict size $groups] \
-        $late_before $late_after $wire_before $wire_after]
+      lassign [order_cost $members $registers] between_before late_before wire_before
+      lassign [order_cost $order $registers] between_after late_after wire_after
+      puts $report [format "%-6s %9d %7d %17s %17s %10.0f %10.0f" $bit [llength $members] [dict size $groups] \
+        "$between_before, $late_before" "$between_after, $late_after" $wire_before $wire_after]
       puts $chains "chain $bit $port [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     }
   }
   close $report
   close $chains
-  puts "Scan order: chains ordered by leaf and arrival, $removed buffers removed, see $::env(REPORTS_DIR)/scan_order.rpt"
+  puts "Scan order: chains ordered down the clock tree, $removed buffers removed, see $::env(REPORTS_DIR)/scan_order.rpt"
 }

@@ -32,9 +32,9 @@ estimate_parasitics -placement
 report_port_skew clk $::plan(port_groups) 50e-12
 report_sram_clocks clk $sram_branches 40e-12
 
-# Scan chains by leaf and arrival
+# Scan chains down the clock tree
 source $::env(FLOW_LIB)/scan_order.tcl
-order_scan_chains fast $::env(SCAN_ORDER_TOLERANCE) $::env(SCAN_ORDER_WEIGHT)
+order_scan_chains fast
 estimate_parasitics -placement
 
 # Repair at both corners, the shift hops apart, then the port paths to their

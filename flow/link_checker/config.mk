@@ -68,16 +68,6 @@ export SPARE_CELLS = NAND2x1:2 NOR2x1:2 INVx2:2 BUFx4:1 AOI21x1:1 OAI21x1:1 AO21
   DFFHQNx1:1 DFFASRHQNx1:1
 export SPARE_PITCH = 20
 export SCAN_CHAINS = clk:0-7 ring_clk:8
-# Chains are ordered again after the tree (flow/lib/scan_order.tcl): the next
-# leaf costs its distance plus SCAN_ORDER_WEIGHT um for each ps by which it is
-# clocked more than SCAN_ORDER_TOLERANCE ps after the current one. A hop
-# between leaves loses about 8 ps to the derate on the launch and capture
-# branches below their common buffer, so the next leaf should be 2 ps early:
-# with a tolerance of +3 ps the clock stage of run "link_checker 05:59"
-# repaired 186 hops to the 10 ps margin, with -2 ps 119.
-export SCAN_ORDER = greedy
-export SCAN_ORDER_TOLERANCE = -2.0
-export SCAN_ORDER_WEIGHT = 10.0
 
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl

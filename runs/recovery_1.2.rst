@@ -1,0 +1,96 @@
+=============================
+Release 1.2 development runs
+=============================
+
+These runs decided the flow of release 1.2 (implementation notes, *Power and area recovery*). The partition's runs
+start from release 1.1's placement (run "link_checker 22:08"), whose inputs the new steps do not change, and the top's
+trial runs from its placement on release 1.1's partition views. Every figure is compared with the run record *Release
+1.1 baseline*.
+
+Chain order at the partition's clock stage
+==========================================
+
+========  ==========================================================  =============================================
+run       order                                                       result
+========  ==========================================================  =============================================
+05:29     by leaf and arrival, greedy, tolerance +3 ps                cross-leaf hops clocked over 3 ps later 623 to
+                                                                      47, 211 buffers in the shift-hop round; but
+                                                                      the stitch's segments were lost (below)
+05:55     the same, every stitched segment kept                       535 such hops left, since pipeline stages that
+                                                                      feed one register are segments too; stopped
+05:59     only synchronisers' first stages kept with their second     47 such hops; shift-hop round 186 endpoints,
+          stage, chain ends kept                                      220 buffers
+06:08     the same, tolerance -2 ps                                   shift-hop round 119 endpoints, 141 buffers;
+                                                                      the development run (commit f5bedca)
+06:37     down the clock tree (clock stage alone, two threads)        shift-hop round 22 endpoints, 42 buffers
+========  ==========================================================  =============================================
+
+Run 05:29 looked for segments with ``only_register_load`` after stitching, when every register's output also reaches
+the next register's scan input, so it found none. 637 registers that feed one ``D`` pin then fed a second scan input as
+well, the synchronisers' first stages among them, and the new chain ends were clocked up to 56 ps late as the scan
+ports' registers. Both were found by the plan's review (rows 28 and 29 of the design review), and the run was stopped
+in routing. The order now counts ``D`` loads alone, keeps only a synchroniser's first stage (its ``D`` from a port or
+another clock) with its second, and leaves each chain's first and last segments at its ends. On the clock-stage
+database of run 06:08, the four first stages feed no scan input but their second stage's.
+
+A hop between two leaves loses about 8 ps to the 5% derate on the branches below their common buffer, so a tolerance
+of -2 ps, which asks the next leaf to be 2 ps early, left 119 hops for the repair where +3 ps left 186 (clock stage of
+run 06:08 on two threads, continued on eight).
+
+The order down the clock tree came after the top's trials below. On the partition's placement it left 22 hops for the
+repair, and the chains measured 24,684 um at placement against 22,270 um as stitched and 17,785 um in the greedy
+order. Both levels now use it, and the greedy order is gone from the flow. The partition's development run keeps the
+greedy order of commit f5bedca.
+
+The top's clock balance
+=======================
+
+The first top trial placed every channel repeater as a ``BUFx6f``, for the slow hop of release 1.1 (0.317 ns of slew
+behind a ``BUFx4``). Its clock stage stopped on the balance of the top's registers to the partitions' leaves::
+
+    Clock balance trial: clk joined at clock_spine_trunk_net5443, -0.0 ps at slow, +6.9 ps at fast
+    Error: cts.tcl, 90 Clock spine: top registers of clk -0.0 ps at slow and 6.9 ps at fast off the partitions' leaf arrival, over 5 ps
+
+Release 1.1's placement had joined at the same net at -13.5 and -1.2 ps, and its delay cells closed that gap. The
+stronger repeaters had moved the strip's placement and slowed the register tree by 13.5 ps at SS and 8.1 ps at FF. The
+join then moved one net earlier when the tree was late at either corner (-57.0 and -31.4 ps), but no chain of delay
+cells in either flavour came within 5 ps at both corners (best +3.7 and -6.7 ps, over about 130 trials), since every
+cell adds two to three times as much delay at SS as at FF and the trunk's ratio is 1.5. The placement therefore keeps
+``BUFx4`` repeaters, and the top's ECO takes only the hops that pass the flow's 15% slew margin on extracted wires to
+``BUFx6f``. Trial run "holme_lbc 06:10" then joined ``clk`` at the root with one ``BUFx8`` (+0.4 ps at SS, +0.6 ps at
+FF) and ``ring_clk`` with none (+2.8 and +1.1 ps).
+
+Chain order at the top
+======================
+
+The top's 2,139 registers sit on about 250 leaves, nine or so to a leaf, and its chains cross 240 of them. On the
+placement of run "holme_lbc 06:10" (release 1.1's partition views):
+
+==================================  ===============  ================  ==========================
+order                               shift-hop round  buffers           chains' length at placement
+==================================  ===============  ================  ==========================
+stitched (release 1.1 flow)                                            11,196 um
+greedy, weight 10 um/ps             99 endpoints     113               7,775 um
+greedy, weight 40 um/ps             85 endpoints     99                8,695 um
+down the clock tree                 10 endpoints     24                13,661 um
+==================================  ===============  ================  ==========================
+
+The greedy order cannot help where leaves arrive within a few picoseconds of each other, since almost every hop between
+leaves then loses the derate. Down the tree, neighbouring leaves share their tree to a deep buffer. Six of the 24
+buffers are the hop from ``scan_in[37]`` into ``bist_enable``, the head of chain 37, behind the BIST clock gate and
+70 ps after the register that ``scan_in``'s budget counts from. The greedy round spent 90 iterations on that endpoint
+at -34.4 ps without progress before it closed. The top uses the tree order.
+
+Power recovery
+==============
+
+``flow/lib/power_recovery.tcl`` was tried on release 1.1's routed partition (6_final.odb with its parasitics) before
+it joined the ECO, with cells that drive a clock net held (registers among them in that trial)::
+
+    Power recovery: 10183 cells held, Vt counts before SL 4379 L 11328 R 37628
+    [INFO RSZ-0141] Resized 2310 instances.
+    Power recovery: Vt counts after SL 3461 L 10266 R 39608, SLVT 6.49%
+
+The flow's worst setup slack went from +36.7 to +18.5 ps at SS and hold at FF from +3.9 to +5.5 ps, and 14 pins went up
+to 1.2 ps over the 0.32 ns slew limit, which the ECO's ``repair_design`` after it repairs. The ECO now holds the
+spares, ties, port buffers, channel repeaters and clock drivers, not the registers.
