@@ -473,8 +473,8 @@ clock tree                         (``scan_order.tcl``)                         
                                                                                    partition, 27 at the top
 shift hops repaired apart          clock stage and global routing of both levels   every routed hop holds by 5 ps at
                                    (``scan_hold.tcl``, ``SCAN_HOLD_MARGIN``)       the fast corner in sign-off
-power recovery on the routed       ECO of both levels, before its repairs          SLVT share under 7% in the partition
-slack                              (``power_recovery.tcl``)                        and 5% at the top, setup at least
+Vt swap on the routed slack        ECO of both levels, after its repairs           SLVT share under 7% in the partition
+                                   (``power_recovery.tcl``)                        and 5% at the top, setup at least
                                                                                    +20 ps at the slow corner
 hold of the partition              partition ECO, ``ECO_HOLD_MARGIN`` of 7 ps      at least 5 ps at the fast corner in
                                                                                    sign-off
@@ -488,11 +488,14 @@ clock gates in the RTL             none                                         
 
 Each lever is judged at the workload and with idle flits only, against release 1.1's figures. In the flow, functional
 and port paths keep their 15 ps and 45 ps of hold margin. The ECO repairs every path on the routed database to 7 ps,
-the partition's port paths to 45 ps and the top's paths across the partitions' edges to 30 ps. Power recovery holds
-spares, ties, port buffers, channel repeaters and every cell that drives a clock net, and leaves registers free.
+the partition's port paths to 45 ps and the top's paths across the partitions' edges to 30 ps. The Vt swap holds
+spares, ties, port buffers, channel repeaters and every cell that drives a clock net, and leaves registers free. It
+swaps SLVT cells to LVT, which keeps footprint, pins and extracted wires, and swaps back any whose output slack falls
+under 20 ps or whose loads' slew passes the 15% margin. Sizing down by ``repair_timing -recover_power`` was dropped:
+the repair after it built the edited nets' trees from the global routes and stopped on RSZ-0074 at both levels.
 
 The partition's development run "link_checker 06:08" starts from release 1.1's placement and decides the shift-hop
-margin, the ECO's hold margin and the power recovery, with the chains in the order by distance and arrival that came
+margin, the ECO's hold margin and the Vt swap, with the chains in the order by distance and arrival that came
 first (commit f5bedca). The order down the clock tree was judged on the clock stage of both levels afterwards. The
 top's trial runs from "holme_lbc 05:35", on release 1.1's partition views, decide the top's clock balance at
 placement and global routing. A top run on the new partition's views then decides the round across the partitions'
@@ -571,13 +574,13 @@ route        global and detailed routing as in the stock flow, on the layers giv
 final        fill, parasitic extraction and the final database, then the input scan ports' nets renamed after
              their ports (``port_net_names.tcl``), since the netlist writer joins an input port only to a net of its
              own name
-ECO          partition: late port registers, power recovered on the extracted setup slack
-             (``power_recovery.tcl``), slew and timing repaired at both corners on the routed database with its
-             extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, every signal
-             net and each changed clock net routed again, then the final report and GDS made again from
-             ``6_1_fill.odb`` (``eco.tcl``); top: power recovery, slew and capacitance repaired on the extracted
-             wires with the flow's 15% margins, setup to 5 ps, hold to 7 ps and the paths across the partitions'
-             edges to 30 ps, routed and finished in the same way
+ECO          partition: late port registers, slew and timing repaired at both corners on the routed database with its
+             extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, the Vt swap
+             (``power_recovery.tcl``), every signal net and each changed clock net routed again, then the final
+             report and GDS made again from ``6_1_fill.odb`` (``eco.tcl``); top: slew and capacitance repaired on
+             the extracted wires with the flow's 15% margins, setup to 5 ps, hold to 7 ps and the paths across the
+             partitions' edges to 30 ps, slow channel hops to ``BUFx6f``, the Vt swap, routed and finished in the
+             same way
 ===========  ==========================================================================================================
 
 The settings are ``flow/link_checker/config.mk`` and ``flow/holme_lbc/config.mk``. Synthesis maps at the slow corner,

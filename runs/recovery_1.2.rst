@@ -84,13 +84,27 @@ at -34.4 ps without progress before it closed. The top uses the tree order.
 Power recovery
 ==============
 
-``flow/lib/power_recovery.tcl`` was tried on release 1.1's routed partition (6_final.odb with its parasitics) before
-it joined the ECO, with cells that drive a clock net held (registers among them in that trial)::
+``repair_timing -recover_power`` was first tried on release 1.1's routed partition (6_final.odb with its parasitics),
+with the cells that drive a clock net held (registers among them in that trial)::
 
     Power recovery: 10183 cells held, Vt counts before SL 4379 L 11328 R 37628
     [INFO RSZ-0141] Resized 2310 instances.
     Power recovery: Vt counts after SL 3461 L 10266 R 39608, SLVT 6.49%
 
 The flow's worst setup slack went from +36.7 to +18.5 ps at SS and hold at FF from +3.9 to +5.5 ps, and 14 pins went up
-to 1.2 ps over the 0.32 ns slew limit, which the ECO's ``repair_design`` after it repairs. The ECO now holds the
-spares, ties, port buffers, channel repeaters and clock drivers, not the registers.
+to 1.2 ps over the 0.32 ns slew limit. In the ECO of run "link_checker 06:08" (07:06) and of the top's trial (07:00),
+where recovery came before the repairs, it resized 2,304 and 480 cells, and the ``repair_design`` after it stopped at
+both levels::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_65026_/Y' and net '_30775_' at grid (92625, 24795): found route to 1 pins, expected 2
+
+This is release 1.1's failure of the partition ECO's second ``repair_design``: once a net's parasitics are invalid, the
+repair builds its tree from the global routes, and on the routed database some of those reach one pin of two. Sizing
+was therefore dropped. The ECO now swaps SLVT cells to LVT after all its repairs, with ``swapMaster``, which keeps
+footprint and pins, so the extracted wires stay valid and no repair follows. A swap is undone where the cell's output
+slack falls under 20 ps or its loads' slew passes the 15% margin. On the top's trial database, stopped before the
+reroute::
+
+    Crossing hold: worst 30.3 ps after it
+    Channel repeaters: 1 over 272 ps taken to BUFx6f: {channel_repeater5240 308.6}
+    Vt swap: 842 cells from SLVT to LVT, Vt counts before SL 846 L 6640 R 6993, after SL 4 L 7482 R 6993, SLVT 0.03%, worst setup 54.2 ps, worst hold 7.5 ps

@@ -100,9 +100,9 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 # Hold margin of the ECO round on the routed database (flow/holme_lbc/eco.tcl)
 export ECO_HOLD_MARGIN = 7
-# Cells are swapped to a higher Vt or sized down in the ECO only where the
-# extracted setup slack stays above this (ps), which leaves room for the
-# reroute (flow/lib/power_recovery.tcl)
+# Cells move from SLVT to LVT in the ECO only where the extracted setup
+# slack stays above this (ps), which leaves room for the reroute
+# (flow/lib/power_recovery.tcl)
 export RECOVER_SETUP_MARGIN = 20
 # Paths across a partition's edge: the flow's 15 ps and the 13 ps by which
 # the partitions' views read hold better than flat timing

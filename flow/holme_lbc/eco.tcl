@@ -19,11 +19,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Power recovery on the routed slack, before any repair
-source $::env(FLOW_LIB)/power_recovery.tcl
-recover_power_routed $::env(RECOVER_SETUP_MARGIN)
-
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+source $::env(FLOW_LIB)/port_hold.tcl
+repair_crossing_hold link_checker $::env(CROSSING_HOLD_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
 
 # Channel repeaters
 # The hops between repeaters are kept from repair, and the slowest, 172 um
@@ -47,11 +50,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Channel repeaters: [llength $resized] over [format %.0f $slew_limit] ps taken to BUFx6f: $resized"
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-source $::env(FLOW_LIB)/port_hold.tcl
-repair_crossing_hold link_checker $::env(CROSSING_HOLD_MARGIN)
-report_worst_slack -max
-report_worst_slack -min
+
+# Vt swap on the extracted slack, after every repair
+source $::env(FLOW_LIB)/power_recovery.tcl
+swap_vt_routed $::env(RECOVER_SETUP_MARGIN) $slew_limit
 
 source $::env(FLOW_LIB)/eco_route.tcl

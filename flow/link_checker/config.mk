@@ -96,9 +96,9 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export ECO_HOLD_MARGIN = 7
-# Cells are swapped to a higher Vt or sized down in the ECO only where the
-# extracted setup slack stays above this (ps), which leaves room for the
-# reroute (flow/lib/power_recovery.tcl)
+# Cells move from SLVT to LVT in the ECO only where the extracted setup
+# slack stays above this (ps), which leaves room for the reroute
+# (flow/lib/power_recovery.tcl)
 export RECOVER_SETUP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/scan_hold.tcl
 # Functional port paths keep 45 ps, the flow's 15 and the 25 to 30 ps that

@@ -23,12 +23,6 @@ report_port_skew clk $::plan(port_groups) 50e-12
 report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
 set ::eco_nets [buffer_late_registers clk [port_registers [concat {*}[dict values $::plan(port_groups)]]] 40e-12 10e-12 slow]
 
-# Power recovery on the routed slack
-# Before any repair, so that the repairs below see the slower cells and
-# none of their own cells is touched.
-source $::env(FLOW_LIB)/power_recovery.tcl
-recover_power_routed $::env(RECOVER_SETUP_MARGIN)
-
 # Slew, capacitance and timing at both corners
 # Hold is repaired with a smaller margin than in the flow, so that few new
 # cells join the routed rows. The reroute below costs up to 1.5 ps of it
@@ -50,6 +44,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_port_skew clk $::plan(port_groups) 50e-12
 report_port_registers clk $::plan(port_groups) 50e-12 5 {scan_en test_mode}
+
+# Vt swap on the extracted slack, after every repair, whose cells it may
+# take too
+source $::env(FLOW_LIB)/power_recovery.tcl
+swap_vt_routed $::env(RECOVER_SETUP_MARGIN) [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 
 source $::env(FLOW_LIB)/eco_route.tcl
 
