@@ -439,7 +439,9 @@ whose spares were placed by the first version of the plan, and from a trial plac
        the top's constraints leave them free. This could not be checked, because run "holme_lbc 05:35" had not
        reached the round.
      - low
-     - Fixed: ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are left out, as in ``repair_port_hold``.
+     - Fixed: ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` are left out, as in ``repair_port_hold``. The
+       ``scan_in`` bits were kept at first, and in run "holme_lbc 07:06" three hold buffers on each of four top scan
+       ports broke their setup at SS by up to 16.0 ps, so the scan ports are left out too (not yet run).
      - The ``Crossing hold:`` lines of the top's clock stage and ECO, and the flat timing at FF in each direction.
    * - 37
      - The repair wrapper and the stage hooks were checked for a clean rebuild. The rename is guarded (``scan_hold.tcl``

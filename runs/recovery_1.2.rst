@@ -108,3 +108,62 @@ reroute::
     Crossing hold: worst 30.3 ps after it
     Channel repeaters: 1 over 272 ps taken to BUFx6f: {channel_repeater5240 308.6}
     Vt swap: 842 cells from SLVT to LVT, Vt counts before SL 846 L 6640 R 6993, after SL 4 L 7482 R 6993, SLVT 0.03%, worst setup 54.2 ps, worst hold 7.5 ps
+
+Results
+=======
+
+Run "link_checker 06:08" (clock stage at f5bedca, ECO at 22d6c2d) and run "holme_lbc 07:06" (the top from its
+placement on the partition's views before its ECO, and its own ECO on the final views, at 22d6c2d). Cells come from
+``make cell-purpose``, power from ``scripts/power_groups.py`` at the typical corner (estimates, as SRAM power is the
+specification's), and timing from sign-off.
+
+=============================================  ================  ================  ===============  ===============
+figure                                         partition, 1.1    partition, now    top, 1.1         top, now
+=============================================  ================  ================  ===============  ===============
+placed cells                                   53,335            50,074            14,689           14,535
+cell area (um2)                                7,567.7           7,330.2           1,944.7          1,934.1
+hold buffers, scan hop                         2,876             153               271              3
+hold buffers, functional                       3,596             2,922             638              714
+hold buffers, port                             2,686             2,829             27               56
+SLVT share                                     8.21%             0.02%             5.78%            0.12%
+cells swapped from SLVT to LVT in the ECO                        4,397                              844
+=============================================  ================  ================  ===============  ===============
+
+The hold buffer counts include the ECO's (53 in release 1.1's partition, 217 now, all but three on port paths). The
+top's functional class holds the paths across the partitions' edges, which the new round repairs to 30 ps.
+
+====================================================  ==========  ==========
+partition power (mW, typical corner, estimate)        1.1         now
+====================================================  ==========  ==========
+line-rate window, total                               50.01       49.09
+line-rate window, scan-hop hold buffers               0.44        0.02
+line-rate window, functional and port hold buffers    2.25        1.96
+whole workload run (sign-off's figure)                42.54       42.05
+idle flits, total                                     37.37       37.10
+leakage of standard cells, idle                       0.092       0.040
+leakage of SLVT cells, idle                           0.058       0.0005
+====================================================  ==========  ==========
+
+=============================================  ==================  ==================
+partition sign-off                             1.1                 now
+=============================================  ==================  ==================
+setup at SS (func / shift)                     +61.9 / +37.8 ps    +42.8 / +35.6 ps
+hold at FF                                     +3.9 ps             +8.7 ps
+worst slew at SS                               0.309 ns            0.273 ns
+IR drop, VSS / VDD (estimate)                  0.70 / 0.56%        0.70 / 0.55%
+router markers                                 0                   0
+=============================================  ==================  ==================
+
+The partition's worst hold at FF is now a shift hop (``u_tx.entries[0][129]`` into ``tx_data[204]``, +8.7 ps), so every
+routed hop holds by more than the 5 ps that the margin rests on. Sign-off passes 28 checks and fails only ``record``,
+against release 1.1's figures. Flat timing of the two runs holds at FF by +16.2 ps into the partitions and by
++32.2 ps out of them (functional mode), against +6.2 and +13.3 ps in release 1.1.
+
+The top's sign-off passes 27 checks: hold at FF +9.1 ps, worst slew 0.282 ns at SS, IR drop 1.38% (VSS) and 1.30%
+(VDD), power 190.0 mW with the four partitions (192.0 in release 1.1). It fails ``slack`` on four top scan ports whose
+paths pass straight into a partition's ``scan_in[7]`` (-16.0 ps at SS, ``scan_in[25]`` into ``u_link2``), behind three
+hold buffers each that the round across the partitions' edges added, ``record`` from that slack, and ``levels`` stays
+open on the partition's record. Flat timing fails setup at SS on the same paths (-35.2 ps into ``u_link2``'s chain head
+``u_tx.entries[0][48]``). The round now leaves the scan ports out, where release 1.1's flat timing held them by 16.7 ps
+without it; no run has used that change yet.
+

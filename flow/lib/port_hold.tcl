@@ -44,7 +44,11 @@ proc repair_port_hold {margin} {
 # holds as a fixed hold time, and a partition's leaves spread about its mean.
 # So the endpoints at the partitions' data pins, and those that the
 # partitions' outputs reach, are repaired to their own margin. The test
-# controls and resets are left out, as in the partition's own port round.
+# controls and resets are left out, as in the partition's own port round,
+# and so are the scan ports: their paths pass straight from the top's ports,
+# and three hold buffers on each broke their setup at SS by 16 ps (run
+# "holme_lbc 07:06"), where flat timing held them by 16.7 ps without the
+# round in release 1.1.
 proc repair_crossing_hold {master margin} {
   set inputs {}
   set outputs {}
@@ -54,6 +58,7 @@ proc repair_crossing_hold {master margin} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[[$iterm getMTerm] getName] in {scan_en test_mode rst_n ring_rst_n}} continue
+      if {[string match scan_* [[$iterm getMTerm] getName]]} continue
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {[$iterm isInputSignal]} {
         lappend inputs $pin

@@ -26,6 +26,40 @@ the ring spine and its taps (west margin), and cyan boxes the spare clusters.*
 *The spare clusters of `link_checker` and `holme_lbc` in cyan boxes, over the final layouts of runs "link_checker
 22:08" and "holme_lbc 00:59" (release 1.1) up to M4, dimmed (made by `make pictures`).*
 
+## Release 1.2, in development
+
+Release 1.2 recovers power and area at their causes and closes the margins that release 1.1 left open (implementation
+notes, *Power and area recovery*). Its flow is on main and has run once on both levels as development runs,
+"link_checker 06:08" and "holme_lbc 07:06" (`runs/recovery_1.2.rst`), measured against the release 1.1 baseline
+(`runs/baseline_1.1.rst`). Release 1.2 itself, the clean rebuild with its record and release runs, has not been made,
+so release 1.1 remains the signed-off release. `signoff/pending` lists what the development runs miss: both records
+(release 1.1's figures), the top's levels that follows, the top's setup on four scan port paths, and flat timing on the
+same paths.
+
+| figure | release 1.1 | development runs | target |
+|---|---|---|---|
+| scan-hop hold buffers, partition / top | 2,876 / 271 | 153 / 3 | at most 287 / 27 |
+| hold buffers, partition / top | 9,158 / 936 | 5,904 / 773 | |
+| placed cells, partition / top | 53,335 / 14,689 | 50,074 / 14,535 | |
+| cell area, partition / top | 7,567.7 / 1,944.7 um2 | 7,330.2 / 1,934.1 um2 | |
+| SLVT share, partition / top | 8.21% / 5.78% | 0.02% / 0.12% | under 7% / 5% |
+| partition power, line-rate window / idle flits (estimate) | 50.01 / 37.37 mW | 49.09 / 37.10 mW | |
+| partition hold at FF (sign-off) | +3.9 ps | +8.7 ps | at least 5 ps |
+| partition worst slew at SS | 0.309 ns | 0.273 ns | at most 0.310 ns |
+| partition setup at SS, func (sign-off) | +61.9 ps | +42.8 ps | at least 0 |
+| top setup at SS, func / hold at FF (sign-off) | +51.7 / +7.4 ps | -16.0 / +9.1 ps | at least 0 |
+| top worst slew at SS | 0.317 ns | 0.282 ns | at most 0.310 ns |
+| flat hold at FF into / out of the partitions | +6.2 / +13.3 ps | +16.2 / +32.2 ps | at least 15 ps |
+| flat setup at SS into the partitions | +19.1 ps (all paths) | -35.2 ps | at least 0 |
+
+The development runs meet every target of the release but one. The top's round across the partitions' edges put three
+hold buffers on each of four scan port paths that pass straight from the top's `scan_in` ports into a partition, and
+their setup at SS fails by up to 16.0 ps at the top (-35.2 ps flat). The round now leaves the scan ports out, as the
+partition's own round leaves out its test controls; that change has not run yet, and the pending list holds the miss.
+The partition passes every sign-off check but `record`, which compares with release 1.1's figures. Power figures rest on
+the SRAMs' typical views and the specification's SRAM power, so they are estimates.
+
+
 ## Release 1.1
 
 Both levels are signed off. Release 1.1 is the clean rebuild of commit b804445 (records in 904cf01 and db1af3e): a fresh
@@ -132,6 +166,8 @@ scan targets. Last, `signoff run --early` checks the placed partition and the sy
 | `make views` | the hand-off views of both levels in `build/<level>/views/` |
 | `make handoff` | the hand-off package of both levels in `build/handoff/`, with its manifest |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make cell-purpose` | every placed cell of both levels by purpose and hold-buffer path class, in `build/cells/` |
+| `make power-groups` | power by group at the workload, the line-rate window and with idle flits (partition) and at the workload (top's own cells), in `build/power/`; estimates |
 | `make checks` | the own checks alone: four-state simulation, scan shift, SLVT share, flat timing, IR at each instance |
 | `make check-records-per-beat` | the partition bench with 3 and 4 records a beat |
 | `make check-chip-netlist` | the top bench on the final netlists of both levels (the partition's in all four places) in Verilator, every run from sign-off's four starts; `make check-chip-netlist-case` must fail on a partition netlist with one `cor_data` bit inverted |
