@@ -167,3 +167,7 @@ open on the partition's record. Flat timing fails setup at SS on the same paths 
 ``u_tx.entries[0][48]``). The round now leaves the scan ports out, where release 1.1's flat timing held them by 16.7 ps
 without it; no run has used that change yet.
 
+The top's own cells draw 21.78 mW over the workload run (21.80 in release 1.1): clock tree 1.40, registers 0.81,
+combinational 2.09, hold buffers 0.003, and the SRAMs 8.46 (Liberty) and 9.0 (specification). Their leakage at the
+typical corner fell from 0.025 to 0.016 mW, of which SLVT from 0.011 to 0.001 mW. The top was not run with idle flits.
+
