@@ -29,12 +29,12 @@ the ring spine and its taps (west margin), and cyan boxes the spare clusters.*
 ## Release 1.2, in development
 
 Release 1.2 recovers power and area at their causes and closes the margins that release 1.1 left open (implementation
-notes, *Power and area recovery*). Its flow is on main and has run once on both levels as development runs,
-"link_checker 06:08" and "holme_lbc 07:06" (`runs/recovery_1.2.rst`), measured against the release 1.1 baseline
-(`runs/baseline_1.1.rst`). Release 1.2 itself, the clean rebuild with its record and release runs, has not been made,
-so release 1.1 remains the signed-off release. `signoff/pending` lists what the development runs miss: both records
-(release 1.1's figures), the top's levels that follows, the top's setup on four scan port paths, and flat timing on the
-same paths.
+notes, *Power and area recovery*). Its flow ran first as development runs, "link_checker 06:08" and "holme_lbc 07:06"
+(`runs/recovery_1.2.rst`), measured against the release 1.1 baseline (`runs/baseline_1.1.rst`). The clean rebuild of
+release 1.2 (`runs/release_1.2.rst`) is under way: the partition, run "link_checker 14:02", is signed off with its
+record (commit 9eb4b75) and passes its release run (`SIGNOFF PASS`, 29 checks). Its scan-hop hold buffers are 43
+(release 1.1: 2,876), its hold at FF +7.1 ps and its worst slew 0.268 ns. The top, run "holme_lbc 16:19", has not
+finished, so release 1.1 remains the signed-off release of the chip. The table below is from the development runs.
 
 | figure | release 1.1 | development runs | target |
 |---|---|---|---|
