@@ -97,7 +97,7 @@ therefore grows while the synthesised logic and the clock tree shrink by the swa
 Of the 4,397 swapped cells, 263 are dummy-load inverters of the clock tree (``clkload*``, 286 in all). The swap holds
 every cell that drives a clock net, as the plan says, but a dummy load only loads one, so it was swapped; the plan's
 brief was to leave clock cells alone. Sign-off's clock checks pass (clock slew, port skew and the port registers'
-clock). The swap now also holds cells on a clock net's loads and the cells that the ECO added (listed under *Open*).
+clock). The release keeps the flow that built it; the swap's list is listed under *Open*.
 
 The target of 287 scan-hop hold buffers (a tenth of release 1.1's) is met with 43: 28 of the 7,007 scan hops carry a
 buffer, at most 5 on one hop. All hold buffers together are 5,870 (9,158), 0.84 a scan flop (1.31).
@@ -134,5 +134,8 @@ unchanged.
 Open
 ====
 
+* The Vt swap in both levels' ECOs took the clock tree's dummy-load inverters (263 of 286 in the partition) from SLVT
+  to LVT, and it does not hold the cells that the same ECO added or resized. Holding both needs a new ECO run of both
+  levels and the top's flow on the new views.
 * The top's ECO, views, record and release runs, the own checks on both levels and the top's figures (cells, power,
   flat timing, IR at the instances) are still to come in this rebuild.

@@ -7,11 +7,8 @@
 # repair then built the edited nets' trees from the global routes and
 # stopped on RSZ-0074 at both levels (runs "link_checker 06:08" and
 # "holme_lbc 06:10"). Spares, ties, port buffers, the top's channel
-# repeaters, the cells that drive a clock net, the clock tree's dummy loads
-# and the cells that this ECO added or resized are held, since each has a
-# reason for its size that slack does not show. Dummy loads drive nothing,
-# and the first version of this list swapped 263 of them in run
-# "link_checker 14:02".
+# repeaters and the cells that drive a clock net are held, since each has a
+# reason for its size that slack does not show.
 
 proc vt_counts {} {
   set counts {SL 0 L 0 R 0}
@@ -34,26 +31,14 @@ proc held_cell {inst} {
       || [string match TIE* [$master getName]]} {
     return 1
   }
-  if {[info exists ::eco_before] && (![dict exists $::eco_before [$inst getName]]
-      || [lindex [dict get $::eco_before [$inst getName]] 1] ne [$master getName])} {
-    return 1
-  }
-  set on_clock 0
-  set drives 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {([$iterm isOutputSignal] && [$net getSigType] eq "CLOCK") || [llength [$net getBTerms]]} {
       return 1
     }
-    if {[$iterm isOutputSignal]} {
-      set drives 1
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
   }
-  # A dummy load of the clock tree
-  return [expr {$on_clock && !$drives}]
+  return 0
 }
 
 # Worst setup slack and slew at a cell's outputs (ps)
