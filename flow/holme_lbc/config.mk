@@ -98,12 +98,6 @@ export SCAN_HOLD_MARGIN = 10
 # (run "holme_lbc 02:19"), which the flow's repair had passed on estimates.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
-# Fanout of a signal net in the ECO's repair. The ECO routes every signal
-# net again, and a 117-pin placement buffer net in the receivers went from
-# 0.264 to 0.322 ns of slew at its far pins at FF once rerouted, past the
-# 0.32 ns limit, where the ECO's repair had judged it under its margin
-# (run "holme_lbc 14:03"). Nets of at most 48 pins keep short trees.
-export ECO_MAX_FANOUT = 48
 # Hold margin of the ECO round on the routed database (flow/holme_lbc/eco.tcl)
 export ECO_HOLD_MARGIN = 7
 # Cells move from SLVT to LVT in the ECO only where the extracted setup

@@ -19,9 +19,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Large nets are split first: the reroute below moves their far pins' slew
-# more than the margin covers (flow/holme_lbc/config.mk, ECO_MAX_FANOUT)
-set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 repair_timing -setup -setup_margin 5
