@@ -19,27 +19,32 @@ brought into the clone while it ran, each before the step that reads what it cha
 
 * f4ff9de empties ``signoff/pending`` before any sign-off run, since its rows described the development runs and a row
   under which nothing fails must go.
-* 3eb8a22 makes the top's ECO split signal nets of more than 48 pins before its slew repair. It was brought in while
+* 3eb8a22 made the top's ECO split signal nets of more than 48 pins before its slew repair. It was brought in while
   the top was in detailed routing, before its ECO. A development run of the top from its clock stage at ded5247 on the
-  development partition's views (run "holme_lbc 14:03", four threads) passed sign-off's timing and failed
+  development partition's views (run "holme_lbc 14:03", four threads) had passed sign-off's timing and failed
   ``electrical`` on 8 pins at FF, up to 0.3215 ns against 0.32, on one 117-pin placement buffer net in the receivers.
   Extracted from that run's routed database before its ECO, the same pins read 0.264 ns at FF, under the ECO's 15%
   margin; the ECO routes every signal net again, and the rerouted net read 0.322 ns. On that database the split put
-  55 buffers on 48 nets and moved the flow's worst setup from +21.7 to +18.8 ps before the repair.
+  55 buffers on 48 nets and moved the flow's worst setup from +21.7 to +18.8 ps before the repair. In the rebuild it
+  broke the top (below), and commit 49bd04d takes it out again.
 
 The partition's sign-off runs were started by hand as soon as its views were written, beside the top's flow, so that
-the release does not wait for the top. They are the commands of ``make signoff``, with four threads each.
+the release does not wait for the top. They are the commands of ``make signoff``, with four threads for the partition's
+runs and eight for the top's. The make was stopped once it had written the top's views, before its sign-off loop would
+have repeated the partition's record run; the last lines of the top's views recipe (copying the GDS and the changed
+views, and the stamp) were run by hand with the same commands.
 
 ========  ==================================================  ==================================================
 start     step (commit)                                       result
 ========  ==================================================  ==================================================
 14:02     ``make signoff SIGNOFF_FLAGS=--record`` (ded5247)   partition through route in 70 min, its ECO from
                                                               about 15:15 to 16:12, views at 16:19
-16:19     the same make, top from synthesis (flow at          through route and its first final report at 17:15;
-          f4ff9de, ECO at 3eb8a22)                            ECO from 17:15
+16:19     the same make, top from synthesis (flow at          through route and its first final report at 17:15,
+          f4ff9de, ECO at 3eb8a22)                            ECO 17:15 to 17:58, views at 18:06
 16:22     ``signoff run --record``, partition (f4ff9de)       ``SIGNOFF PASS``, 28 checks, in 24 min
 16:50     ``signoff run --release``, partition (9eb4b75,      ``SIGNOFF PASS``, 29 checks, in 27 min
           the record committed)
+18:18     ``signoff run --record``, top (9eb4b75)             ``FAIL`` on ``electrical`` and ``slack`` (below)
 ========  ==================================================  ==================================================
 
 The release run of the partition ends::
@@ -49,8 +54,28 @@ The release run of the partition ends::
 
 The whole lock, ``tb/`` included, lay beside the clone for every sign-off run, and ``lock`` passed in each.
 
-The top's run is in progress at this commit: its ECO reroutes, and its record run, release run and the own checks
-follow. This record is completed when they are in.
+The top's record run failed::
+
+    FAIL  electrical   9 of 13 items passed, 138 s
+            fail slew/func/SS: 1382 pins over; worst g_receiver[2].u_receiver.input_errored[3]$_DFF_P_/SE 0.4274 ns (at most 0.32), ...
+            fail slew/func/TT: 23 pins over; ...
+    FAIL  slack        35 of 36 items passed, 138 s
+            fail setup/func/SS: -0.047066 ns (at least 0), reg_address[1]$_DFFE_PP_/QN to reg_read_data[23]$_SDFFE_PN0P_/D; 25 of 5686 endpoints miss, by 0.5906 ns in all
+
+Both come from the ECO's fanout split of commit 3eb8a22. Its ``repair_design`` found 51 nets over 48 pins and 5 slew
+misses, and put 64 buffers on 56 nets. The new nets had no parasitics in the ECO, which reads the routed database's
+extraction and estimates nothing (``EST-0027``, wire load models), so the repair chose ``BUFx2`` cells and judged their
+nets ideal; the ECO's own report read +6.6 ps of setup after it. Routed, ``fanout6298`` (``BUFx2``) drives 48 scan
+enable pins in ``g_receiver[2]`` at 0.427 ns, and the worst setup path passes two ``BUFx2`` buffers that each drive 48
+pins at 42 fF::
+
+        48   42.1778    0.2742    0.1187    1.2622 ^ fanout6283/Y (BUFx2_ASAP7_75t_L)
+        48   41.1552    0.2630    0.1656    1.4279 ^ fanout6282/Y (BUFx2_ASAP7_75t_L)
+                                           -0.0471   slack (VIOLATED)
+
+The split has been taken out (49bd04d). The 117-pin net that it was for is a placement buffer net; it needs its
+fanout bounded where every net has parasitics, at placement or at global route, which means a new top run from that
+stage. Every other check of the top's record run passed, LVS, gate-level simulation, IR and clocks among them.
 
 Partition results
 =================
@@ -137,5 +162,14 @@ Open
 * The Vt swap in both levels' ECOs took the clock tree's dummy-load inverters (263 of 286 in the partition) from SLVT
   to LVT, and it does not hold the cells that the same ECO added or resized. Holding both needs a new ECO run of both
   levels and the top's flow on the new views.
-* The top's ECO, views, record and release runs, the own checks on both levels and the top's figures (cells, power,
-  flat timing, IR at the instances) are still to come in this rebuild.
+* The top fails sign-off in the rebuild (``electrical``, ``slack``; above), so release 1.2 of the chip is not made and
+  release 1.1 stays the chip's signed-off release. Next: bound the fanout of the top's placement buffer nets at a stage
+  with parasitics for every net, run the top again from that stage on the partition's views of run
+  "link_checker 14:02", then its record and release runs, and the own checks on both levels' 1.2 netlists.
+* The own checks (four-state, scan, SLVT, flat timing, IR at the instances, channels, spares, whole-chip netlist, BIST
+  faults) have not run on the 1.2 netlists; the chip-level ones need a top that passes.
+* Top figures of this rebuild, from its failing database and so not release figures: 5 scan-hop hold buffers (release
+  1.1: 271, target 27), 734 hold buffers in all (936), 14,533 placed cells and 1,930.1 um2 (14,689 and 1,944.7), SLVT
+  after the swap 0.12% (5.78%); at the clock stage the top's registers joined the partitions' leaves at +2.1/-0.3 ps
+  (``clk``) and +4.9/+2.7 ps (``ring_clk``) at SS/FF, and the crossing round took the cross-level paths from +16.5 to
+  +30.0 ps of hold.

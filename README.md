@@ -31,10 +31,13 @@ the ring spine and its taps (west margin), and cyan boxes the spare clusters.*
 Release 1.2 recovers power and area at their causes and closes the margins that release 1.1 left open (implementation
 notes, *Power and area recovery*). Its flow ran first as development runs, "link_checker 06:08" and "holme_lbc 07:06"
 (`runs/recovery_1.2.rst`), measured against the release 1.1 baseline (`runs/baseline_1.1.rst`). The clean rebuild of
-release 1.2 (`runs/release_1.2.rst`) is under way: the partition, run "link_checker 14:02", is signed off with its
-record (commit 9eb4b75) and passes its release run (`SIGNOFF PASS`, 29 checks). Its scan-hop hold buffers are 43
-(release 1.1: 2,876), its hold at FF +7.1 ps and its worst slew 0.268 ns. The top, run "holme_lbc 16:19", has not
-finished, so release 1.1 remains the signed-off release of the chip. The table below is from the development runs.
+release 1.2 (`runs/release_1.2.rst`) has signed off the partition: run "link_checker 14:02" passes its record run
+(commit 9eb4b75) and its release run (`SIGNOFF PASS`, 29 checks), with 43 scan-hop hold buffers (release 1.1: 2,876),
+hold +7.1 ps at FF, worst slew 0.268 ns and SLVT 0.04%. The top of the same rebuild, run "holme_lbc 16:19", failed
+sign-off on `electrical` (1,382 pins over the slew limit at SS) and `slack` (-47.1 ps at SS), both from a fanout split
+in its ECO that judged its new nets without parasitics; the split has been taken out, and the top must run again.
+Release 1.1 therefore remains the chip's signed-off release, and `signoff/pending` lists the top's misses. The table
+below is from the development runs.
 
 | figure | release 1.1 | development runs | target |
 |---|---|---|---|
