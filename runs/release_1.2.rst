@@ -75,7 +75,24 @@ pins at 42 fF::
 
 The split has been taken out (49bd04d). The 117-pin net that it was for is a placement buffer net; it needs its
 fanout bounded where every net has parasitics, at placement or at global route, which means a new top run from that
-stage. Every other check of the top's record run passed, LVS, gate-level simulation, IR and clocks among them.
+stage. The run's verdict was ``SIGNOFF FAIL holme_lbc: 27 passed; failed: slack, electrical``; every other check
+passed, DRC, LVS, gate-level simulation, IR (1.38% VDD, 1.39% VSS), clocks and levels among them. Hold read +32.3 ps
+at SS and +9.8 ps at FF.
+
+Own checks on the partition
+===========================
+
+The own checks that read the partition alone were run by hand on its 1.2 final netlist and database with the
+Makefile's commands, and pass::
+
+    SCAN PASS link_checker 9 chains
+    FIGURE slvt_share_pct_link_checker 0.04
+    XSTATE PASS link_checker netlist
+    PASS: 36 spare clusters   (farthest row point from a spare of any type 27.6 um)
+
+The scan check shifts through the chains in the order down the clock tree, which this rebuild is the first full run
+of. The checks that read the top, flat timing, IR at the instances, channels, the whole-chip netlist simulation and
+the BIST fault runs, wait for a top that passes.
 
 Partition results
 =================
@@ -166,8 +183,8 @@ Open
   release 1.1 stays the chip's signed-off release. Next: bound the fanout of the top's placement buffer nets at a stage
   with parasitics for every net, run the top again from that stage on the partition's views of run
   "link_checker 14:02", then its record and release runs, and the own checks on both levels' 1.2 netlists.
-* The own checks (four-state, scan, SLVT, flat timing, IR at the instances, channels, spares, whole-chip netlist, BIST
-  faults) have not run on the 1.2 netlists; the chip-level ones need a top that passes.
+* The own checks that read the top (flat timing, IR at the instances, channels, whole-chip netlist, BIST faults, and
+  the top's parts of four-state, scan, SLVT and spares) have not run on 1.2 netlists.
 * Top figures of this rebuild, from its failing database and so not release figures: 5 scan-hop hold buffers (release
   1.1: 271, target 27), 734 hold buffers in all (936), 14,533 placed cells and 1,930.1 um2 (14,689 and 1,944.7), SLVT
   after the swap 0.12% (5.78%); at the clock stage the top's registers joined the partitions' leaves at +2.1/-0.3 ps

@@ -34,3 +34,5 @@ link_checker 22:08,7ae1e57 then ed7753a,link_checker,sign-off,+61.9 (sign-off fu
 holme_lbc 00:59,ed7753a then b804445,holme_lbc,sign-off,+51.7 (sign-off SS),0,+7.4 (sign-off FF),0,0 (router) / 0 (deck),1944.7,14689,release 1.1 clean rebuild on the views of run 22:08; clock stage clk +0.9/+1.0 ps and ring_clk +2.7/+1.0 ps; first sign-off FAIL on electrical (44 slew pins up to 0.363 ns); top ECO at b804445 (11 buffers on 8 nets); routed clk -1.9/-3.9 ps and ring_clk -0.4/-4.0 ps; SIGNOFF PASS with --record (28 checks); IR 1.39%
 link_checker 06:08,f5bedca then 22d6c2d (ECO),link_checker,sign-off,+42.8 (sign-off func SS; +35.6 shift),0,+8.7 (sign-off FF),0,0 (router) / pass (deck),7330.2,50074,release 1.2 development run from release 1.1's placement; chains by leaf in the greedy order; shift hops repaired apart at 10 ps; 153 scan-hop hold buffers (release 1.1: 2876) and 5904 in all (9158); ECO Vt swap 4397 cells (SLVT 0.02%); worst slew 0.273 ns; IR 0.70%; sign-off FAIL on record alone (release 1.1's figures)
 holme_lbc 07:06,22d6c2d,holme_lbc,sign-off,-16.0 (sign-off func SS; four scan port paths into the partitions),-0.04,+9.1 (sign-off FF),0,0 (router) / pass (deck),1934.1,14535,release 1.2 development run from release 1.1's placement stage on the partition's views of run 06:08; chains down the clock tree; 3 scan-hop hold buffers (release 1.1: 271); crossing round to 30 ps; ECO Vt swap 844 cells (SLVT 0.12%); clk +0.9/-0.8 ps and ring_clk +4.6/+2.3 ps at the clock stage; worst slew 0.282 ns; IR 1.38%; sign-off FAIL on slack and record (scan port setup), levels open; flat hold +16.2 ps into and +32.2 ps out of the partitions at FF
+link_checker 14:02,ded5247 (sign-off at f4ff9de and 9eb4b75),link_checker,sign-off,+39.2 (sign-off func SS; +46.6 shift),0,+7.1 (sign-off FF),0,0 (router) / pass (deck),7328.3,50045,release 1.2 clean rebuild; chains down the clock tree; 43 scan-hop hold buffers (release 1.1: 2876) and 5870 in all (9158); ECO Vt swap 4397 cells (SLVT 0.04%); worst slew 0.268 ns; IR 0.69%; SIGNOFF PASS with --record (28 checks) and --release (29 checks); own scan/vt/xstate/spares checks pass
+holme_lbc 16:19,f4ff9de (ECO at 3eb8a22),holme_lbc,sign-off,-47.1 (sign-off func SS),-590.6,+9.8 (sign-off FF),0,0 (router) / pass (deck),1930.1,14533,release 1.2 clean rebuild on the views of run 14:02; 5 scan-hop hold buffers (release 1.1: 271); crossing round +16.5 to +30.0 ps; clk +2.1/-0.3 ps and ring_clk +4.9/+2.7 ps at the clock stage; the ECO's fanout split (64 BUFx2 on 56 nets seen without parasitics) broke it: sign-off FAIL on electrical (1382 pins at SS up to 0.427 ns) and slack; 27 checks pass; split taken out at 49bd04d
