@@ -116,19 +116,19 @@ setup at SS is ``counter_read_address[4]`` into ``u_counters.snapshot_high[8]``.
 
 Cells by purpose (``scripts/cell_purpose.py`` on the final database):
 
-===============================  ===================  ===================
-purpose                          release 1.1          release 1.2
-===============================  ===================  ===================
-synthesised logic                39,210 / 6,321.5     35,082 / 5,801.9
-spares and ties                  617 / 76.9           617 / 76.9
-repair and port buffers          2,831 / 232.8        2,800 / 230.1
-clock tree                       1,519 / 268.7        1,256 / 249.7
-hold buffers, functional         3,593 / 261.9        3,132 / 228.3
-hold buffers, scan hop           2,876 / 209.7        43 / 3.1
-hold buffers, port               2,636 / 192.3        2,608 / 190.2
-ECO cells                        53 / 3.9             4,507 / 548.1
-**placed cells / um2**           **53,335 / 7,567.7** **50,045 / 7,328.3**
-===============================  ===================  ===================
+===============================  =====================  =====================
+purpose                          release 1.1            release 1.2
+===============================  =====================  =====================
+synthesised logic                39,210 / 6,321.5       35,082 / 5,801.9
+spares and ties                  617 / 76.9             617 / 76.9
+repair and port buffers          2,831 / 232.8          2,800 / 230.1
+clock tree                       1,519 / 268.7          1,256 / 249.7
+hold buffers, functional         3,593 / 261.9          3,132 / 228.3
+hold buffers, scan hop           2,876 / 209.7          43 / 3.1
+hold buffers, port               2,636 / 192.3          2,608 / 190.2
+ECO cells                        53 / 3.9               4,507 / 548.1
+**placed cells / um2**           **53,335 / 7,567.7**   **50,045 / 7,328.3**
+===============================  =====================  =====================
 
 Release 1.1's synthesised logic and clock tree are counted here as ``cell_purpose`` counts them on each database; the
 baseline record splits the same cells into registers, clock gates and combinational cells; taps and end caps (2,745)
@@ -163,8 +163,7 @@ hold buffers, functional       0.14 / 0.12     0.63 / 0.53     1.03 / 0.82
 hold buffers, port             0.16 / 0.16     1.02 / 1.01     1.08 / 1.06
 SRAMs, Liberty                 8.48 / 8.48     8.49 / 8.49     8.50 / 8.50
 SRAMs, specification           14.00 / 14.00   14.00 / 14.00   14.00 / 14.00
-**total**                      **37.37 /       **42.48 /       **50.01 /
-                               37.11**         42.03**         49.16**
+**total**                      37.37 / 37.11   42.48 / 42.03   50.01 / 49.16
 =============================  ==============  ==============  ==============
 
 Standard-cell leakage at TT falls from 0.092 to 0.040 mW with idle flits and from 0.083 to 0.037 mW at the peak (SLVT
