@@ -182,6 +182,9 @@ Open
   release 1.1 stays the chip's signed-off release. Next: bound the fanout of the top's placement buffer nets at a stage
   with parasitics for every net, run the top again from that stage on the partition's views of run
   "link_checker 14:02", then its record and release runs, and the own checks on both levels' 1.2 netlists.
+* Every ECO round, at both levels, sees the nets of the cells that it adds without parasitics (``EST-0027``), its hold
+  buffers included (87 in the partition, 4 at the top in this rebuild); their wires are measured only by the final
+  extraction and sign-off, which passed on the partition.
 * The own checks that read the top (flat timing, IR at the instances, channels, whole-chip netlist, BIST faults, and
   the top's parts of four-state, scan, SLVT and spares) have not run on 1.2 netlists.
 * Top figures of this rebuild, from its failing database and so not release figures: 5 scan-hop hold buffers (release
