@@ -161,9 +161,9 @@ reset           domain          effect
 ==============  ==============  ==============================================================================
 ``rst_n``       ``clk``         clears the data path, lock, counters, queues, transmit generator and control
                                 registers; ``tx_valid`` and ``cor_valid`` are low. After release each level
-                                writes zeros to its SRAMs, and the clear ends 259 cycles after ``rst_n`` rises
-                                at the pin. Received flits are ignored and counted until then, so the first flit
-                                taken starts 256 to 272 cycles after the reset.
+                                writes zeros to its SRAMs, and received flits are ignored and counted until
+                                the clear ends. The specification gives the edge of the first flit taken
+                                (:doc:`spec`, *Resets*).
 ``ring_rst_n``  ``ring_clk``    clears the ring nodes and their side of the crossings. A frame in flight is lost
                                 and ``ring_out_valid`` is low. Traffic and the core registers are unaffected.
 ==============  ==============  ==============================================================================

@@ -138,7 +138,10 @@ addr   name       access  reset       fields
 0x00B  LOG_DATA3  RO                  bits [127:96]
 =====  =========  ======  ==========  ==================================================================================================================================
 
-The failing macro in ``STATUS`` is 0 for raw-beat bank 0, 1 for bank 1 and 2 for the error log.
+The failing macro in ``STATUS`` is 0 for raw-beat bank 0, 1 for bank 1 and 2 for the error log. ``bist_done`` stays set
+until the next ``start_bist`` that is not ignored, or a core reset. ``LOG_WPTR`` counts an error-log word once it is
+written, whether it holds two records or one. A memory clear or BIST run restarts ``LOG_WPTR`` at 0 and clears
+``log_wrapped``.
 
 The counters are read-only, 32 bits, saturating:
 
@@ -186,12 +189,14 @@ addr   name               access  reset       fields
 0x01A  receiver_drops     RO                  records lost at the top's receivers, 0 by design
 =====  =================  ======  ==========  ==========================================================================================================================
 
-The failing macro in the top's ``STATUS`` is 0 for the event history, 1 for histogram bank 0 and 2 for bank 1.
+The failing macro in the top's ``STATUS`` is 0 for the event history, 1 for histogram bank 0 and 2 for bank 1. Its
+``bist_done`` clears as the partition's does.
 ``accept_enable`` gates ``log_ready``. ``log_ready`` is low in reset, while the top clears its SRAMs, during BIST, while
 ``accept_enable`` is 0, and while fewer than two entries of the link's receive queue are free. ``records_received``
 counts every record taken from a port. ``STAMP`` reads the live cycle count and is not cleared by ``CMD.clear_counters``.
-A clear or a BIST run also resets the record path (queues, merge, histogram stages and ``HIST_WPTR``), and records still
-queued then are discarded without being counted.
+The memory clear after a core reset, or a BIST run, also resets the record path (queues, merge, histogram stages and
+``HIST_WPTR``), and records still queued then are discarded without being counted. ``CMD.clear_counters`` clears the
+counters alone and keeps the history, ``HIST_WPTR`` and the bins, and BIST keeps the counters.
 
 Record formats
 ==============
@@ -235,8 +240,8 @@ bits     field
 [7:0]    expected byte
 =======  ===========================================================
 
-An error-log word holds the first record of a pair in bits [63:0] and the second in bits [127:64]. A lone record leaves the
-second half with the present bit clear.
+An error-log word holds the first record of a pair in bits [63:0] and the second in bits [127:64]. A record written alone
+leaves the second half with the present bit clear.
 
 Event-history entry:
 
@@ -261,25 +266,27 @@ Requests that meet
 
 Two requests can reach one address or resource in the same cycle in the cases below.
 
-================================================  ==================================================================================================================
-requests                                          outcome
-================================================  ==================================================================================================================
-histogram update and ring read of the same bin    the read returns the count with every update issued before it, and without any update issued after it
-two updates of one bin back to back               both count, and the second is forwarded from the pending write
-updates of two links in one bank together         the merge holds the second until the bank's port is free in its read and write cycles, and neither is lost
-history write and ring read of the history        the write goes first, and the read waits for a free port cycle, at most one cycle at peak
-ring read of the error log while not frozen       returns 0, and logging is not paused for the ring
-records while ``log_freeze`` is set               dropped and counted in ``records_dropped``
-error log full circle                             the oldest word is overwritten and ``LOG_WPTR.wrapped`` is set
-flit records while ``log_ready`` is low           held in the partition's queue, and dropped and counted in ``log_port_drops`` when the queue is full
-records from four links in one cycle              all four are stamped with that cycle and written to the history in round-robin order, so their order there is free
-ring read of history or bins in clear or BIST     the read waits and completes after the run, returning zero
-``CMD.start_bist`` while checking is enabled      ignored, and ``STATUS.bist_busy`` stays 0
-``CMD.start_bist`` while clearing or busy         ignored
-flit start during clear or BIST                   the flit is ignored and counted in ``flits_ignored``
-core reset during a ``tx_`` or ``log_`` transfer  the flit in progress is cut off, and valid is low from the third ``clk`` edge after ``rst_n`` falls
-ring reset while a frame is in the ring           the frame is lost and the master must send it again
-ring word at a node that holds a frame            the word is dropped
-write of ``CTRL`` and a counter event together    both take effect, and the write does not mask the event
-``CMD.clear_counters`` and a counter event        the counter is cleared and the event of that cycle is lost
-================================================  ==================================================================================================================
+=================================================================  ==================================================================================================================
+requests                                                           outcome
+=================================================================  ==================================================================================================================
+histogram update and ring read of the same bin                     the read returns the count with every update issued before it, and without any update issued after it
+two updates of one bin back to back                                both count, and the second is forwarded from the pending write
+updates of two links in one bank together                          the merge holds the second until the bank's port is free in its read and write cycles, and neither is lost
+history write and ring read of the history                         the write goes first, and the read waits for a free port cycle, at most one cycle at peak
+ring read of the error log while not frozen                        returns 0, and logging is not paused for the ring
+records while ``log_freeze`` is set                                dropped and counted in ``records_dropped``
+error log full circle                                              the oldest word is overwritten and ``LOG_WPTR.wrapped`` is set
+flit records while ``log_ready`` is low                            held in the partition's queue, and dropped and counted in ``log_port_drops`` when the queue is full
+records from four links in one cycle                               all four are stamped with that cycle and written to the history in round-robin order, so their order there is free
+history entries of different links                                 entries follow the merge order, so a stamp can be lower than that of the entry before it from another
+                                                                   link. Within a link, stamps rise
+ring read of history, bins or a frozen error log in clear or BIST  the read waits and completes after the run, returning zero
+``CMD.start_bist`` while checking is enabled                       ignored, and ``STATUS.bist_busy`` stays 0
+``CMD.start_bist`` while clearing or busy                          ignored
+flit start during clear or BIST                                    the flit is ignored and counted in ``flits_ignored``
+core reset during a ``tx_`` or ``log_`` transfer                   the flit in progress is cut off, and valid is low from the third ``clk`` edge after ``rst_n`` falls
+ring reset while a frame is in the ring                            the frame is lost and the master must send it again
+ring word at a node that holds a frame                             the word is dropped
+write of ``CTRL`` and a counter event together                     both take effect, and the write does not mask the event
+``CMD.clear_counters`` and a counter event                         the counter is cleared and the event of that cycle is lost
+=================================================================  ==================================================================================================================

@@ -137,9 +137,12 @@ Framing
 A flit is the run of valid beats from its ``rx_start`` until eight valid beats have arrived or the next ``rx_start``. A
 flit whose beats are not eight contiguous valid beats is a framing error, for example a gap inside the flit or a new start
 before beat 7. Its beats still leave at the fixed delay, with the mask forced to zero, so ``cor_`` carries the raw bytes
-and ``cor_flags`` is zero. Its bytes are not classed, counted or recorded, and it takes no part in lock. Its flit record
-has the framing bit set and ``crc_ok``, the corrected and the uncorrectable flags at 0. The ``framing_errors`` counter
-counts it when the flit closes. A framing-errored flit compared while unlocked also counts in ``flits_unlocked``.
+and ``cor_flags`` is zero. Its bytes are not classed, counted or recorded, and it takes no part in lock. The
+``framing_errors`` counter counts it when its fault is first seen (its first missing beat, or the start that cuts it
+short). Its flit record is made when it closes, with the framing bit set and ``crc_ok``, the corrected and the
+uncorrectable flags at 0. For example, a flit of three beats followed by 300 idle cycles is counted while it is still
+open, and its record is made only when the next start closes it. A framing-errored flit compared while unlocked also
+counts in ``flits_unlocked`` when it closes.
 
 A valid beat outside any flit (before any start, or a ninth beat) is a stray beat. It is not passed to ``cor_`` and
 counts in ``stray_beats``.
@@ -163,25 +166,35 @@ Expected flits and lock
 The receiver has its own copy of the transmit generator. After a core reset it is unlocked. It locks on an accepted flit
 without framing error that passes its CRC after correction. The generator is seeded from that flit's header and predicts
 the first flit that has not yet begun its way to the compare, which is the flit whose beat 0 has not reached cycle 10.
-At line rate flit ``n + 1`` has already begun when the CRC result of flit ``n`` is known, so the generator predicts flit
-``n + 2``, with the seed advanced by 4096 steps, and relocking costs two flits. When the next flit starts later, it
-predicts flit ``n + 1`` with the seed advanced by 2048 steps. If two flits have already begun, which only short
-framing-errored flits make possible, it waits for a later flit to lock on.
+The lock decision on a flit falls in its cycle 23, so a flit that starts up to 13 cycles after the deciding flit has
+begun, and one that starts 14 or more cycles after it has not. At line rate flit ``n + 1`` has already begun when the
+CRC result of flit ``n`` is known, so the generator predicts flit ``n + 2``, with the seed advanced by 4096 steps, and
+relocking costs two flits. When the next flit starts later, it predicts flit ``n + 1`` with the seed advanced by 2048
+steps. If two flits have already begun, which only short framing-errored flits make possible, it waits for a later flit
+to lock on.
 
 Once locked, the generator advances by one flit at every accepted flit start, and the expected beat is ready in the
 compare cycle without waiting for the same flit's correction.
 
-The lock state is sampled for each flit at its beat-0 compare. Bytes are classed and counted only in flits compared while
-locked. A flit compared while unlocked counts in ``flits_unlocked``, and its record has the locked bit clear and zero byte
-counts.
+The lock state is sampled for each flit when its beat 0 reaches cycle 10, with its prediction, and carried to its
+compare. Bytes are classed and counted only in flits compared while locked. A flit compared while unlocked counts in
+``flits_unlocked``, and its record has the locked bit clear and zero byte counts.
 
 Lock drops when a flit passes its CRC but any corrected byte from 0 to 249 differs from its expected byte. A flit that passes
 a 64-bit CRC is what was sent, so any difference means that the prediction is wrong, for example after a flit was lost or
 repeated upstream. This holds for idle traffic too, where a lost flit changes only the flit number, seed, CRC and check
-bytes. ``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once, with
-the next accepted flit that passes its CRC as the new lock point. The flit that dropped lock is never used for it. The flit
-after the one that drops lock has already begun its compare and is still counted as locked, so a slip is counted in up to
-two flits. ``CMD.drop_lock``, a memory clear and BIST also unlock the generator.
+bytes. A flit compared while locked that differs drops the lock in force at its decision, even one taken after its
+compare. For example, with a slip and ``CMD.drop_lock`` a few cycles apart, the slipping flit can become the new lock
+point while the flit after it was compared under the old lock, and that flit then drops the new lock.
+
+``lock_losses`` counts the event, the flit's record has the ``lock_lost`` bit, and relocking starts at once, with the next
+accepted flit that passes its CRC as the new lock point. The flit that dropped lock is never used for it. The flit after
+the one that drops lock has already begun its compare and is still counted as locked, so a slip is counted in up to two
+flits.
+
+``CMD.drop_lock``, a memory clear and BIST also unlock the generator, and it is held unlocked while ``check_enable`` is 0.
+The first flit taken after checking resumes is therefore compared unlocked, and the partition relocks from the received
+flits.
 
 Records and counters
 ====================
@@ -199,16 +212,19 @@ Byte records and the error log
 
 The record selector takes the first ``RECORDS_PER_BEAT`` errored bytes of each beat, in byte order, and makes a 64-bit byte
 record of each. Errored bytes beyond that count in ``records_overflow``, so every errored byte is still counted. The records
-enter a short queue that drains one error-log word (two records) per cycle into the 256x128 error log, a circular buffer.
-A lone record is written as a half word, with the upper record's present bit clear. Records that find the queue full, and
-records made while ``log_freeze`` is set, count in ``records_dropped``.
+enter a short queue that writes them in pairs, in order, into the 256x128 error log, a circular buffer. Two consecutive
+records share a word whatever beats they come from, and at most one word is written per cycle. A lone record waits in the
+queue for the next one. Once ``log_freeze`` is set, a waiting record is written alone, so a frozen log shows every record
+made before the freeze. The log therefore keeps 512 records before it overwrites the oldest. Records that find the queue
+full, and records made while ``log_freeze`` is set, count in ``records_dropped``. A memory clear or BIST run empties the
+queue, and records queued or arriving then are discarded without being counted.
 
 ``RECORDS_PER_BEAT`` is the parameter that moves the partition's size most, within the accepted range of 1 to 4. It is
 1, the value nearest the planned partition size in the first synthesis (see :doc:`implementation`). At 1 or 2 the queue
-never fills, since one word drains per cycle. At 3 or 4 it absorbs bursts, and a long burst drops records.
+never fills, since a word of two records drains per cycle. At 3 or 4 it absorbs bursts, and a long burst drops records.
 
-The ring reads the error log only while logging is frozen, because the log's single port is written in every cycle of an
-error burst.
+The ring reads the error log only while logging is frozen, because the log's single port can be written in every cycle
+of an error burst.
 
 Flit records and the log port
 -----------------------------
@@ -225,7 +241,8 @@ whenever ``tx_enable`` rises, with the seed from the ``SEED`` register. The gene
 the seed, flit number and type, so they are computed from those values by constant XOR matrices in a short pipeline. The
 pipeline ends in a skid buffer that holds at least its depth plus one beat. The generator is held by the buffer's
 registered almost-full flag, and ``tx_ready`` drives only the output register's enable and the buffer's read, so no beat is
-lost or repeated in a stall. When ``tx_enable`` falls, the flit in progress is finished first.
+lost or repeated in a stall. When ``tx_enable`` falls, the generator finishes the flit that it has begun, which can be
+the one after the flit at the port, and starts no other.
 
 Top level
 =========
@@ -351,9 +368,10 @@ control registers, and the top holds ``log_ready`` low. The partition and the to
 can leave reset one cycle apart. The log port still moves nothing while either end is in reset, because the partition
 holds ``log_valid`` low in its reset and the top holds ``log_ready`` low in its own. The SRAMs are not reset, so when the
 reset ends each level writes zeros to all its SRAM words (256 cycles) before it takes traffic. Meanwhile the partition
-ignores received flits and counts them, and the top keeps ``log_ready`` low. The clear ends 259 cycles after ``rst_n``
-rises at the pin, so the first flit that a partition takes starts 256 to 272 cycles after the reset, depending on the flit
-boundary. A ring access to a node whose core domain is in reset completes without effect, and a read returns 0.
+ignores received flits and counts them, and the top keeps ``log_ready`` low. ``STATUS.clearing`` falls at the 261st
+``clk`` edge after ``rst_n`` rises at the pin (edge 961 in the example above). A flit is taken when its beat 0 is
+captured at the 262nd edge or later, on every link, and a flit captured at the 261st edge or earlier is ignored. A ring
+access to a node whose core domain is in reset completes without effect, and a read returns 0.
 
 A ring reset alone clears the ring nodes and their side of the crossings. Frames in flight are lost and ``ring_out_valid``
 is low. Traffic and the core registers are unaffected. The reset can leave one spurious read of the ``ID`` register in the
