@@ -1,9 +1,12 @@
 // Byte record queue
 //
 // A circular queue of records that takes up to RECORDS_PER_BEAT records a cycle and offers one error-log word, the two
-// oldest records, each cycle. A lone record leaves as a half word with an empty upper record, so records never wait
-// for a partner. Records that find no free slot, and every record that arrives while the log is frozen, are dropped and
-// counted. Records queued before the freeze still drain into the log, which takes a few cycles.
+// oldest records, whenever it holds two, so that consecutive records share a word whatever beats they come from. A
+// lone record waits for the next one. Once the log is frozen it leaves alone, with an empty upper record, so that a
+// frozen log holds every record made before the freeze, which takes a few cycles. Records that find no free slot, and
+// every record that arrives while the log is frozen, are dropped and counted. A memory clear or BIST run (discard)
+// empties the queue, and records queued or arriving then are discarded without being counted, so that none is written
+// into the cleared log afterwards.
 module record_queue
   import holme_pkg::*;
 (
@@ -11,6 +14,7 @@ module record_queue
   input  logic rst_n,
   input  logic test_mode,
   input  logic log_freeze,
+  input  logic discard,
 
   input  logic [RECORDS_PER_BEAT-1:0] record_valid,
   input  logic [64*RECORDS_PER_BEAT-1:0] record_data,
@@ -22,8 +26,8 @@ module record_queue
   output logic [2:0] dropped_count
 );
 
-  // Two records leave a cycle, so at one or two records a beat the queue fills only while the SRAM is cleared or tested.
-  // At three or four, 16 slots take the excess of several fully errored beats.
+  // Two records leave a cycle, so at one or two records a beat the queue holds at most three: a waiting record and the
+  // beat's arrivals. At three or four, 16 slots take the excess of several fully errored beats.
   localparam int DEPTH = (RECORDS_PER_BEAT > 2) ? 16 : 4;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -42,7 +46,7 @@ module record_queue
     for (int k = 0; k < RECORDS_PER_BEAT; k++)
       arrivals = arrivals + 3'(record_valid[k]);
     room = COUNT_BITS'(DEPTH) - occupancy;
-    if (log_freeze)
+    if (log_freeze || discard)
       accepted = '0;
     else if (COUNT_BITS'(arrivals) > room)
       accepted = 3'(room);
@@ -54,7 +58,7 @@ module record_queue
     if (!rst_n)
       dropped_count <= '0;
     else
-      dropped_count <= arrivals - accepted;
+      dropped_count <= discard ? '0 : arrivals - accepted;
 
   // Slot writes. The data select of a slot depends on the write index alone, and only its clock enable waits for the
   // room check, which keeps the wide mux off the occupancy path.
@@ -91,12 +95,12 @@ module record_queue
     assign slot[s] = stored;
   end
 
-  // Oldest one or two records
+  // Oldest two records, or the last one once the log is frozen
   logic pair;
   logic [1:0] taken;
 
   assign pair = occupancy >= COUNT_BITS'(2);
-  assign word_valid = occupancy != '0;
+  assign word_valid = !discard && (pair || (log_freeze && occupancy != '0));
   assign word_data = {pair ? slot[INDEX_BITS'(read_index + 1'b1)] : 64'b0, slot[read_index]};
   assign taken = (word_valid & word_ready) ? (pair ? 2'd2 : 2'd1) : 2'd0;
 
@@ -107,8 +111,8 @@ module record_queue
       occupancy <= '0;
     end else begin
       write_index <= write_index + INDEX_BITS'(accepted);
-      read_index <= read_index + INDEX_BITS'(taken);
-      occupancy <= occupancy + COUNT_BITS'(accepted) - COUNT_BITS'(taken);
+      read_index <= discard ? write_index : read_index + INDEX_BITS'(taken);
+      occupancy <= discard ? '0 : occupancy + COUNT_BITS'(accepted) - COUNT_BITS'(taken);
     end
 
 endmodule
