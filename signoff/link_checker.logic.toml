@@ -1,8 +1,8 @@
 # Crossings, inserted scan and structural allowances
 
 # Resets
-# Shift mode holds scan_en high, so every flop takes its scan input and the
-# synchronisers' bypass under test_mode makes no crossing there.
+# Shift mode holds both resets inactive, so the synchronisers' bypass under
+# test_mode makes no crossing there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

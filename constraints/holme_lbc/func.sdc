@@ -14,7 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # trees (scan_en reaches the partitions and every flop of the strip) and the
 # shift paths get hold repair. Both change only between shift and capture, at
 # the 100 MHz shift clock, so the flow drops their setup checks at the core
-# clock. The shift mode times them.
+# clock. The shift mode times scan_en against both shift clocks. test_mode is
+# held from before the first shift to the end of the test, so it is a
+# constant in every mode.
 if {[info exists ::env(FLOW_TEST_FREE)]} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 } else {
@@ -28,6 +30,11 @@ if {![info exists ::env(IDEAL_CLOCK_DRIVE)]} {
   set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 }
 set_load 10 [all_outputs]
+# The flow keeps signal nets to FLOW_MAX_FANOUT pins from placement on, where
+# every new net has an estimate (flow/holme_lbc/config.mk).
+if {[info exists ::env(FLOW_MAX_FANOUT)]} {
+  set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,10 +9,12 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Test controls
-# Shift: every register takes its scan input, every clock gate passes the
-# clock and the reset synchronisers pass the reset pins straight through.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is set before the first shift and held to the end of the test,
+# and the tester holds both resets inactive while it shifts, so all three are
+# constants here. Every clock gate then passes the clock. scan_en stays free,
+# so that its paths to the scan enable pins are timed against its budget.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -79,8 +81,6 @@ set_input_delay {*}$ring -max 4500 [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring -max 4500 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
-set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every crossing ends in a synchroniser or
@@ -91,15 +91,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Asynchronous resets
-# rst_n and ring_rst_n are synchronised inside each level (sync_reset), so
-# their paths get a bound of one cycle of their own clock and no hold check.
-# The input delays only place them in their clock domains, but their
-# reference pin's latency still counts against the bound. The top's
-# registers are clocked at the partitions' leaf arrival, about one core cycle
-# after the clock pin, so rst_n gets that cycle on top of its own.
+# Resets
+# Held inactive while the tester shifts. The input delays only place them in
+# their clock domains.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Scan enable
+# The tester sets scan_en against both shift clocks with the same budget. A
+# change launched against one clock is captured only by that clock's
+# registers, so the paths from the other launch are false.
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$ring -max 500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

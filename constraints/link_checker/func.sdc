@@ -14,7 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 # trees (scan_en reaches every flop) and the shift paths get hold repair.
 # Both change only between shift and capture, at the 100 MHz shift clock, so
 # the flow drops their setup checks at the core clock. The shift mode times
-# them.
+# scan_en against both shift clocks. test_mode is held from before the first
+# shift to the end of the test, so it is a constant in every mode.
 if {[info exists ::env(FLOW_TEST_FREE)]} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 } else {

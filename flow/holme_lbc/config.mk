@@ -98,6 +98,10 @@ export SCAN_HOLD_MARGIN = 10
 # (run "holme_lbc 02:19"), which the flow's repair had passed on estimates.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# Fanout of a signal net, from the placement's repair on. The ECO routes
+# every signal net again, which took a 117-pin net's far pins past the
+# 0.32 ns slew limit that the flow had met on estimates (run "holme_lbc 14:03").
+export FLOW_MAX_FANOUT = 48
 # Hold margin of the ECO round on the routed database (flow/holme_lbc/eco.tcl)
 export ECO_HOLD_MARGIN = 7
 # Cells move from SLVT to LVT in the ECO only where the extracted setup

@@ -10,10 +10,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Views hold scan and test mode off, as the functional sign-off mode does
+# Views hold test mode off, as the functional sign-off mode does. scan_en is
+# left free, so that the level above times it into the scan enable pins in
+# its shift mode.
 unset -nocomplain ::env(FLOW_TEST_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+unset_case_analysis [get_ports scan_en]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
