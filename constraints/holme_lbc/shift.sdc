@@ -98,12 +98,12 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # Scan enable
-# The tester sets scan_en against both shift clocks with the same budget. A
-# change launched against one clock is captured only by that clock's
-# registers, so the paths from the other launch are false.
+# The tester sets scan_en against both shift clocks with the same budget, so
+# hold is timed from each launch. It changes only between shift and capture,
+# a shift cycle ahead of the next edge of either clock, so every path from it
+# is bounded by one shift period, into the other clock's registers too.
 set_input_delay {*}$core -max 500 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$ring -max 500 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
