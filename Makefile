@@ -333,11 +333,11 @@ check-bist-faults-case:
 	cat $(BIST_FAULTS)/case/check.log
 	grep -q "BIST passed on the ring with a" $(BIST_FAULTS)/case/check.log
 
-# The partition bench at 3 and 4 records a beat, built on a copy of the
+# The partition bench at 2, 3 and 4 records a beat, built on a copy of the
 # package with only RECORDS_PER_BEAT changed; every run must pass
 .PHONY: check-records-per-beat
 check-records-per-beat:
-	$(PYTHON) scripts/records_per_beat_sim.py --records 3 4 --threads 3 --work $(BUILD)/records_per_beat
+	$(PYTHON) scripts/records_per_beat_sim.py --records 2 3 4 --threads 3 --work $(BUILD)/records_per_beat
 
 # The top bench on the final netlists of both levels, with the partition's
 # netlist in all four places, from sign-off's gate-level starts. The case

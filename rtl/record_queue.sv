@@ -26,9 +26,10 @@ module record_queue
   output logic [2:0] dropped_count
 );
 
-  // Two records leave a cycle, so at one or two records a beat the queue holds at most three: a waiting record and the
-  // beat's arrivals. At three or four, 16 slots take the excess of several fully errored beats.
-  localparam int DEPTH = (RECORDS_PER_BEAT > 2) ? 16 : 4;
+  // Room is counted before the cycle's drain. At one record a beat the queue holds at most two records then. At two it
+  // can hold three, which would leave room for only one arrival in four slots, so that case takes eight. At three or
+  // four, 16 slots take the excess of several fully errored beats.
+  localparam int DEPTH = (RECORDS_PER_BEAT > 2) ? 16 : (RECORDS_PER_BEAT == 2) ? 8 : 4;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
