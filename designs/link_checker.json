@@ -70,6 +70,7 @@
    "+test=classes",
    "+test=framing",
    "+test=lock",
+   "+test=check_pause",
    "+test=reset_core",
    "+test=reset_ring",
    "+test=bist",

@@ -519,7 +519,12 @@ class Receiver:
     and the next accepted flit start gets the flit after the last one already started: n + 2 at line
     rate, n + 1 when flit n + 1 starts after the CRC result. With two starts since flit n the lock is
     skipped. A flit that was compared while locked, passes its CRC and mismatches drops lock at its
-    flit_done and does not relock by itself.
+    flit_done and does not relock by itself. While check_enable is 0, or while a memory clear or BIST runs
+    (clearing), flits are ignored and the generator is held unlocked, so checking resumes unlocked.
+
+    Byte records leave the queue in pairs, in order, whatever beats they come from. A lone record waits for
+    the next one, and is written alone once log_freeze is set. Clearing empties the queue and the log, and
+    discards records without counting them.
     """
 
     def __init__(self, records_per_beat=RECORDS_PER_BEAT, payload_enable=True, idle_mask=0,
@@ -529,6 +534,8 @@ class Receiver:
         self.generator = ExpectedGenerator(payload_enable, idle_mask)
         self.cycle = 0
         self.log_freeze = False
+        self.check_enable = True
+        self.clearing = False
 
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.class_lane = [[0] * LANES for _ in range(4)]
@@ -563,6 +570,8 @@ class Receiver:
 
     def _run_events(self):
         # Tags sample the generator before a flit_done of the same cycle changes it
+        if self._unlock_held():
+            self.generator.locked = False
         self._drain_queue()
         events = self._events.pop(self.cycle, [])
         for action, arguments in events:
@@ -577,8 +586,12 @@ class Receiver:
     def drop_lock(self):
         self.generator.locked = False
 
+    def _unlock_held(self):
+        return self.clearing or not self.check_enable
+
     def clock(self, valid=False, start=False, data=None, accept=True):
         self._run_events()
+        accept = accept and not self._unlock_held()
 
         flit = self._open
         if valid and start:
@@ -609,7 +622,7 @@ class Receiver:
             self.clock()
 
     def finish(self):
-        while self._events or self._queue:
+        while self._events or self._word_ready():
             self.clock()
         self.cor.sort(key=lambda beat: beat.cycle)
 
@@ -706,20 +719,31 @@ class Receiver:
                 self.generator.locked = False
                 result.lock_lost = True
                 self._count("lock_losses")
-        elif result.crc_ok and started_after <= 1:
+        elif result.crc_ok and started_after <= 1 and not self._unlock_held():
             self.generator.lock(result.number, result.seed, started_after)
 
     # Record queue and error log
 
     def _push_records(self, records):
+        if self.clearing:
+            return
         for record in records:
             if self.log_freeze or len(self._queue) >= self.queue_depth:
                 self._count("records_dropped")
             else:
                 self._queue.append(record)
 
+    def _word_ready(self):
+        return len(self._queue) >= 2 or (self.log_freeze and len(self._queue) == 1)
+
     def _drain_queue(self):
-        if not self._queue:
+        if self.clearing:
+            self._queue.clear()
+            self.log = [0] * LOG_WORDS
+            self.log_pointer = 0
+            self.log_wrapped = False
+            return
+        if not self._word_ready():
             return
         first = self._queue.pop(0)
         second = self._queue.pop(0) if self._queue else 0

@@ -23,6 +23,8 @@ module link_checker_tb;
   // Run lengths
   localparam int SWEEP_CYCLES = 60;
   localparam int BURST_FLITS = 5;
+  localparam int PAIR_FLITS = 37;
+  localparam int PAUSE_FLITS = 90;
   localparam int LONG_HOLD_FLITS = 4300;
 
   // Bench limits
@@ -373,6 +375,7 @@ module link_checker_tb;
   int last_rx_valid = 0;
   int phase = 0;
   int burst_first = 0;
+  int pairs_first = 0;
 
   // Generated stream
   bit [23:0] source_number = '0;
@@ -1031,6 +1034,32 @@ module link_checker_tb;
     end
   endfunction
 
+  function automatic void add_idle(RxItem item, int n);
+    slot_t s;
+    for (int k = 0; k < n; k++) begin
+      s.valid = 1'b0;
+      s.start = 1'b0;
+      s.data = random_beat();
+      item.slots.push_back(s);
+    end
+  endfunction
+
+  function automatic bit item_crc_ok(RxItem item);
+    flit_t f;
+    flit_result_t result;
+    int beats;
+    f = '0;
+    beats = 0;
+    foreach (item.slots[k]) begin
+      if (item.slots[k].valid && beats < FLIT_BEATS) begin
+        f[256*beats +: 256] = item.slots[k].data;
+        beats++;
+      end
+    end
+    result = check_flit(f, f);
+    return result.crc_ok;
+  endfunction
+
   function automatic void add_stray(RxItem item, int n);
     slot_t s;
     for (int k = 0; k < n; k++) begin
@@ -1189,6 +1218,17 @@ module link_checker_tb;
       if (phase == 2) begin
         g = (k >= burst_first && k < burst_first + BURST_FLITS) ? Errors::burst_every_beat(f, 5, 10) : f;
       end
+      if (phase == 3) begin
+        g = f;
+        if (k >= pairs_first && k < pairs_first + PAIR_FLITS) begin
+          g = Errors::one_error(f, $urandom_range(2));
+          if ((k - pairs_first) % 3 == 1) begin
+            add_idle(item, $urandom_range(20, 1));
+          end
+        end
+      end
+      add_beats(item, g);
+    end else if (test_name == "check_pause") begin
       add_beats(item, g);
     end else if (test_name == "reset_core") begin
       if (k >= 2) begin
@@ -1438,8 +1478,12 @@ module link_checker_tb;
     end
   endtask
 
+  // The expected generator is held unlocked while check_enable is 0, so a paused check relocks when it resumes
   task automatic write_ctrl(bit [31:0] value);
     ctrl = value & 32'h0001_FF07;
+    if (!ctrl[0]) begin
+      model_locked = 1'b0;
+    end
     ring_write(R_CTRL, value);
   endtask
 
@@ -1681,6 +1725,50 @@ module link_checker_tb;
     log_next_word = wptr[7:0];
   endtask
 
+  // Error log words from log_next_word on, two records each in order and a lone last one in the lower half, with the
+  // log frozen and traffic paused
+  task automatic check_log_pairs();
+    bit [31:0] wptr;
+    bit [31:0] d [4];
+    bit [63:0] half [2];
+    int words;
+    int index;
+    foreach (log_expected[k]) begin
+      if (log_maybe[k] || log_droppable[k]) begin
+        fail("bench stimulus: a record that may miss the log among the paired records");
+      end
+    end
+    words = (log_expected.size() + 1) / 2;
+    ring_read(R_LOG_WPTR, wptr);
+    if (wptr[7:0] != 8'(log_next_word + words)) begin
+      fail($sformatf("LOG_WPTR %h after %0d records from word %0d, next write address %0d expected", wptr,
+                     log_expected.size(), log_next_word, 8'(log_next_word + words)));
+    end
+    for (int w = 0; w < words; w++) begin
+      ring_write(R_LOG_ADDR, 32'(8'(log_next_word + w)));
+      for (int k = 0; k < 4; k++) begin
+        ring_read(R_LOG_DATA + 11'(k), d[k]);
+      end
+      half[0] = {d[1], d[0]};
+      half[1] = {d[3], d[2]};
+      for (int h = 0; h < 2; h++) begin
+        index = 2 * w + h;
+        if (index < log_expected.size() && half[h] != log_expected[index]) begin
+          fail($sformatf("error log word %0d record %0d: %h, record %0d (%h) expected", 8'(log_next_word + w), h,
+                         half[h], index, log_expected[index]));
+        end else if (index >= log_expected.size() && half[h][25]) begin
+          fail($sformatf("error log word %0d record %0d: %h present after the last record", 8'(log_next_word + w), h,
+                         half[h]));
+        end
+      end
+    end
+    $display("NOTE error log: %0d records in %0d words from word %0d", log_expected.size(), words, log_next_word);
+    log_expected.delete();
+    log_maybe.delete();
+    log_droppable.delete();
+    log_next_word = wptr[7:0];
+  endtask
+
   // End of a run
   task automatic finish_run();
     if (cor_expect.num() != 0 || records_expected.size() != 0 || records_received.size() != 0) begin
@@ -1707,13 +1795,19 @@ module link_checker_tb;
   // Runs
   task automatic run_workload();
     bit [31:0] value;
+    realtime peak_from;
     start_run();
     restart_tx(CTRL_RESET, 1'b1, $urandom);
     wait_captured(6);
     wait_cycles(200);
     measure_on = 1'b1;
+    peak_from = $realtime;
     wait_cycles(2000);
     measure_on = 1'b0;
+
+    // Line-rate window, the peak workload for power
+    $display("FIGURE peak_from_ns %0.3f", peak_from);
+    $display("FIGURE peak_to_ns %0.3f", $realtime);
     wait_captured(capture_index + 4);
     pause_traffic();
     check_counters();
@@ -1771,6 +1865,59 @@ module link_checker_tb;
     wait_captured(20);
     pause_traffic();
     check_counters();
+  endtask
+
+  // Checking off for a stretch of clean traffic at line rate, then on again. The prediction made before the pause is
+  // stale by then, so checking must resume unlocked and relock without an errored byte or a lock loss.
+  task automatic run_check_pause();
+    bit [31:0] value;
+    longint ignored_before;
+    longint unlocked_before;
+    start_run();
+    start_capture();
+    wait_captured(12);
+    pause_traffic();
+    check_counters();
+    if (!model_locked) begin
+      fail("bench stimulus: not locked before checking is turned off");
+    end
+
+    // Transmit and payload stay on while checking is off
+    write_ctrl(CTRL_RESET & ~CTRL_CHECK);
+    ignored_before = count_low[C_IGNORED];
+    resume_traffic();
+    wait_captured(capture_index + PAUSE_FLITS);
+    pause_traffic();
+    check_counters();
+    if (count_low[C_IGNORED] < ignored_before + PAUSE_FLITS) begin
+      fail($sformatf("bench stimulus: %0d flits ignored, %0d planned", count_low[C_IGNORED] - ignored_before,
+                     PAUSE_FLITS));
+    end
+
+    // Checking on again
+    write_ctrl(CTRL_RESET);
+    unlocked_before = count_low[C_UNLOCKED];
+    resume_traffic();
+    wait_captured(capture_index + 16);
+    pause_traffic();
+    check_counters();
+    if (count_low[C_UNLOCKED] == unlocked_before) begin
+      fail("bench stimulus: no flit compared unlocked after checking resumed");
+    end
+    ring_read(11'(C_LOCK_LOSSES), value);
+    if (value != 0) begin
+      fail($sformatf("lock_losses %0d after checking resumed, 0 expected", value));
+    end
+    for (int a = 'h020; a <= 'h02B; a++) begin
+      ring_read(11'(a), value);
+      if (value != 0) begin
+        fail($sformatf("byte counter %h reads %0d after checking resumed on clean traffic", a, value));
+      end
+    end
+    ring_read(R_STATUS, value);
+    if (!value[0]) begin
+      fail($sformatf("STATUS %h: not locked again after checking resumed", value));
+    end
   endtask
 
   task automatic run_reset_core();
@@ -2123,6 +2270,7 @@ module link_checker_tb;
   task automatic run_records();
     int drops_before;
     longint crc_before;
+    int queued_crc_errors;
     start_run();
     start_capture();
     wait_captured(10);
@@ -2152,12 +2300,20 @@ module link_checker_tb;
     burst_first = capture_index;
     drops_before = full_drops_seen;
     crc_before = count_low[C_CRC];
+
+    // Flits planned before the burst can still wait at the follower, and a few of them fail the CRC
+    queued_crc_errors = 0;
+    foreach (follower_queue[k]) begin
+      if (!item_crc_ok(follower_queue[k])) begin
+        queued_crc_errors++;
+      end
+    end
     resume_traffic();
     wait_captured(burst_first + BURST_FLITS + 8);
     pause_traffic();
-    if (count_low[C_CRC] != crc_before + BURST_FLITS) begin
-      fail($sformatf("bench stimulus: %0d CRC errors in the burst of %0d flits", count_low[C_CRC] - crc_before,
-                     BURST_FLITS));
+    if (count_low[C_CRC] != crc_before + queued_crc_errors + BURST_FLITS) begin
+      fail($sformatf("bench stimulus: %0d CRC errors in the burst of %0d flits",
+                     count_low[C_CRC] - crc_before - queued_crc_errors, BURST_FLITS));
     end
     write_ctrl(ctrl | CTRL_FREEZE);
     check_error_log();
@@ -2168,6 +2324,27 @@ module link_checker_tb;
       fail($sformatf("no record lost in a burst of %0d flits at %0d records a beat, so the queue never filled",
                      BURST_FLITS, RECORDS_PER_BEAT));
     end
+
+    // Flits with one corrected byte each, some after a gap, so one record a flit. Consecutive records share a word
+    // whatever beats they come from, and the last one waits until the freeze writes it alone.
+    write_ctrl(ctrl & ~CTRL_FREEZE);
+    phase = 3;
+    pairs_first = capture_index;
+    resume_traffic();
+    wait_captured(pairs_first + PAIR_FLITS + 2);
+
+    // The gaps leave the follower behind the transmitter, so it catches up before the pause
+    hold_tx = 1'b1;
+    while (follower_queue.size() != 0 || playing.size() != 0) begin
+      @(tick_done);
+    end
+    pause_traffic();
+    if (log_expected.size() != PAIR_FLITS) begin
+      fail($sformatf("bench stimulus: %0d records from %0d flits with one error each", log_expected.size(), PAIR_FLITS));
+    end
+    write_ctrl(ctrl | CTRL_FREEZE);
+    check_log_pairs();
+    check_counters();
   endtask
 
   task automatic run_registers();
@@ -2272,6 +2449,8 @@ module link_checker_tb;
       run_framing();
     end else if (test_name == "lock") begin
       run_lock();
+    end else if (test_name == "check_pause") begin
+      run_check_pause();
     end else if (test_name == "reset_core") begin
       run_reset_core();
     end else if (test_name == "reset_ring") begin

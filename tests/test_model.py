@@ -292,6 +292,32 @@ def test_drop_lock_command_relocks():
     assert receiver.counters["lock_losses"] == 0
 
 
+def test_checking_resumes_unlocked_after_check_enable_was_0():
+    flits = model.flit_stream(120, seed=0x3C3C)
+    receiver = model.Receiver()
+    for flit in flits[:10]:
+        receiver.send(flit)
+    receiver.idle(30)
+    receiver.check_enable = False
+    for flit in flits[10:100]:
+        receiver.send(flit)
+    receiver.idle(30)
+    receiver.check_enable = True
+    for flit in flits[100:]:
+        receiver.send(flit)
+    receiver.finish()
+
+    fields = record_fields(receiver)
+    assert [flit.number for flit in receiver.flits] == list(range(10)) + list(range(100, 120))
+    assert [field["locked"] for field in fields] == [0, 0] + [1] * 8 + [0, 0] + [1] * 18
+    assert all(field["errored"] == 0 and field["lock_lost"] == 0 for field in fields)
+    assert receiver.flits[12].expected_number == 102
+    assert receiver.counters["flits_ignored"] == 90
+    assert receiver.counters["flits_unlocked"] == 4
+    assert receiver.counters["lock_losses"] == 0
+    assert sum(sum(row) for row in receiver.class_lane) == 0
+
+
 def test_ignored_flits_leave_nothing():
     flits = model.flit_stream(4)
     receiver = model.Receiver()
@@ -412,15 +438,72 @@ def test_records_per_beat_limit_and_overflow():
         assert receiver.log_records() == receiver.byte_records
 
 
-def test_lone_record_is_a_half_word():
+def test_lone_record_waits_until_the_freeze():
     flits = model.flit_stream(4)
     sent = [flit.data for flit in flits]
     sent[2] = with_errors(sent[2], [(5, 0x80)])
     receiver = run_receiver(sent)
+    assert receiver.log_pointer == 0
+    assert len(receiver.byte_records) == 1
+
+    receiver.log_freeze = True
+    receiver.idle(2)
     assert receiver.log_pointer == 1
     word = receiver.log[0]
     assert (word >> 64) == 0
     assert model.unpack_byte_record(word & model.MASK64)["class"] == model.CORRECTED
+    assert receiver.counters["records_dropped"] == 0
+
+
+def test_records_of_separate_beats_share_words():
+    flits = model.flit_stream(41, seed=0x1F1F)
+    rng = random.Random(5)
+    receiver = model.Receiver(records_per_beat=1)
+    for k, flit in enumerate(flits):
+        data = flit.data
+        if 2 <= k < 39:
+            data = with_errors(data, [(rng.randrange(256), rng.randrange(1, 256))])
+            if k % 3 == 0:
+                receiver.idle(rng.randrange(1, 21))
+        receiver.send(data)
+    receiver.finish()
+    assert len(receiver.byte_records) == 37
+    assert receiver.log_pointer == 18
+
+    receiver.log_freeze = True
+    receiver.idle(2)
+    assert receiver.log_pointer == 19
+    for w in range(18):
+        assert receiver.log[w] == model.log_word(receiver.byte_records[2 * w], receiver.byte_records[2 * w + 1])
+    assert receiver.log[18] == model.log_word(receiver.byte_records[36])
+    assert receiver.log_records() == receiver.byte_records
+
+
+def test_clear_empties_the_record_queue_without_counting():
+    flits = model.flit_stream(10)
+    sent = [flit.data for flit in flits]
+    sent[3] = with_errors(sent[3], [(40, 0x08)])
+    sent[8] = with_errors(sent[8], [(70, 0x02)])
+    receiver = run_receiver(sent[:5])
+    assert receiver.log_pointer == 0 and len(receiver.byte_records) == 1
+
+    receiver.clearing = True
+    receiver.idle(4)
+    receiver.clearing = False
+    assert not receiver.generator.locked
+    for data in sent[5:]:
+        receiver.send(data)
+    receiver.finish()
+    assert [field["locked"] for field in record_fields(receiver)[5:]] == [0, 0, 1, 1, 1]
+    assert receiver.counters["records_dropped"] == 0
+    assert receiver.log_pointer == 0
+
+    # The record made after the clear is written alone, without the discarded one
+    receiver.log_freeze = True
+    receiver.idle(2)
+    assert receiver.log_pointer == 1
+    assert receiver.log[0] == model.log_word(receiver.byte_records[1])
+    assert model.unpack_byte_record(receiver.log[0])["number"] == 8
 
 
 def test_records_made_while_frozen_are_dropped():
