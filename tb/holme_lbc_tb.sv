@@ -11,7 +11,7 @@ module holme_lbc_tb;
   localparam int MAX_FLITS = 8192;
   localparam int FLIT_RING = 128;
   localparam int MAX_ERRORS = 6;
-  localparam int WORD_SLOTS = 8192;
+  localparam int RECORD_SLOTS = 8192;
   localparam int RING_TIMEOUT = 300;
   localparam int RECORDS = holme_pkg::RECORDS_PER_BEAT;
 
@@ -245,9 +245,10 @@ module holme_lbc_tb;
   bit flit_stamp_known [LINKS][MAX_FLITS];
   int next_match [LINKS];
 
-  // Raw and corrected copies and the injected errors of recent flits, by flit id modulo FLIT_RING
+  // Raw, corrected and expected copies and the injected errors of recent flits, by flit id modulo FLIT_RING
   flit_lib_pkg::flit_t flit_raw [LINKS][FLIT_RING];
   flit_lib_pkg::flit_t flit_corrected [LINKS][FLIT_RING];
+  flit_lib_pkg::flit_t flit_expected [LINKS][FLIT_RING];
   int error_total [LINKS][FLIT_RING];
   int error_byte [LINKS][FLIT_RING][MAX_ERRORS];
   logic [7:0] error_value [LINKS][FLIT_RING][MAX_ERRORS];
@@ -259,6 +260,11 @@ module holme_lbc_tb;
   int pending [LINKS][8];
   int pending_count [LINKS];
 
+  // End of checking: whether the last flit start was taken, and a flit whose lock sample may follow check_enable
+  // falling
+  bit accepting [LINKS];
+  int unsure_flit [LINKS];
+
   // Partition counters since the last core reset or CMD.clear_counters
   int expected_checked [LINKS];
   int expected_unlocked [LINKS];
@@ -269,23 +275,24 @@ module holme_lbc_tb;
   int expected_lock_losses [LINKS];
   int expected_overflow [LINKS];
   int expected_stray [LINKS];
+  int unlocked_at_stop [LINKS];
   int expected_by_lane [LINKS][3][4];
   int expected_by_interleave [LINKS][3][3];
   int tx_clear_low [LINKS];
   int tx_clear_high [LINKS];
   bit bist_done [LINKS];
 
-  // Error-log words in write order since the last core reset; the log holds those from log_base on
-  logic [127:0] word_data [LINKS][WORD_SLOTS];
-  int word_cycle [LINKS][WORD_SLOTS];
-  int word_records [LINKS][WORD_SLOTS];
-  int word_first_record [LINKS][WORD_SLOTS];
-  int words_made [LINKS];
+  // Byte records in queue order since the last core reset. The log holds those from log_base on in pairs, the
+  // earlier record of a pair in the lower half of its word.
+  logic [63:0] record_data [LINKS][RECORD_SLOTS];
+  int record_cycle [LINKS][RECORD_SLOTS];
   int records_made [LINKS];
   int log_base [LINKS];
   int freeze_begin [LINKS];
   int freeze_end [LINKS];
-  int words_logged [LINKS];
+  int records_logged [LINKS];
+  int flit_first_record [LINKS][MAX_FLITS];
+  int flit_records [LINKS][MAX_FLITS];
 
   // Top expectations since the last core reset
   int expected_accepted [LINKS];
@@ -316,6 +323,7 @@ module holme_lbc_tb;
     expected_lock_losses[k] = 0;
     expected_overflow[k] = 0;
     expected_stray[k] = 0;
+    unlocked_at_stop[k] = 0;
     for (int c = 0; c < 3; c++) begin
       for (int l = 0; l < 4; l++)
         expected_by_lane[k][c][l] = 0;
@@ -328,11 +336,12 @@ module holme_lbc_tb;
     for (int k = 0; k < LINKS; k++) begin
       generator_locked[k] = 1'b0;
       pending_count[k] = 0;
-      words_made[k] = 0;
+      accepting[k] = 1'b0;
+      unsure_flit[k] = -1;
       records_made[k] = 0;
       log_base[k] = 0;
       freeze_begin[k] = -1;
-      words_logged[k] = -1;
+      records_logged[k] = -1;
       tx_sent[k] = 0;
       tx_clear_low[k] = 0;
       tx_clear_high[k] = 0;
@@ -449,25 +458,22 @@ module holme_lbc_tb;
     flit_header_seed[k][id] = corrected[62:32];
   endtask
 
-  task automatic add_word(input int k, input logic [127:0] data, input int records, input int at);
-    if (words_made[k] - log_base[k] >= WORD_SLOTS - 512) begin
-      fail("error-log word list full");
+  task automatic add_record(input int k, input logic [63:0] data, input int at);
+    if (records_made[k] - log_base[k] >= RECORD_SLOTS - 512) begin
+      fail("byte record list full");
       return;
     end
-    word_data[k][words_made[k] % WORD_SLOTS] = data;
-    word_cycle[k][words_made[k] % WORD_SLOTS] = at;
-    word_records[k][words_made[k] % WORD_SLOTS] = records;
-    word_first_record[k][words_made[k] % WORD_SLOTS] = records_made[k];
-    words_made[k]++;
-    records_made[k] += records;
+    record_data[k][records_made[k] % RECORD_SLOTS] = data;
+    record_cycle[k][records_made[k] % RECORD_SLOTS] = at;
+    records_made[k]++;
   endtask
 
-  // Three-way compare of a flit compared while locked: classes, counts, byte records and error-log words.
-  // The first RECORDS errored bytes of a beat become records, and the records of one beat fill one word.
-  task automatic compare_flit(input int k, input int id, input flit_lib_pkg::flit_t expected, input int sample);
+  // Three-way compare of a flit compared while locked: classes, counts and byte records. The first RECORDS errored
+  // bytes of a beat become records. A weight of -1 takes the flit's byte counts back out.
+  task automatic compare_flit(input int k, input int id, input int sample, input int weight);
     flit_lib_pkg::flit_t raw;
     flit_lib_pkg::flit_t corrected;
-    logic [127:0] word;
+    flit_lib_pkg::flit_t expected;
     bit [1:0] byte_class;
     int errored;
     int in_beat;
@@ -475,10 +481,12 @@ module holme_lbc_tb;
     bit mismatch;
     raw = flit_raw[k][id % FLIT_RING];
     corrected = flit_corrected[k][id % FLIT_RING];
+    expected = flit_expected[k][id % FLIT_RING];
     errored = 0;
     mismatch = 1'b0;
+    if (weight > 0)
+      flit_first_record[k][id] = records_made[k];
     for (int b = 0; b < 8; b++) begin
-      word = '0;
       in_beat = 0;
       for (int p = 0; p < 32; p++) begin
         i = 32 * b + p;
@@ -488,20 +496,21 @@ module holme_lbc_tb;
         if (byte_class == flit_lib_pkg::CLEAN)
           continue;
         errored++;
-        expected_by_lane[k][byte_class - 1][i % 4]++;
-        expected_by_interleave[k][byte_class - 1][i % 3]++;
-        if (in_beat < RECORDS && in_beat < 2)
-          word[64 * in_beat +: 64] = flit_lib_pkg::byte_record(corrected[31:8], i, byte_class, raw[8*i +: 8],
-                                                               corrected[8*i +: 8], expected[8*i +: 8]);
+        expected_by_lane[k][byte_class - 1][i % 4] += weight;
+        expected_by_interleave[k][byte_class - 1][i % 3] += weight;
+        if (weight > 0 && in_beat < RECORDS)
+          add_record(k, flit_lib_pkg::byte_record(corrected[31:8], i, byte_class, raw[8*i +: 8], corrected[8*i +: 8],
+                                                  expected[8*i +: 8]), sample + b);
         in_beat++;
       end
       if (in_beat > RECORDS)
-        expected_overflow[k] += in_beat - RECORDS;
-      if (in_beat > 0)
-        add_word(k, word, in_beat < RECORDS ? in_beat : RECORDS, sample + b);
+        expected_overflow[k] += weight * (in_beat - RECORDS);
     end
-    flit_errored[k][id] = errored;
-    flit_mismatch[k][id] = mismatch;
+    if (weight > 0) begin
+      flit_records[k][id] = records_made[k] - flit_first_record[k][id];
+      flit_errored[k][id] = errored;
+      flit_mismatch[k][id] = mismatch;
+    end
   endtask
 
   function automatic bit flit_is_errored(input int k, input int id);
@@ -535,7 +544,8 @@ module holme_lbc_tb;
         expected = flit_lib_pkg::build_flit(
             flit_lib_pkg::flit_is_payload(24'(generator_number[k]), ctrl_payload[k], ctrl_mask[k]),
             24'(generator_number[k]), generator_seed[k], next_seed);
-        compare_flit(k, id, expected, sample);
+        flit_expected[k][id % FLIT_RING] = expected;
+        compare_flit(k, id, sample, 1);
       end
       generator_number[k] = (generator_number[k] + 1) & 32'h00FF_FFFF;
       generator_seed[k] = next_seed;
@@ -574,6 +584,72 @@ module holme_lbc_tb;
         pending_count[k]++;
       end
     end
+  endtask
+
+  // A flit counted as compared while locked was compared unlocked: its counts, records and histogram update come out
+  // again. Its records are the newest ones, or lie before the last log clear.
+  task automatic unlock_flit(input int k, input int id);
+    bit errored;
+    int records_end;
+    if (!flit_locked[k][id])
+      return;
+    if (flit_count[k] > id + FLIT_RING)
+      fail($sformatf("link %0d: the copies of flit %0d are gone before its lock is known", k, id));
+    errored = flit_is_errored(k, id);
+    if (!flit_framing[k][id]) begin
+      compare_flit(k, id, 0, -1);
+      records_end = flit_first_record[k][id] + flit_records[k][id];
+      if (records_end == records_made[k] && flit_first_record[k][id] >= log_base[k])
+        records_made[k] = flit_first_record[k][id];
+      else if (records_end > log_base[k])
+        fail($sformatf("link %0d: records of flit %0d are followed by later ones", k, id));
+      expected_checked[k]--;
+      expected_updates[k]--;
+      expected_bin[k][flit_errored[k][id] > 127 ? 127 : flit_errored[k][id]]--;
+    end
+    flit_locked[k][id] = 1'b0;
+    flit_errored[k][id] = 0;
+    flit_mismatch[k][id] = 1'b0;
+    expected_unlocked[k]++;
+    unlocked_at_stop[k]++;
+    if (errored && !flit_is_errored(k, id))
+      expected_errored[k]--;
+  endtask
+
+  // Checking stops in a cycle after the start of the last flit taken and no later than the start of the first one
+  // ignored, and the generator unlocks in that cycle. A flit takes its lock sample 9 cycles after its start, so the
+  // flits taken in the 9 cycles before the ignored start were compared unlocked. A flit whose sample falls between the
+  // last start taken and the ignored one may have been, and flits_checked decides it later. The generator then stays
+  // unlocked, so lock results still to come change nothing.
+  task automatic end_of_checking(input int k, input int ignored);
+    int last_taken;
+    int start;
+    last_taken = -1;
+    for (int id = ignored - 1; id >= 0; id--) begin
+      if (flit_accepted[k][id] != 1)
+        continue;
+      start = flit_start[k][id];
+      if (start <= reset_release)
+        break;
+      if (last_taken < 0)
+        last_taken = start;
+      if (start + 9 >= flit_start[k][ignored])
+        unlock_flit(k, id);
+      else if (start + 9 > last_taken) begin
+        if (unsure_flit[k] >= 0)
+          fail($sformatf("link %0d: bench cannot tell the lock of flits %0d and %0d at the end of checking", k,
+                         unsure_flit[k], id));
+        unsure_flit[k] = id;
+      end else
+        break;
+    end
+    for (int p = 0; p < pending_count[k]; p++)
+      if (done_changes_lock(k, pending[k][p]))
+        fail($sformatf("link %0d: bench cannot order the lock event of flit %0d and the end of checking", k,
+                       pending[k][p]));
+    pending_count[k] = 0;
+    generator_locked[k] = 1'b0;
+    accepting[k] = 1'b0;
   endtask
 
   // Follower: loops tx_ into rx_ with errors and framing faults
@@ -927,8 +1003,12 @@ module holme_lbc_tb;
       if (valid) begin
         analyze_flit(k, id);
         observe_flit(k, id, sample);
-      end else if (flit_start[k][id] > reset_release)
+        accepting[k] = 1'b1;
+      end else if (flit_start[k][id] > reset_release) begin
         expected_ignored[k]++;
+        if (accepting[k])
+          end_of_checking(k, id);
+      end
     end else begin
       if (valid && cor_start[k] !== 1'b0)
         fail($sformatf("link %0d: cor_start on a later beat", k));
@@ -1166,6 +1246,22 @@ module holme_lbc_tb;
     clear_partition_expectations(k);
   endtask
 
+  // flits_checked decides the flit left open when checking stopped
+  task automatic settle_end_of_checking(input int k);
+    logic [31:0] checked;
+    int most;
+    if (unsure_flit[k] < 0)
+      return;
+    most = expected_checked[k];
+    ring_read(k, FLITS_CHECKED, checked);
+    if (checked === 32'(most - 1))
+      unlock_flit(k, unsure_flit[k]);
+    unsure_flit[k] = -1;
+    if (checked !== 32'(expected_checked[k]))
+      fail($sformatf("flits_checked of hop %0d reads %0d (%h) after checking stopped, expected %0d or %0d", k, checked,
+                     checked, most - 1, most));
+  endtask
+
   task automatic check_class_counters(input int k);
     for (int c = 1; c <= 3; c++) begin
       for (int l = 0; l < 4; l++)
@@ -1177,14 +1273,12 @@ module holme_lbc_tb;
     end
   endtask
 
-  // Words and records written since the last log clear: all of them, or those before a freeze
+  // Words written since the last log clear: a word for every two records, and one for a lone last record once the
+  // log is frozen
   function automatic int logged_words(input int k);
-    return freeze_begin[k] >= 0 ? words_logged[k] : words_made[k] - log_base[k];
-  endfunction
-
-  // Records made before word w; every record after a freeze is dropped, and the counters are not cleared later
-  function automatic int records_before(input int k, input int w);
-    return w < words_made[k] ? word_first_record[k][w % WORD_SLOTS] : records_made[k];
+    if (freeze_begin[k] < 0)
+      return (records_made[k] - log_base[k]) / 2;
+    return records_logged[k] < 0 ? -1 : (records_logged[k] + 1) / 2;
   endfunction
 
   // Detail 1 adds records_overflow and records_dropped, detail 2 every byte counter as well
@@ -1195,6 +1289,7 @@ module holme_lbc_tb;
     int sent_before;
     int written;
     int dropped;
+    settle_end_of_checking(k);
     sent_before = tx_sent[k];
     ring_read(k, TX_FLITS, sent);
     if (int'(sent) < sent_before - tx_clear_high[k] || int'(sent) > tx_sent[k] - tx_clear_low[k])
@@ -1209,7 +1304,8 @@ module holme_lbc_tb;
     expect_register(k, LOCK_LOSSES, expected_lock_losses[k], "lock_losses");
     expect_register(k, STRAY_BEATS, expected_stray[k], "stray_beats");
     written = logged_words(k);
-    dropped = freeze_begin[k] >= 0 ? records_made[k] - records_before(k, log_base[k] + written) : 0;
+    // every record after a freeze is dropped, and the counters are not cleared later
+    dropped = freeze_begin[k] >= 0 ? records_made[k] - log_base[k] - records_logged[k] : 0;
     if (detail >= 1) begin
       expect_register(k, RECORDS_OVERFLOW, expected_overflow[k], "records_overflow");
       expect_register(k, RECORDS_DROPPED, dropped, "records_dropped");
@@ -1419,15 +1515,16 @@ module holme_lbc_tb;
       follower_stop[link] = 1'b0;
   endtask
 
-  // Error log: freeze it in mid-traffic, then find how many words went in before the freeze took hold
+  // Error log: freeze it in mid-traffic, then find how many records went in before the freeze took hold
   task automatic freeze_log(input int k);
     freeze_begin[k] = cycle;
     ring_write(k, CTRL, {15'd0, 1'b1, ctrl_mask[k], 5'd0, ctrl_payload[k], 2'b11});
     freeze_end[k] = cycle;
   endtask
 
-  // Words whose records met the queue before freeze_begin are in, those after freeze_end are out. The
-  // pointer and wrapped bit pick the count in between, and the words before it are read back.
+  // Records that met the queue before freeze_begin are in, those after freeze_end are out. The pointer and wrapped
+  // bit pick the word count in between. That leaves two record counts when the newest word can hold one record or
+  // two, and its upper present bit decides. The newest words are then read back.
   task automatic check_log_tail(input int k, input int count);
     logic [31:0] pointer;
     logic [31:0] data;
@@ -1435,43 +1532,56 @@ module holme_lbc_tb;
     logic [127:0] expected;
     int least;
     int most;
-    int written;
-    int index;
+    int fewest;
+    int records;
+    int words;
+    int first;
+    bit pair;
     ring_read(k, LOG_WPTR, pointer);
     least = 0;
     most = 0;
-    for (int w = log_base[k]; w < words_made[k]; w++) begin
-      if (word_cycle[k][w % WORD_SLOTS] < freeze_begin[k] - 6)
+    for (int r = log_base[k]; r < records_made[k]; r++) begin
+      if (record_cycle[k][r % RECORD_SLOTS] < freeze_begin[k] - 6)
         least++;
-      if (word_cycle[k][w % WORD_SLOTS] <= freeze_end[k] + 6)
+      if (record_cycle[k][r % RECORD_SLOTS] <= freeze_end[k] + 6)
         most++;
     end
-    written = -1;
+    fewest = -1;
+    records = -1;
     for (int n = least; n <= most; n++)
-      if (n % 256 == int'(pointer[7:0]) && (n >= 256) == pointer[8])
-        written = n;
-    words_logged[k] = written;
-    if (written < 0) begin
+      if ((n + 1) / 2 % 256 == int'(pointer[7:0]) && ((n + 1) / 2 >= 256) == pointer[8]) begin
+        if (fewest < 0)
+          fewest = n;
+        records = n;
+      end
+    if (records < 0) begin
       fail($sformatf("LOG_WPTR of link %0d reads %h, expected %0d to %0d words before the freeze", k, pointer,
-                     least, most));
+                     (least + 1) / 2, (most + 1) / 2));
       return;
     end
-    for (int j = 1; j <= count && j <= written; j++) begin
-      index = (log_base[k] + written - j) % WORD_SLOTS;
-      expected = word_data[k][index];
+    words = (records + 1) / 2;
+    for (int j = 1; j <= count && j <= words; j++) begin
       ring_write(k, LOG_ADDR, 32'((int'(pointer[7:0]) - j) & 255));
-      for (int part = 0; part < 4; part++) begin
-        if (part == 3 && word_records[k][index] < 2)
-          break;
+      word = '0;
+      for (int part = 0; part < 3; part++) begin
         ring_read(k, LOG_DATA + 11'(part), data);
         word[32 * part +: 32] = data;
       end
+      if (j == 1 && word[89] !== 1'b1)
+        records = fewest;
+      first = log_base[k] + 2 * (words - j);
+      pair = first + 1 < log_base[k] + records;
+      expected = {pair ? record_data[k][(first + 1) % RECORD_SLOTS] : 64'h0, record_data[k][first % RECORD_SLOTS]};
+      if (pair) begin
+        ring_read(k, LOG_DATA + 11'(3), data);
+        word[127:96] = data;
+      end
       log_words_checked++;
-      if (word[63:0] !== expected[63:0] || word[89] !== expected[89]
-          || (word_records[k][index] == 2 && word[127:64] !== expected[127:64]))
+      if (word[63:0] !== expected[63:0] || word[89] !== expected[89] || (pair && word[127:64] !== expected[127:64]))
         fail($sformatf("error-log word %0d of link %0d reads %h, expected %h", (int'(pointer[7:0]) - j) & 255, k,
                        word[95:0], expected[95:0]));
     end
+    records_logged[k] = records;
   endtask
 
   task automatic final_checks(input int drop_bin, input int detail);
@@ -1533,11 +1643,18 @@ module holme_lbc_tb;
 
   task automatic run_workload();
     int lowest;
+    realtime peak_from;
     begin_run();
     wait_cycles(200);
     window_start = cycle;
     window_end = cycle + 2000;
-    wait_cycles(2010);
+    peak_from = $realtime;
+    wait_cycles(2000);
+
+    // Line-rate window, the peak workload for power
+    $display("FIGURE peak_from_ns %0.3f", peak_from);
+    $display("FIGURE peak_to_ns %0.3f", $realtime);
+    wait_cycles(10);
     lowest = window_beats[0];
     for (int k = 1; k < LINKS; k++)
       if (window_beats[k] < lowest)
@@ -1815,13 +1932,14 @@ module holme_lbc_tb;
     for (int k = 0; k < LINKS; k++) begin
       flush_pending(k);
       generator_locked[k] = 1'b0;
+      settle_end_of_checking(k);
     end
     started = 0;
     for (int k = 0; k < LINKS; k++) begin
       if (k == 1)
         started = cycle;
       ring_write(k, CMD, 32'h2);
-      log_base[k] = words_made[k];
+      log_base[k] = records_made[k];
       bist_done[k] = 1'b1;
     end
     ring_write(1, CTRL, 32'h7);
@@ -1865,8 +1983,10 @@ module holme_lbc_tb;
     stop_followers();
     for (int k = 0; k < LINKS; k++) begin
       check_partition_counters(k, data, 0);
-      if (expected_unlocked[k] != 4)
-        fail($sformatf("link %0d saw %0d unlocked flits around its BIST, expected 4", k, expected_unlocked[k]));
+      // two to lock after the reset and two after BIST, and the one or two taken last before checking stopped
+      if (unlocked_at_stop[k] < 1 || unlocked_at_stop[k] > 2 || expected_unlocked[k] != 4 + unlocked_at_stop[k])
+        fail($sformatf("link %0d saw %0d unlocked flits around its BIST, %0d of them before it, expected 4 and 1 or 2",
+                       k, expected_unlocked[k], unlocked_at_stop[k]));
     end
   endtask
 
@@ -1973,7 +2093,7 @@ module holme_lbc_tb;
     if (random_state == 0)
       random_state = 1;
     if (RECORDS > 2)
-      fail($sformatf("the error-log model takes one beat's records as one word, which needs RECORDS_PER_BEAT <= 2, not %0d",
+      fail($sformatf("the error-log model loses no record to a full queue, which needs RECORDS_PER_BEAT <= 2, not %0d",
                      RECORDS));
 
     case (test_name)
