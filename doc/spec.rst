@@ -194,7 +194,8 @@ flits.
 
 ``CMD.drop_lock``, a memory clear and BIST also unlock the generator, and it is held unlocked while ``check_enable`` is 0.
 The first flit taken after checking resumes is therefore compared unlocked, and the partition relocks from the received
-flits.
+flits. A flit taken before ``check_enable`` falls whose beat 0 has not yet reached cycle 10 is compared unlocked as well,
+which at line rate is the last one or two flits taken.
 
 Records and counters
 ====================
