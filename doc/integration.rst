@@ -74,7 +74,8 @@ ports                                      count   side         clock         bu
                                                                               ns (ring chains)
 ``scan_out``                               39      west, south  both          output 500 ps or 4.5  10 fF
                                                                               ns (ring chains)
-``scan_en``, ``test_mode``                 2       south        ``clk``       input 500 ps          ``BUFx4_ASAP7_75t_R``
+``scan_en``                                1       south        both          input 500 ps          ``BUFx4_ASAP7_75t_R``
+``test_mode``                              1       south        none          static                ``BUFx4_ASAP7_75t_R``
 ``rst_n``, ``ring_rst_n``                  2       south        none          asynchronous          ``BUFx4_ASAP7_75t_R``
 ``clk``, ``ring_clk``                      2       south        own           clock                 ``BUFx8_ASAP7_75t_R``
 =========================================  ======  ===========  ============  ====================  =====================
@@ -175,7 +176,10 @@ Scan
 ====
 
 In scan shift, ``scan_en`` and ``test_mode`` are high, and both clocks run at 100 MHz. ``test_mode`` forces every clock
-gate open and bypasses the reset synchronisers. Each chain stays in one clock domain, so no lockup latch is needed
+gate open and bypasses the reset synchronisers. It must be set before the first shift and held until the test ends, and
+``rst_n`` and ``ring_rst_n`` must stay high while the chains shift, because the shift mode holds all three as constants. ``scan_en`` changes
+only between shift and capture. Its 500 ps budget holds against either shift clock, and the shift mode times it into
+every scan enable pin within one shift period. Each chain stays in one clock domain, so no lockup latch is needed
 between chains of different clocks.
 
 ====================  ============  ======  =======================  ============================================
