@@ -177,10 +177,10 @@ Scan
 
 In scan shift, ``scan_en`` and ``test_mode`` are high, and both clocks run at 100 MHz. ``test_mode`` forces every clock
 gate open and bypasses the reset synchronisers. It must be set before the first shift and held until the test ends, and
-``rst_n`` and ``ring_rst_n`` must stay high while the chains shift, because the shift mode holds all three as constants. ``scan_en`` changes
-only between shift and capture. Its 500 ps budget holds against either shift clock, and the shift mode times it into
-every scan enable pin within one shift period. Each chain stays in one clock domain, so no lockup latch is needed
-between chains of different clocks.
+``rst_n`` and ``ring_rst_n`` must stay high while the chains shift, because the shift mode holds all three as constants.
+``scan_en`` changes only between shift and capture. Its 500 ps budget holds against either shift clock, and the shift
+mode times it into every scan enable pin within one shift period. Each chain stays in one clock domain, so no lockup
+latch is needed between chains of different clocks.
 
 ====================  ============  ======  =======================  ============================================
 scan port bits        clock         chains  flops a chain            source
