@@ -114,9 +114,10 @@ $(call results,holme_lbc)/5_route.odb:
 
 # ECO on the routed partition
 # The ECO script reads 5_route.odb with the parasitics of its first final
-# report and writes 6_1_fill.odb, and the final report and GDS are then made
-# again from it. The stamp keeps a later make from repeating the round on the
-# same routed database.
+# report and writes 7_eco.odb with the extraction of its new wires. The slew
+# round on those wires writes 6_1_fill.odb, and the final report and GDS are
+# then made again from it. The stamp keeps a later make from repeating the
+# rounds on the same routed database.
 eco_stamp = $(call results,link_checker)/eco.done
 
 link_checker-eco: $(eco_stamp)
@@ -124,7 +125,9 @@ link_checker-eco: $(eco_stamp)
 $(eco_stamp): $(call results,link_checker)/5_route.odb
 	$(call orfs,link_checker) finish
 	$(call orfs,link_checker) run RUN_SCRIPT=$(CURDIR)/flow/link_checker/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_ODB=5_route.odb ECO_OUT=6_1_fill
+	  ECO_ODB=5_route.odb ECO_OUT=7_eco
+	$(call orfs,link_checker) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_slew \
+	  ECO_ODB=7_eco.odb ECO_SPEF=$(BUILD)/link_checker/objects/asap7/link_checker/base/7_eco.spef ECO_OUT=6_1_fill
 	$(call orfs,link_checker) do-6_report do-gds
 	$(call port_net_names,link_checker)
 	touch $@

@@ -96,6 +96,10 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export ECO_HOLD_MARGIN = 7
+# Slew margin of the round on the ECO's new wires (flow/lib/eco_slew.tcl).
+# Only the nets that it buffers are routed again, so the other wires keep
+# the extraction that it judged.
+export ECO_SLEW_MARGIN = 5
 # Cells move from SLVT to LVT in the ECO only where the extracted setup
 # slack stays above this (ps), which leaves room for the reroute
 # (flow/lib/power_recovery.tcl)
