@@ -559,7 +559,8 @@ synthesis    a flat Yosys run (``synth.tcl``), with the clock gate wrapper mappe
 floorplan    fixed outline (``DIE_AREA`` and ``CORE_AREA`` in the partition, ``TOP_PLAN`` at the top), macros and pin
              strips (``floorplan.tcl``),
              grid (``pdn.tcl``), scan swap
-placement    pin sides (``pins.tcl``), global placement at density 0.62 in the partition and 0.55 at the top, then the
+placement    pin sides (``pins.tcl``), global placement at density 0.62 in the partition and 0.55 at the top (where
+             signal nets are held to 48 pins from here on, ``FLOW_MAX_FANOUT``), then the
              strips removed (at the top also the fence and SRAM blockages), the chains stitched with a buffer at
              every scan port, at the top the
              channel repeaters, and new buffers joined to the supplies (``global_place_done.tcl``)
@@ -576,8 +577,10 @@ final        fill, parasitic extraction and the final database, then the input s
              own name
 ECO          partition: late port registers, slew and timing repaired at both corners on the routed database with its
              extracted parasitics and the flow's ``DONT_USE_CELLS`` barred, the port paths' hold round, the Vt swap
-             (``power_recovery.tcl``), every signal net and each changed clock net routed again, then the final
-             report and GDS made again from ``6_1_fill.odb`` (``eco.tcl``); top: slew and capacitance repaired on
+             (``power_recovery.tcl``), every signal net and each changed clock net routed again (``eco.tcl``),
+             then a slew round on the new wires, where a net with a pin within 5% of the limit takes an LVT
+             driver and RVT buffers behind it, which keeps every wire (``eco_slew.tcl``), and the final report
+             and GDS made again from ``6_1_fill.odb``; top: slew and capacitance repaired on
              the extracted wires with the flow's 15% margins, setup to 5 ps, hold to 7 ps and the paths across the
              partitions' edges to 30 ps, slow channel hops to ``BUFx6f``, the Vt swap, routed and finished in the
              same way

@@ -65,9 +65,10 @@ Power
 -----
 
 The peak workload runs all four links at line rate with a correctable error in every interleave of every flit. The
-partition bench's ``workload`` run does that (831 corrected bytes in 277 flits, three a flit), and sign-off's power check
-takes its activity from that run on the final netlist. The top's power comes from the top bench's ``workload`` run. The
-SRAMs have typical-only views, so every figure on this page is an estimate.
+partition bench's ``workload`` run does that for 2,000 cycles, between a set-up and a read-back that draw less. The
+bench prints the ends of that window (``peak_from_ns``, ``peak_to_ns``), and sign-off's power check, and the IR check
+with it, take their activity from the window alone on the final netlist. The top's power comes from the same window of
+the top bench's ``workload`` run. The SRAMs have typical-only views, so every figure on this page is an estimate.
 
 ==================================  =========  ============================================================================
 part                                mW         source
@@ -130,8 +131,8 @@ bump. The array starts with ``VDD`` in the south-west corner.
 IR budget
 =========
 
-At 1.25 times the workload's power the limit is 3%, so at the workload's power, which sign-off analyses, the two levels
-together may drop 2.4%. The drops add, because the partition's cells see the top's drop at their feed points plus their
+At 1.25 times the peak workload's power the limit is 3%, so at the peak workload's power, which sign-off analyses, the
+two levels together may drop 2.4%. The drops add, because the partition's cells see the top's drop at their feed points plus their
 own. The share follows the estimates above:
 
 =========  =====  ====================================================================================
