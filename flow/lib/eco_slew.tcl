@@ -11,6 +11,12 @@
 
 source $::env(FLOW_LIB)/eco_load.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# No net is routed again here. The incremental global route that the load
+# opens is closed before any edit, since closing it after a cell swap cut
+# the wires of the swapped cells' nets.
+global_route -end_incremental
 set limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
 proc worst_load_slew {loads} {
@@ -53,19 +59,18 @@ foreach entry $slow_nets {
   set changes {}
   set inst [$driver getInst]
   if {[regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
     lappend changes "[$inst getName] to ${base}_ASAP7_75t_L"
   }
   foreach iterm $loads {
     set load [$iterm getInst]
     if {[regexp {^(BUF[^_]*)_ASAP7_75t_(L|SL)$} [[$load getMaster] getName] -> base]} {
-      replace_cell [get_cells [$load getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
+      $load swapMaster [$db findMaster ${base}_ASAP7_75t_R]
       lappend changes "[$load getName] to ${base}_ASAP7_75t_R"
     }
   }
   puts "ECO slew: [$net getName] [format %.1f $worst] ps: [join $changes {, }]"
 }
-global_route -end_incremental
 
 filler_placement $::env(FILL_CELLS)
 global_connect
