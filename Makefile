@@ -475,9 +475,10 @@ cell-purpose:
 	  --summary $(CELL_PURPOSE_DIR)/$(b).txt &&) true
 
 # Power by group at three loads
-# The partition at the bench's workload over its whole run (sign-off's
-# window), over the line-rate window that the bench measures, and with idle
-# flits only (tests/activity); the top's own cells at the workload. The cell
+# The partition at the bench's workload over its whole run, over the
+# line-rate window that the bench measures (sign-off's window), and with idle
+# flits only (tests/activity); the top's own cells in the same window of its
+# workload. The cell
 # purposes come first. Figures rest on the SRAMs' typical views and the
 # specification's SRAM power, so they are estimates.
 POWER_DIR ?= $(BUILD)/power
@@ -487,12 +488,12 @@ power_groups = $(PYTHON) scripts/power_groups.py --results $(call results,$(1)) 
 .PHONY: power-groups
 power-groups: cell-purpose
 	$(call power_groups,link_checker) --label workload --bench tb/flit_lib_pkg.sv tb/link_checker_tb.sv \
-	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --dump-from-start \
-	  --signoff $(BUILD)/signoff/link_checker/report.json
+	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --dump-from-start
 	$(call power_groups,link_checker) --label peak --bench tb/flit_lib_pkg.sv tb/link_checker_tb.sv \
-	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --window-signal link_checker_tb.measure_on
+	  --bench-top link_checker_tb --plusargs +test=workload +period_ns=1 --window-signal link_checker_tb.measure_on \
+	  --signoff $(BUILD)/signoff/link_checker/report.json
 	$(call power_groups,link_checker) --label idle --bench tests/activity/link_checker_idle_tb.sv \
 	  --bench-top link_checker_idle_tb --plusargs +window_cycles=4000
-	$(call power_groups,holme_lbc) --label workload --bench tb/flit_lib_pkg.sv tb/holme_lbc_tb.sv \
+	$(call power_groups,holme_lbc) --label peak --bench tb/flit_lib_pkg.sv tb/holme_lbc_tb.sv \
 	  --bench-top holme_lbc_tb --below $(call results,link_checker)/6_final.v --plusargs +test=workload +period_ns=1 \
-	  --dump-from-start --signoff $(BUILD)/signoff/holme_lbc/report.json
+	  --window-signal holme_lbc_tb.measure_on --signoff $(BUILD)/signoff/holme_lbc/report.json

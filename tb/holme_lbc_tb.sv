@@ -148,6 +148,7 @@ module holme_lbc_tb;
 
   // Results
   string test_name = "workload";
+  bit measure_on = 1'b0;
   int errors = 0;
   int beats_checked = 0;
   int ring_accesses = 0;
@@ -1649,7 +1650,9 @@ module holme_lbc_tb;
     window_start = cycle;
     window_end = cycle + 2000;
     peak_from = $realtime;
+    measure_on = 1'b1;
     wait_cycles(2000);
+    measure_on = 1'b0;
 
     // Line-rate window, the peak workload for power
     $display("FIGURE peak_from_ns %0.3f", peak_from);
