@@ -134,22 +134,27 @@ only because all four sit unrotated at x = 10.368 um on the top's 5.4 um M7 pitc
 (``power/link_checker_feed_points.toml``).
 
 The limit of 3% per rail at 1.25 times the peak workload's power is shared as 0.8% inside the partition and 1.6% in the
-top at the workload's power:
+top at the peak workload's power. Sign-off takes that power from the line-rate window of each level's ``workload`` run:
+49.39 mW for a partition and 221.7 mW for the die, at TT (estimates, from the SRAMs' typical views and the
+specification's SRAM power).
 
 =====================================  =========  =========  ======================================================
 figure                                 VDD        VSS        run
 =====================================  =========  =========  ======================================================
-partition, worst cell                  3.89 mV    4.90 mV    sign-off of "link_checker 22:08", 42.54 mW (passes)
-                                       0.56%      0.70%
-top, worst node                        9.62 mV    9.70 mV    sign-off of "holme_lbc 00:59", with the partitions'
-                                       1.37%      1.39%      power drawn through it (passes its 1.6% share)
-both levels at each instance,          1.55 to    1.97 to    ``scripts/ir_instances.py`` on both runs (passes)
-1.25 times the power                   1.80%      2.20%
+partition, worst cell                  3.59 mV    3.39 mV    sign-off of "link_checker 07:31", 49.39 mW (passes)
+                                       0.51%      0.48%
+top, worst node                        9.76 mV    9.88 mV    sign-off of "holme_lbc 09:27", with the partitions'
+                                       1.39%      1.41%      power drawn through it (passes its 1.6% share)
+both levels at each instance,          1.63 to    1.88 to    ``scripts/ir_instances.py`` on both runs (passes)
+1.25 times the power                   1.92%      2.14%
 =====================================  =========  =========  ======================================================
 
-The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9, 21.9 um), and its worst ``VDD`` node at
-the clock buffer ``clkbuf_0_clk_regs`` (73.4, 26.7 um), also in the strip. The sums at the instances are largest at
-``u_link1`` for ``VDD`` and at ``u_link3`` for ``VSS``. The drop maps are in ``power/``.
+The margins to the shares are 0.29% (partition, ``VDD``) and 0.19% (top, ``VSS``), and 0.86% to the 3% limit at the
+instances, at ``u_link3`` on ``VSS``. The top's worst ``VSS`` node is at the event-history SRAM in the strip (136.9,
+21.9 um), and its worst ``VDD`` node at the clock buffer ``clkbuf_3_1_0_clk_regs`` (73.4, 34.8 um), also in the strip.
+The partition's worst ``VDD`` cell is the clock delay buffer ``delaybuf_3_clk`` (81.1, 114.8 um) and its worst ``VSS``
+cell the output buffer ``output725`` on the east edge. The sums at the instances are largest at ``u_link1`` for ``VDD``
+and at ``u_link3`` for ``VSS``. The drop maps are in ``power/``.
 
 Resets
 ======
@@ -235,11 +240,10 @@ constraints give them twice the cell derate (10%), but the following figures res
 Open at hand-off
 ================
 
-Both levels are signed off and ``signoff/pending`` is empty. Two margins are thin, though within their limits:
+Both levels are signed off. ``signoff/pending`` holds one row of the project's own, and two margins are thin, though
+within sign-off's limits:
 
-* Flat hold at FF passes by 6.2 ps on ``ring_in_data[10]`` into ``u_link0/access_write_data[10]``, short of the
-  flow's 15 ps. The input delay counts from the top's reference pin, 25 ps ahead of the top's ``ring_clk`` registers,
-  and ``u_link0``'s register is clocked 32 ps after the partitions' mean leaf. Sign-off at the top, which times the
-  partitions through their views, reads +7.4 ps at FF on a scan hop of its own (run record *Release 1.1*).
-* The partition's own hold at FF passes by 3.9 ps at its sign-off, inside ``u_rx``, and flat timing reads the same
-  path as the worst of all ``clk`` paths.
+* Flat hold at FF across the partitions' edges is +14.7 ps on the top's ``scan_in[34]`` into ``u_link3``'s chain head,
+  short of the flow's 15 ps. The top's hold round across the edges leaves the scan ports out, so these paths rest on
+  the flow's repair on estimates (run record *Release 1.3*).
+* The partition's own hold at FF passes by 6.0 ps at its sign-off, on a write data input of a raw-beat bank.

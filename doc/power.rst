@@ -73,21 +73,22 @@ the top bench's ``workload`` run. The SRAMs have typical-only views, so every fi
 ==================================  =========  ============================================================================
 part                                mW         source
 ==================================  =========  ============================================================================
-partition cells                     19.97      sign-off's power check on the partition's final database, TT
-(of which the clock tree)           4.56
-partition SRAMs                     22.66      the same check: each SRAM's Liberty power (8.66 mW for the three) plus the
+partition cells                     26.71      sign-off's power check on the partition's final database, TT, run
+                                               "link_checker 07:31"
+(of which the clock tree)           5.75
+partition SRAMs                     22.68      the same check: each SRAM's Liberty power (8.68 mW for the three) plus the
                                                specification's estimate (5, 5 and 4 mW), which the check adds to it
-partition total                     42.63      ``power_mw`` of that run
-top's own cells                     1.0        report_power at TT on the placed top (no clock tree yet), activity of the
-                                               top's workload run
-top's SRAMs                         17.5       Liberty's 2.8 mW and the specification's 3 mW for each of three 256x64
-die total                           189        four partitions and the top's own
+partition total                     49.39      ``power_mw`` of that run
+top's own cells                     6.7        sign-off's power check on the top, run "holme_lbc 09:27"
+top's SRAMs                         17.4       Liberty's 2.8 mW and the specification's 3 mW for each of three 256x64
+die total                           221.7      ``power_mw`` of the top's run: four partitions and the top's own
 ==================================  =========  ============================================================================
 
 Sign-off counts the SRAMs' Liberty power and the specification's figure together, so the SRAMs stand at 1.6 times the
-specification's estimate. That figure is kept, since it is what the check judges. At the typical corner's 0.70 V the partition
-draws 61 mA and the die 270 mA. Over the partition's core of 19,900 um2 with 4,500 um2 of SRAM, the cells draw
-1.85 uA/um2. The die averages 1.72 W/mm2, and a partition 2.08 W/mm2.
+specification's estimate. That figure is kept, since it is what the check judges. At the typical corner's 0.70 V the
+partition draws 71 mA and the die 317 mA. Over the partition's core of 19,900 um2 with 4,500 um2 of SRAM, the cells draw
+2.48 uA/um2. The die averages 2.04 W/mm2, and a partition 2.40 W/mm2. The step estimates below were worked at 42.6 mW,
+the partition's power over the whole workload run, and grow with the power, by 16% at the peak.
 
 Partition
 ---------
@@ -200,41 +201,37 @@ small case in ``tests/cases/ir_instances``: it passes with the column as placed,
 Results
 =======
 
-The partition's figures come from sign-off's ``ir`` check on its final database, run "link_checker 23:37", and the
-top's from the same check on run "holme_lbc 04:53", with this page's feed points. Sign-off draws each partition's own
-power (42.0 mW) through the top's grid, at one node near the partition's centre. All figures are estimates, since the
-SRAMs have typical-only views.
+The partition's figures come from sign-off's ``ir`` check on its final database, run "link_checker 07:31", and the
+top's from the same check on run "holme_lbc 09:27", with this page's feed points, at the peak workload's power (49.39 mW
+for a partition, 221.7 mW for the die). Sign-off draws each partition's own power through the top's grid, at one node
+near the partition's centre. All figures are estimates, since the SRAMs have typical-only views.
 
 ==============================================  ========  ========  ==================================================
 figure                                          VDD       VSS       run
 ==============================================  ========  ========  ==================================================
-partition, worst cell                           3.42 mV   4.34 mV   sign-off, "link_checker 23:37" (limit 0.8%)
-                                                0.49%     0.62%
-top, worst node, ten M8 and M9 straps           11.9 mV   11.6 mV   sign-off, "holme_lbc 02:19" (limit 1.6%)
-                                                1.70%     1.66%
-top, worst node, twelve straps                  10.3 mV   9.69 mV   sign-off, "holme_lbc 04:53": passes
-                                                1.48%     1.38%
-top, at the partitions' nodes                   4.7 to    6.0 to    same run
-                                                6.1 mV    7.3 mV
-total at the instances, scaled by 1.25          1.45 to   1.85 to   ``scripts/ir_instances.py`` on runs 04:53 and
-                                                1.70%     2.08%     23:37: passes (limit 3%)
+partition, worst cell                           3.59 mV   3.39 mV   sign-off, "link_checker 07:31" (limit 0.8%)
+                                                0.51%     0.48%
+top, worst node                                 9.76 mV   9.88 mV   sign-off, "holme_lbc 09:27" (limit 1.6%)
+                                                1.39%     1.41%
+top, at the partitions' nodes                   5.5 to    7.1 to    same run
+                                                7.2 mV    8.6 mV
+total at the instances, scaled by 1.25          1.63 to   1.88 to   ``scripts/ir_instances.py`` on runs 09:27 and
+                                                1.92%     2.14%     07:31: passes (limit 3%)
 ==============================================  ========  ========  ==================================================
 
 The worst nodes of both rails lie in the strip. ``VSS`` is worst at ``u_history``, at the strip's east end, 50 um from
-the nearest ``VSS`` bump. ``VDD`` is worst at the root buffer of the top's register tree at (73.4, 26.2) um, which lies
-about 50 um from each of the three nearest ``VDD`` bumps, at (25, 25), (125, 25) and (75, 75), right beside the
-``VSS`` bump at (75, 25). The run record *Top closure* gives the trial of the strap sets on the database of run
-02:19.
+the nearest ``VSS`` bump. ``VDD`` is worst at a buffer of the top's register tree at (73.4, 34.8) um, about 50 um from
+each of the three nearest ``VDD`` bumps. The run record *Top closure* gives the trial of the strap sets.
 
 The sum at the instances is largest for ``u_link3`` on ``VSS``:
 
 ========  ===============  ================  ==============================
 instance  top at its node  partition, worst  sum at 1.25 x power
 ========  ===============  ================  ==============================
-u_link0   5.29 / 6.36 mV   3.42 / 4.34 mV    1.56 / 1.91% (VDD / VSS)
-u_link1   6.08 / 6.04 mV   3.42 / 4.34 mV    1.70 / 1.85%
-u_link2   4.85 / 6.54 mV   3.42 / 4.34 mV    1.48 / 1.94%
-u_link3   4.71 / 7.34 mV   3.42 / 4.34 mV    1.45 / 2.08%
+u_link0   6.24 / 7.49 mV   3.59 / 3.39 mV    1.76 / 1.94% (VDD / VSS)
+u_link1   7.16 / 7.11 mV   3.59 / 3.39 mV    1.92 / 1.88%
+u_link2   5.71 / 7.71 mV   3.59 / 3.39 mV    1.66 / 1.98%
+u_link3   5.52 / 8.60 mV   3.59 / 3.39 mV    1.63 / 2.14%
 ========  ===============  ================  ==============================
 
 Open

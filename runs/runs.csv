@@ -36,3 +36,5 @@ link_checker 06:08,f5bedca then 22d6c2d (ECO),link_checker,sign-off,+42.8 (sign-
 holme_lbc 07:06,22d6c2d,holme_lbc,sign-off,-16.0 (sign-off func SS; four scan port paths into the partitions),-0.04,+9.1 (sign-off FF),0,0 (router) / pass (deck),1934.1,14535,release 1.2 development run from release 1.1's placement stage on the partition's views of run 06:08; chains down the clock tree; 3 scan-hop hold buffers (release 1.1: 271); crossing round to 30 ps; ECO Vt swap 844 cells (SLVT 0.12%); clk +0.9/-0.8 ps and ring_clk +4.6/+2.3 ps at the clock stage; worst slew 0.282 ns; IR 1.38%; sign-off FAIL on slack and record (scan port setup), levels open; flat hold +16.2 ps into and +32.2 ps out of the partitions at FF
 link_checker 14:02,ded5247 (sign-off at f4ff9de and 9eb4b75),link_checker,sign-off,+39.2 (sign-off func SS; +46.6 shift),0,+7.1 (sign-off FF),0,0 (router) / pass (deck),7328.3,50045,release 1.2 clean rebuild; chains down the clock tree; 43 scan-hop hold buffers (release 1.1: 2876) and 5870 in all (9158); ECO Vt swap 4397 cells (SLVT 0.04%); worst slew 0.268 ns; IR 0.69%; SIGNOFF PASS with --record (28 checks) and --release (29 checks); own scan/vt/xstate/spares checks pass
 holme_lbc 16:19,f4ff9de (ECO at 3eb8a22),holme_lbc,sign-off,-47.1 (sign-off func SS),-590.6,+9.8 (sign-off FF),0,0 (router) / pass (deck),1930.1,14533,release 1.2 clean rebuild on the views of run 14:02; 5 scan-hop hold buffers (release 1.1: 271); crossing round +16.5 to +30.0 ps; clk +2.1/-0.3 ps and ring_clk +4.9/+2.7 ps at the clock stage; the ECO's fanout split (64 BUFx2 on 56 nets seen without parasitics) broke it: sign-off FAIL on electrical (1382 pins at SS up to 0.427 ns) and slack; 27 checks pass; split taken out at 49bd04d
+link_checker 07:31,bb1b603 (slew round at 542c394; sign-off at e24729e),link_checker,sign-off,+27.8 (sign-off func SS; +775.4 shift),0,+6.0 (sign-off FF),0,0 (router) / pass (deck),7315.0,49559,release 1.3 clean rebuild with the two receive-side repairs; first record run FAIL on electrical (3 pins up to 0.327 ns at SS on one AOI21x1 net rerouted by the ECO); slew round (LVT driver and RVT buffers by swapMaster) then SIGNOFF PASS with --record (28 checks) and --release (29); 45 scan-hop hold buffers; SLVT 0.13%; IR 0.48/0.51% at the peak window's 49.39 mW
+holme_lbc 09:27,ef6690c (GDS merged again at 542c394; sign-off at e24729e),holme_lbc,sign-off,+34.2 (sign-off func SS; +789.5 shift),0,+8.1 (sign-off FF),0,0 (router) / pass (deck),1937.9,14620,release 1.3 clean rebuild on the views of run 07:31; signal nets held to 48 pins from placement; worst slew 0.267 ns; 9 scan-hop hold buffers; SLVT 0.05%; clk +2.1/+0.1 ps and ring_clk +4.3/-0.6 ps routed at SS/FF; SIGNOFF PASS with --record (29 checks); IR 1.41/1.39% at the peak window's 221.7 mW

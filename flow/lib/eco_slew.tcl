@@ -51,9 +51,9 @@ puts "ECO slew: [llength $slow_nets] nets over [format %.0f $limit] ps"
 
 # Faster driver, slower buffers behind it
 # The driver takes the LVT flavour of its cell, which keeps its footprint
-# and wires. That took hold at FF on the path through it from 6.0 to 1.4 ps
-# where the net feeds an SRAM's data input through BUFx2 cells, so the
-# buffers among its loads take the RVT flavour, which gives the delay back.
+# and wires. A faster driver shortens the hold paths through it, which end
+# at an SRAM's data input in the case above, so the buffers among its loads
+# take the RVT flavour, which gives delay back.
 foreach entry $slow_nets {
   lassign $entry net driver loads worst
   set changes {}
