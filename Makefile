@@ -439,10 +439,11 @@ check-ir-instances-case:
 # Both levels from their final databases, their views (make views) and
 # their sign-off runs under build/signoff, into build/handoff with a
 # manifest. HANDOFF_RUNS names each level's signed-off run as runs/runs.csv
-# records it, with its commit. The package stops on any missing input before
+# records it, with its commit: release 1.3, signed off at e24729e
+# (runs/release_1.3.rst). The package stops on any missing input before
 # it runs anything. handoff-case must fail on a partition run without its
 # fast-corner parasitics.
-HANDOFF_RUNS := --run "link_checker=link_checker 22:08@b804445" --run "holme_lbc=holme_lbc 00:59@b804445"
+HANDOFF_RUNS := --run "link_checker=link_checker 07:31@e24729e" --run "holme_lbc=holme_lbc 09:27@e24729e"
 HANDOFF_JOBS := 2
 HANDOFF_CASE := $(BUILD)/handoff_case
 

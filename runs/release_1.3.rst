@@ -189,6 +189,29 @@ SRAMs, specification           14.00     14.00     14.00     9.00
 **total**                      37.36     42.05     49.14     23.95
 =============================  ========  ========  ========  ============
 
+Hand-off package
+----------------
+
+``make handoff`` with ``HANDOFF_RUNS`` naming runs "link_checker 07:31" and "holme_lbc 09:27" at e24729e, on the
+release's databases, views and sign-off runs, finished at 13:47 on 25 December: 157 files, 529.6 MB, with its
+manifest. Its ``sta`` port reports agree with sign-off's ``signoff_items.txt`` within 0.2 ps at the partition, at every
+mode and corner, on the worst port paths both name. At the top they agree on ``ring_clk``'s port paths and differ on
+``clk``'s by 2.9 ps at SS, 0.6 ps at TT and 0.4 ps at FF, in opposite directions for inputs and outputs:
+
+===================================================  =========  =========
+path at SS, func                                     package    sign-off
+===================================================  =========  =========
+partition, ``log_ready`` into ``log_data[4]``        +27.8 ps   +27.8 ps
+partition, ``cor_data[211]`` out                     +74.8 ps   +74.8 ps
+top, ``scan_in[36]`` into a receiver entry           +37.1 ps   +34.2 ps
+top, ``u_link3/cor_data[211]`` to ``cor_data[979]``  +71.5 ps   +74.4 ps
+top, ``ring_out_data[13]``, hold                     +135.9 ps  +135.9 ps
+===================================================  =========  =========
+
+The input budget on ``scan_in[36]`` counts from a reference arrival of 926.3 ps in the package's session and of
+929.2 ps (``g_receiver[1].u_receiver.g_entry[0].entry[15]``) in sign-off's. The committed SDC takes the register
+nearest the mean arrival as the reference, and each session resolves it itself.
+
 Open
 ====
 
