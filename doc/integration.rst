@@ -7,9 +7,10 @@ inside. The chip needs only the top's views. The partition's views come along fo
 power landing inside the macro. Ports and registers are in :doc:`interface`, the floorplan in :doc:`implementation` and
 the grid in :doc:`power`.
 
-Every figure on this page comes from the final databases of release 1.1, run "link_checker 22:08" (partition) and run
-"holme_lbc 00:59" (top), built at commit b804445, or from their sign-off runs. Both levels are signed off. What remains open
-for an integrator is listed at the end.
+Every figure on this page comes from the final databases of release 1.3, run "link_checker 07:31" (partition) and run
+"holme_lbc 09:27" (top), or from their sign-off runs and their hand-off package. The release was built from a clone of
+commit bb1b603 into which the commits up to e24729e were brought, each before the step that reads it (run record
+*Release 1.3*), and both levels were signed off at e24729e. What remains open for an integrator is listed at the end.
 
 Views
 =====
@@ -40,18 +41,23 @@ file                                           use
 
 Each Liberty view was written in a session that held only its own corner, from constraints without a driving cell on
 the clock ports. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at
-the chip level. The views hold scan and test mode off, as the functional mode does, so scan shift must be timed flat
-with the shift-mode SDC.
+the chip level. The views hold test mode off, as the functional mode does, and leave ``scan_en`` free, so that the
+level above times it into the scan enable pins. Scan shift itself must be timed flat with the shift-mode SDC.
 
 The ASAP7 kit has one set of RC rules, so the three SPEF files of a level carry the same parasitics. The corners differ
 in their cell libraries only.
 
 The port-budget and port-clock reports come from separate ``sta`` sessions on sign-off's netlist, parasitics and
 constraints (``scripts/handoff_timing.tcl``). Sign-off's own figures, repeated in ``signoff_items.txt`` of each mode and
-corner, are the ones that count. In the package of release 1.1 the two agree within 0.7 ps on the worst port paths at
-SS. The partition's worst output, at ``cor_data[227]``, reads +107.0 ps in both. At the top, ``scan_out[5]`` reads
-+66.2 ps in ours against sign-off's +66.8 ps, and ``rx_data[182]`` into ``u_link0`` +52.4 against +51.7 ps. Sign-off
-reads the top's worst hold at FF as +7.4 ps, on a scan hop between two receiver entries.
+corner, are the ones that count. In the package of release 1.3 the partition's worst port paths agree with sign-off
+within 0.2 ps at every corner: its worst output, at ``cor_data[211]``, reads +74.8 ps at SS in both, and its worst
+input, ``log_ready``, +27.8 ps. At the top the two agree on ``ring_clk``'s port paths and differ by 2.9 ps at SS on
+``clk``'s (0.6 ps at TT, 0.4 ps at FF). ``scan_in[36]`` into a receiver entry reads +37.1 ps in the package against
+sign-off's +34.2 ps, and ``cor_data[979]`` out of ``u_link3`` +71.5 against +74.4 ps. The committed SDC takes the
+register nearest the mean arrival as the budgets' reference, and each session resolves it itself: the package's
+session counts the budgets from an arrival of 926.3 ps, sign-off's from 929.2 ps. Sign-off's resolution is the one in
+``constraints/*.effective.sdc``. Sign-off reads the top's worst hold at FF as +8.1 ps, on the event-history SRAM's
+write data (``merged_record[18]`` into ``wd_in[18]``), an estimate (see Estimates).
 
 Placement
 =========
@@ -98,18 +104,18 @@ derates. The chip's registers on the macro's ports must be balanced to the macro
 =========  ============  ==========================  ==========================  ==========================
 level      clock         SS (ps)                     TT (ps)                     FF (ps)
 =========  ============  ==========================  ==========================  ==========================
-top        ``clk``       846.7 / 860.5               646.4 / 654.3               531.8 / 536.8
-top        ``ring_clk``  677.8 / 693.1               520.5 / 529.9               429.6 / 435.8
-partition  ``clk``       320.9 / 344.2               243.4 / 256.5               199.1 / 207.3
-partition  ``ring_clk``  141.1 / 158.4               110.5 / 119.7               92.6 / 98.4
+top        ``clk``       858.9 / 872.2               656.4 / 664.2               540.0 / 545.0
+top        ``ring_clk``  685.5 / 699.0               528.1 / 535.8               436.8 / 441.7
+partition  ``clk``       331.2 / 353.2               250.5 / 262.8               204.3 / 212.0
+partition  ``ring_clk``  138.1 / 154.5               108.2 / 117.0               90.7 / 96.2
 =========  ============  ==========================  ==========================  ==========================
 
 The first figure of each pair is the mean insertion written into the view's ``.clock`` file on the flow's own
-extraction, the second sign-off's mean arrival on its extraction (``clock_arrival`` figures of the runs named above).
+extraction, the second sign-off's mean arrival on its extraction (``clock_arrival`` figures of the sign-off runs of
+"link_checker 07:31" and "holme_lbc 09:27").
 The top's insertion includes a partition's: its own registers are clocked at the partitions' leaf arrival, which is
-the arrival at a partition's ``clk`` pin (about 516 ps at SS, the difference between the two sign-off means) plus the
-partition's own insertion. That is why the top's
-insertion is close to one core cycle at SS.
+the arrival at a partition's ``clk`` pin (about 519 ps at SS, the difference between the two sign-off means) plus the
+partition's own insertion. That is why the top's insertion is close to one core cycle at SS.
 
 The arrival at the registers next to each port group, at each mode and corner, is in
 ``timing/<mode>_<corner>/port_clocks.rpt`` of the package.
@@ -187,14 +193,14 @@ gate open and bypasses the reset synchronisers. It must be set before the first 
 mode times it into every scan enable pin within one shift period. Each chain stays in one clock domain, so no lockup
 latch is needed between chains of different clocks.
 
-====================  ============  ======  =======================  ============================================
-scan port bits        clock         chains  flops a chain            source
-====================  ============  ======  =======================  ============================================
-``9k`` to ``9k+7``    ``clk``       32      868 (x2), 867 (x5), 866  ``scan_chains.rpt`` of "link_checker 22:08"
-``9k+8``              ``ring_clk``  4       79                       the same
-36, 37                ``clk``       2       1,030                    ``scan_chains.rpt`` of "holme_lbc 00:59"
-38                    ``ring_clk``  1       79                       the same
-====================  ============  ======  =======================  ============================================
+==================  ============  ======  ============================  ============================================
+scan port bits      clock         chains  flops a chain                 source
+==================  ============  ======  ============================  ============================================
+``9k`` to ``9k+7``  ``clk``       32      868 (x3), 867 (x3), 866 (x2)  ``scan_chains.rpt`` of "link_checker 07:31"
+``9k+8``            ``ring_clk``  4       79                            the same
+36, 37              ``clk``       2       1,030                         ``scan_chains.rpt`` of "holme_lbc 09:27"
+38                  ``ring_clk``  1       79                            the same
+==================  ============  ======  ============================  ============================================
 
 Bits ``9k`` to ``9k+8`` pass straight to the chains of ``u_link k``. The kit's scan flop has only an inverted output, so
 a chain of odd length inverts the data shifted through it. The 39 chains hold 30,203 flops. The shift simulation

@@ -30,23 +30,25 @@ the ring spine and its taps (west margin), and cyan boxes the spare clusters.*
 
 Both levels are signed off. Release 1.3 is the clean rebuild of commit bb1b603, with the commits brought into the clone
 while it ran up to e24729e (`runs/release_1.3.rst`): runs "link_checker 07:31" and "holme_lbc 09:27", `SIGNOFF PASS`
-with `--record` (28 and 29 checks) and with `--release` (29 and 30 checks). It repairs two faults of the
-partition's receive side, seen at the top's ports, and makes two sign-off checks true:
+with `--record` (28 and 29 checks) and with `--release` (29 and 30 checks). Its views and sign-off runs make up the
+hand-off package (`make handoff`, `doc/integration.rst`). Release 1.3 does the following:
 
-* The expected generator is held unlocked while `CTRL.check_enable` is 0, so checking resumes unlocked and relocks from
-  the received flits. Before, each pause cost a lock loss and about 506 errored bytes (bench run `check_pause`).
-* The record queue pairs consecutive byte records across beats, so the error log keeps 512 records. A lone record waits
-  for the next one and is written alone once `log_freeze` is set (bench run `records`).
-* Sign-off's power check, and its IR check with it, take the workload run's line-rate window, the peak workload, and no
-  longer the whole run. The partition draws 49.39 mW there against 42.05 mW over the whole run (estimates).
+* The expected generator is held unlocked while `CTRL.check_enable` is 0. Checking resumes unlocked and relocks from
+  the received flits, with no lock loss and no errored byte on clean traffic (bench run `check_pause`).
+* The record queue pairs consecutive byte records across beats, so the error log holds 512 records. A lone record waits
+  for the next one and is written alone once `log_freeze` is set. A memory clear or BIST run empties the queue (bench
+  run `records`).
+* Sign-off's power check, and its IR check with it, take the workload run's line-rate window, the peak workload. The
+  partition draws 49.39 mW there, against 42.05 mW over the whole run (estimates).
 * The shift mode times `scan_en` into every scan enable pin against both shift clocks. `test_mode` and both resets are
-  held as constants there, since the tester sets them before the first shift.
+  held as constants there, since the tester sets them before the first shift and holds them to the end of the test.
+* The top's signal nets are held to 48 pins from placement on, and the partition's ECO ends with a slew round on its
+  new wires (an LVT driver and RVT buffers on a net within 5% of the slew limit).
+* Scan chains are ordered down the clock tree, shift hops are repaired apart, and SLVT cells are swapped to LVT after
+  the repairs wherever 20 ps of slack remains (*Power and area recovery* in `doc/implementation.rst`).
 
-The build also bounds the top's signal nets to 48 pins from placement on, which cured release 1.2's slew misses at the
-top, and ends the partition's ECO with a slew round on its new wires. Release 1.3 takes over release 1.2's power and
-area recovery (scan chains ordered down the clock tree, shift hops repaired apart, the Vt swap). Power and IR figures
-rest on the SRAMs' typical views and the specification's SRAM power, so they are estimates. One figure of the own checks
-misses the flow's own margin, and `signoff/pending` lists it (see *Targets and results*).
+Power and IR figures rest on the SRAMs' typical views and the specification's SRAM power, so they are estimates. One
+figure of the own checks misses the flow's own margin, and `signoff/pending` lists it (see *Targets and results*).
 
 | figure | release 1.1 | release 1.3 | target |
 |---|---|---|---|
